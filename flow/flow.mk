@@ -1,0 +1,1 @@
+# flow (filled in by the flow work)

@@ -1,0 +1,1 @@
+# model checking (filled in by the model work)

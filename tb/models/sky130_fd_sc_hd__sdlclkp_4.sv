@@ -1,0 +1,23 @@
+// -----------------------------------------------------------------------------
+// sky130_fd_sc_hd__sdlclkp_4.sv
+// Behavioural clock gate for unit testbenches
+// -----------------------------------------------------------------------------
+
+module sky130_fd_sc_hd__sdlclkp_4 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

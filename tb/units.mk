@@ -1,0 +1,1 @@
+# unit benches (filled in by the RTL work)
