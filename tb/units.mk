@@ -1,1 +1,6 @@
-# unit benches (filled in by the RTL work)
+# -----------------------------------------------------------------------------
+# units.mk
+# Unit testbench targets
+# -----------------------------------------------------------------------------
+
+-include $(wildcard tb/units/*.mk)
