@@ -1,0 +1,139 @@
+..
+   -----------------------------------------------------------------------------
+   design_review.rst
+   Review findings and their fixes
+   -----------------------------------------------------------------------------
+
+############################
+Francolin-TRAC Design Review
+############################
+
+.. sectnum::
+
+========
+Findings
+========
+
+The draft specification was reviewed before design work in three passes that had only the
+requirements and the draft. Each pass worked concrete cases through the whole design for one kind of
+fault (ordinary operation, limits and mode changes, budgets) and reported only faults that it could
+show with a failing case. The corrected draft was reviewed again, which found five more cases (S1 to
+S5). Severity is high where pixels or register state are lost or corrupted in normal use, medium
+where a figure or a check would be wrong or a corner case fails, and low where a budget or a
+statement of the draft was wrong without a functional fault.
+
+The findings, their fixes and the runs that cover them are listed below. The runs are those of the
+Francolin-TRAC Specification, section Verification.
+
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| ID  | Failing case                                 | Severity | Fix                                          | Covered by                         |
++=====+==============================================+==========+==============================================+====================================+
+| R1  | Parade mode over colour bars, with the       | High     | A sweep goes ahead of the queue only while   | ``workload`` with readout on every |
+|     | compositor reading the 512 beats of banks 0  |          | both banks of its pair hold fewer than two   | clock and no overflow, and the     |
+|     | and 1 back to back. Sweeps won every issue   |          | queued entries. Otherwise the request waits  | pair readout run over colour bars  |
+|     | slot, bank 0's queue reached the freeze      |          | in the sweep unit, which is the contended    |                                    |
+|     | level after about 75 clocks, and the FIFO    |          | case of the latency bound.                   |                                    |
+|     | overflowed about 36 clocks later, losing     |          |                                              |                                    |
+|     | some 360 beats.                              |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| R2  | A readout of address 511 of banks 0 and 1 in | High     | The clear is part of the core reset for the  | Core reset run, with a readout     |
+|     | the first cycle after ``core_rst_n`` rose    |          | pixel and readout ports. ``rd_req_ready``    | request, a pixel beat and a        |
+|     | returned stale or power-up data. An enable   |          | stays low and beats are discarded without    | register write in the first cycle  |
+|     | written 30 clocks after the reset queued     |          | count until it ends, STATUS.CLEARING shows   | after the reset and after the      |
+|     | hits behind the clear walker, so the FIFO    |          | it, and an enable written during it takes    | clear                              |
+|     | overflowed or the clear erased counted hits. |          | effect at its end.                           |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| R3  | A read was performed by the core at one edge | High     | ``ctl_ack`` cannot rise while the core is in | Register port resets run, with     |
+|     | and ``core_rst_n`` fell 5 ns later. The done |          | reset, through the core reset state          | each reset asserted in every       |
+|     | level was already in the ``ctl_clk``         |          | synchronized into ``ctl_clk``, and an access | ``ctl_clk`` cycle of a read and of |
+|     | synchronizer, so ``ctl_ack`` rose up to 80   |          | pending then is performed after the reset. A | a write                            |
+|     | ns into the reset with reset data. With      |          | control reset returns the port to idle, and  |                                    |
+|     | ``ctl_rst_n`` alone, a write that had        |          | a write already passed to the core may still |                                    |
+|     | reached the core was still performed,        |          | land, never with other data.                 |                                    |
+|     | although the draft said the access was       |          |                                              |                                    |
+|     | abandoned.                                   |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| R4  | Word W holds 9 and a hit to W is queued      | Medium   | The Francolin-TRAC Interface states that a   | Exact plane comparison with the    |
+|     | behind another word when a readout of W      |          | readout returns every operation issued to    | sweep stopped, readout beats       |
+|     | issues. The readout returns 9 and writes     |          | its word before its own issue edge, and that | checked against the order rule,    |
+|     | back the decayed count, and the hit lands    |          | its order against queued hits is free.       | and the hit order run with a sweep |
+|     | after it. A model that applies hits in       |          |                                              | between hits to one word           |
+|     | arrival order expects 10, and decay does not |          |                                              |                                    |
+|     | commute with the saturating add, so an exact |          |                                              |                                    |
+|     | plane comparison with the sweep running      |          |                                              |                                    |
+|     | fails.                                       |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| R5  | One 20-clock freeze early in a line left 18  | Medium   | ``FIGURE mpixel_per_s`` comes from a         | ``capacity`` and ``workload``,     |
+|     | beats that drained at 0.1 beat a clock, so   |          | capacity run offered a beat every clock      | with both figures in the sign-off  |
+|     | beats waited about 200 clocks. The           |          | without blanking, as 165 times the accepted  | goals                              |
+|     | throughput figure, which measured that wait, |          | share of the beats offered.                  |                                    |
+|     | read 136.6 Mpixel/s while the FIFO peaked at |          | ``FIGURE fifo_overflows`` comes from the     |                                    |
+|     | 18 of 32.                                    |          | 1080p60 workload.                            |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| R6  | In parade mode a column spans 30 pixels, so  | Medium   | Directed runs keep every count below 15.     | Hit order run with three           |
+|     | one line of bars takes every touched cell to |          |                                              | operations in a row to one word    |
+|     | 15. A bank with its forwarding removed still |          |                                              | and a sweep between hits to one    |
+|     | reached 15 everywhere within two lines and   |          |                                              | word, and the sign-off mutants     |
+|     | passed.                                      |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| R7  | Bank 3 froze the pipeline while bank 0's     | Medium   | The frozen pipeline ends at the router's     | Freeze run, and the bank pipeline  |
+|     | input register held a hit. Held through a    |          | launch register. Bank input registers are    | model                              |
+|     | three-cycle freeze, the hit was merged four  |          | clocked every cycle and load no hits under   |                                    |
+|     | times.                                       |          | freeze.                                      |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| R8  | The FIFO was full when the end-of-line and   | Medium   | The start flags of a dropped beat are        | Overflow run with the              |
+|     | start-of-line beats arrived. No flag reset   |          | carried to the next accepted beat (narrowed  | line-boundary beats dropped,       |
+|     | the column, the position passed pixel 1,919, |          | by S3), and beats past the active width are  | followed by a correct line         |
+|     | and luma columns of 192 and above addressed  |          | discarded.                                   |                                    |
+|     | banks 6 to 11.                               |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| R9  | At ``QUEUE_DEPTH`` 4 the four reserved       | Medium   | The depth chosen at the first synthesis to   | ``capacity`` at the chosen depth,  |
+|     | entries leave none for conflicts, so each    |          | come nearest the planned size must also pass | and the bank unit bench at depths  |
+|     | sweep that meets a pending hit costs two     |          | the capacity run, and the specification      | 4, 8 and 16                        |
+|     | frozen clocks, about 22% of clocks at one    |          | records both figures.                        |                                    |
+|     | request every eight clocks.                  |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| R10 | The LEF puts ``addr1[8:7]`` on the bottom    | Low      | Every pin group of the macro is tabulated by | Floorplan check of pin sides and   |
+|     | edge of the SRAM, ``addr1[6:2]`` low on the  |          | edge from the LEF.                           | macro orientation, and placed      |
+|     | right edge and ``csb1`` high on it, so the   |          |                                              | timing of the ``addr1`` paths      |
+|     | read address reaches both sides of the       |          |                                              |                                    |
+|     | macro, unlike the draft.                     |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| R11 | Data is in the output register at E4 and the | Low      | Latency is counted at the interface (five    | Readout latency run in both        |
+|     | compositor takes it at E5, so one cycle of   |          | cycles), and neither revision may add a      | revisions                          |
+|     | the bound is spare, not two.                 |          | stage.                                       |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| R12 | With a 700 um west region and 100 um         | Low      | The sweep unit sits at the middle of the     | Placed timing of the ``rd_`` port  |
+|     | channels, the readout registers at column 2  |          | strip and the columns spread with 330 um     | paths in both revisions            |
+|     | were 2.5 to 3.2 mm from the east pins, not   |          | channels, for about 2.9 mm of route in the   |                                    |
+|     | at most 2.7 mm.                              |          | base and 0.8 mm after the ECO.               |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| S1  | At ``QUEUE_DEPTH`` 4, continuous readout of  | High     | A bank whose occupancy asserts the freeze    | Bank unit bench at depth 4 with    |
+|     | one pair held the freeze on indefinitely and |          | issues its queue before any sweep, at every  | continuous readout of one pair,    |
+|     | pixels were lost. The freeze was raised at   |          | depth. The sweep allow requires the freeze   | the pair readout run, and the bank |
+|     | one queued entry while a sweep was still     |          | request to be low.                           | pipeline model                     |
+|     | allowed at one entry, so sweeps took every   |          |                                              |                                    |
+|     | slot.                                        |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| S2  | A core reset dropped ``ctl_ack`` in the      | High     | A core reset only delays the rise of         | Register port resets run           |
+|     | middle of a handshake, so the master could   |          | ``ctl_ack``. Once high it stays high until   |                                    |
+|     | repeat a write that had completed.           |          | ``ctl_req`` falls, and that access is not    |                                    |
+|     |                                              |          | performed again. The state is kept in the    |                                    |
+|     |                                              |          | ``ctl_clk`` domain.                          |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| S3  | The end flags of a dropped beat were         | Medium   | Only start flags are carried forward, and a  | Overflow run                       |
+|     | attached to the first beat of the next line, |          | start flag ends the previous line or frame.  |                                    |
+|     | which then ended that line at once.          |          | End flags of a dropped beat are discarded.   |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| S4  | After a core reset, accumulation could start | Medium   | After a core reset every sample is discarded | Core reset run, released in the    |
+|     | in the middle of a line and fill the wrong   |          | until a beat with a start flag has been      | middle of a line                   |
+|     | columns.                                     |          | accepted.                                    |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| S5  | The draft both blocked and allowed register  | Medium   | The clear counts as reset for the pixel and  | Core reset run, with STATUS read   |
+|     | accesses during the clear.                   |          | readout ports only, and the register port    | and CONTROL written during the     |
+|     |                                              |          | acknowledges normally during it.             | clear                              |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+
+The modify step of the bank was first estimated at about 10 ns of the 12.12 ns cycle at ss. It was
+not a fault, but the forwarding selects are now decoded a cycle early from registered addresses, and
+placed timing of the loop is reported with the trial netlist.

@@ -1,0 +1,212 @@
+..
+   -----------------------------------------------------------------------------
+   integration.rst
+   Integration notes for the chip top
+   -----------------------------------------------------------------------------
+
+################################
+Francolin-TRAC Integration Notes
+################################
+
+.. sectnum::
+
+=====
+Block
+=====
+
+Francolin-TRAC is the waveform and vectorscope trace accumulator of the monitor chip. It is a hard
+block between the input pipeline to the north and the display compositor to the south, delivered in
+two revisions. The base revision is ``trac``. The ECO revision, ``trac_eco``, is the same routed
+block with the readout bus moved to the south edge and tighter readout budgets. Its main figures are
+listed below.
+
++---------------+------------------------------------------------------------------------+
+| Item          | Value                                                                  |
++===============+========================================================================+
+| Library       | sky130hd                                                               |
++---------------+------------------------------------------------------------------------+
+| Core          | 5,450 by 1,365 um, a 4:1 strip at 45% utilization                      |
++---------------+------------------------------------------------------------------------+
+| Macros        | Ten sky130_sram_2kbyte_1rw1r_32x512_8, five in a north row (R0) and    |
+|               | five in a south row (MX)                                               |
++---------------+------------------------------------------------------------------------+
+| Cells         | About 36,000                                                           |
++---------------+------------------------------------------------------------------------+
+| Clocks        | ``core_clk`` at 82.5 MHz, ``ctl_clk`` at 25 MHz, asynchronous to each  |
+|               | other                                                                  |
++---------------+------------------------------------------------------------------------+
+| Signal layers | met1 to met4                                                           |
++---------------+------------------------------------------------------------------------+
+| Power layers  | met4 and met5, block power pins on met5                                |
++---------------+------------------------------------------------------------------------+
+| Supplies      | VPWR and VGND (the SRAM supplies are joined to them inside)            |
++---------------+------------------------------------------------------------------------+
+
+The block uses met1 to met5 over its whole area, so the top routes no signal across it. The
+floorplan and its derivation are given in the Francolin-TRAC Specification, section Floorplan.
+
+============
+Pins by side
+============
+
+Pins stand next to the logic that registers them. The pins of each side are listed below, with x
+measured from the west core edge.
+
++-------------+--------------------------------------------------------------+------+------------------------------+
+| Side        | Ports                                                        | Pins | Position                     |
++=============+==============================================================+======+==============================+
+| North       | ``pix_valid``, ``pix_data[43:0]``                            | 45   | West end, over x 0 to 714 um |
++-------------+--------------------------------------------------------------+------+------------------------------+
+| North       | ``core_clk``                                                 | 1    | Middle, x about 2,725 um     |
++-------------+--------------------------------------------------------------+------+------------------------------+
+| West        | ``ctl_req``, ``ctl_ack``, ``ctl_write``, ``ctl_addr[7:0]``,  | 75   | Along the edge               |
+|             | ``ctl_wdata[31:0]``, ``ctl_rdata[31:0]``                     |      |                              |
++-------------+--------------------------------------------------------------+------+------------------------------+
+| West        | ``ctl_clk``, ``core_rst_n``, ``ctl_rst_n``                   | 3    | Along the edge               |
++-------------+--------------------------------------------------------------+------+------------------------------+
+| West        | ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,                | 18   | Along the edge               |
+|             | ``scan_out[7:0]``                                            |      |                              |
++-------------+--------------------------------------------------------------+------+------------------------------+
+| East (base) | ``rd_req_valid``, ``rd_req_ready``, ``rd_req_plane``,        | 80   | Along the edge               |
+|             | ``rd_req_index[10:0]``, ``rd_valid``, ``rd_ready``,          |      |                              |
+|             | ``rd_data[63:0]``                                            |      |                              |
++-------------+--------------------------------------------------------------+------+------------------------------+
+| South (ECO) | The same 80 readout ports                                    | 80   | x about 2,400 to 2,720 um    |
++-------------+--------------------------------------------------------------+------+------------------------------+
+
+The block has 222 signal pins. The 96 pins of the west edge share 1,365 um, and the 45 pixel pins
+about 700 um, so neither side is crowded. On the ECO site the 80 readout pins take 320 um, a pitch
+of 4 um. The base revision places no pin on the south edge.
+
+===================
+Clocks and resets
+===================
+
+The clocks and resets that the top must supply are listed below.
+
++----------------+-----------------+--------------------+----------------------------------------------------+
+| Port           | Period or level | Entry              | Requirement                                        |
++================+=================+====================+====================================================+
+| ``core_clk``   | 12.12 ns        | North edge, middle | Runs during every reset                            |
++----------------+-----------------+--------------------+----------------------------------------------------+
+| ``ctl_clk``    | 40 ns           | West edge          | Asynchronous to ``core_clk``, runs during every    |
+|                |                 |                    | reset                                              |
++----------------+-----------------+--------------------+----------------------------------------------------+
+| ``core_rst_n`` | Active low      | West edge          | Held low for at least 160 ns, asserted and         |
+|                |                 |                    | released at any time                               |
++----------------+-----------------+--------------------+----------------------------------------------------+
+| ``ctl_rst_n``  | Active low      | West edge          | Held low for at least 160 ns, asserted and         |
+|                |                 |                    | released at any time                               |
++----------------+-----------------+--------------------+----------------------------------------------------+
+
+Both resets are synchronized inside the block, so the top may drive them from any source. While
+``scan_mode`` is 1 the synchronizers are bypassed and the tester times the release of the resets.
+The clock trees are inside the block, and the Liberty model carries their insertion delay. In scan
+shift both clocks run at 40 ns.
+
+==============
+Timing budgets
+==============
+
+The external delays that the block was closed against are listed below, as input and output delay
+relative to the rising edge of the named clock. The core ports are driven by a
+sky130_fd_sc_hd__buf_2 and loaded with 20 fF.
+
++------------------------+--------------+-------------+--------------+----------------------------------------------+
+| Interface              | Clock        | Input delay | Output delay | Inside the block                             |
++========================+==============+=============+==============+==============================================+
+| Pixel input            | ``core_clk`` | 4.85 ns     |              | Input register at the pins                   |
++------------------------+--------------+-------------+--------------+----------------------------------------------+
+| Readout, base          | ``core_clk`` | 4.85 ns     | 4.85 ns      | Registers in the sweep unit, about 2.9 mm of |
+|                        |              |             |              | route                                        |
++------------------------+--------------+-------------+--------------+----------------------------------------------+
+| Readout, ECO           | ``core_clk`` | 6.06 ns     | 6.67 ns      | Same registers, about 0.8 mm of route        |
++------------------------+--------------+-------------+--------------+----------------------------------------------+
+| Register port          | ``ctl_clk``  | 18 ns       | 18 ns        | Registers at the west edge                   |
++------------------------+--------------+-------------+--------------+----------------------------------------------+
+| Every port, scan shift | shift clocks | 18 ns       | 18 ns        | Scan flip-flops at 40 ns                     |
++------------------------+--------------+-------------+--------------+----------------------------------------------+
+
+Setup uncertainty is 0.36 ns and hold uncertainty 50 ps. The block is closed at ss_100C_1v60 with 5%
+OCV, and hold also at ff_n40C_1v95. ``rd_req_ready``, ``rd_valid``, ``rd_data``, ``ctl_ack`` and
+``ctl_rdata`` come straight from flip-flops. The only path between the two clocks is the register
+port handshake, through synchronizers, so the top needs no timing between ``core_clk`` and
+``ctl_clk`` at the block's ports.
+
+=====
+Power
+=====
+
+The block's power pins are its met5 straps for VPWR and VGND, which run across the whole strip. The
+static drop inside the block stays within 3% of 1.60 V, 48 mV, on each rail, measured from those
+pins with each SRAM taken at 5 mW and the standard cells at the workload's activity. The top's drop
+to those pins adds to the block's and must be budgeted at the top.
+
+===============
+Hand-off views
+===============
+
+The Makefile builds the views listed below for each revision, from a clean checkout and the
+installed tools.
+
++---------+--------------+------------------------------------------------------------------------+
+| View    | Format       | Contents                                                               |
++=========+==============+========================================================================+
+| GDS     | GDSII        | Routed layout of the block, with the SRAM macros                       |
++---------+--------------+------------------------------------------------------------------------+
+| LEF     | LEF abstract | Outline, pins, obstructions and the met5 power pins                    |
++---------+--------------+------------------------------------------------------------------------+
+| Liberty | .lib         | Timing model of the ports at ss_100C_1v60 and ff_n40C_1v95, functional |
+|         |              | mode                                                                   |
++---------+--------------+------------------------------------------------------------------------+
+| Netlist | Verilog      | Final gate netlist with the scan chains stitched                       |
++---------+--------------+------------------------------------------------------------------------+
+| SPEF    | SPEF         | Extracted parasitics of the routed block, for flat timing at the top   |
++---------+--------------+------------------------------------------------------------------------+
+| SDC     | SDC          | Block constraints by mode (functional and scan shift), arranged by     |
+|         |              | clock and interface                                                    |
++---------+--------------+------------------------------------------------------------------------+
+
+Where the SRAM model used for a corner is typical only, the timing figures through the macros rest
+on it and are estimates. The run records mark them so.
+
+============
+ECO revision
+============
+
+The ECO revision moves every ``rd_`` port to the south edge, in the west half below the channel
+between SRAM columns 1 and 2 (x about 2,400 to 2,720 um), and tightens their budgets to 6.06 ns in
+and 6.67 ns out. The budgets inside the block become 12.12 - 6.06 - 0.36 = 5.70 ns for the inputs
+and 12.12 - 6.67 - 0.36 = 5.09 ns for the outputs, which the shorter route of about 0.8 mm to the
+sweep unit allows. The items below are frozen.
+
+* The clock tree.
+* The SRAM placement.
+* The power grid.
+* Every pin other than the 80 readout pins.
+* The readout latency bound of six cycles, so no stage may be added.
+
+At most 2,000 cells may be added or moved, and the count is reported against that limit. The RTL is
+unchanged. The ECO is a script on the routed base database that moves the pins, re-buffers and
+re-routes the readout nets. It is signed off by its own configuration, with the same limits as the
+base, a table of the frozen items and its own readout targets. Both revisions are delivered with the
+full set of views.
+
+==========
+Scan ports
+==========
+
+Full scan uses eight chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after
+placement. Each chain stays in one clock domain. The pin settings of each mode are listed below.
+
++------------+---------------+-------------+--------------------------------------------------------------+
+| Mode       | ``scan_mode`` | ``scan_en`` | Effect                                                       |
++============+===============+=============+==============================================================+
+| Functional | 0             | 0           | Normal operation                                             |
++------------+---------------+-------------+--------------------------------------------------------------+
+| Shift      | 1             | 1           | Chains shift at 40 ns, clock gates pass the clock, resets    |
+|            |               |             | come from the pins                                           |
++------------+---------------+-------------+--------------------------------------------------------------+
+
+The SRAMs are not in the chains. The netlist of each revision carries the stitched chains, while the
+RTL ties ``scan_out`` low.

@@ -1,0 +1,771 @@
+..
+   -----------------------------------------------------------------------------
+   specification.rst
+   Specification of the trace accumulator
+   -----------------------------------------------------------------------------
+
+############################
+Francolin-TRAC Specification
+############################
+
+.. sectnum::
+
+======
+Design
+======
+
+Francolin-TRAC is the trace accumulator of a broadcast waveform monitor. It receives two pixels a
+clock of 10-bit Y'CbCr 4:2:2 from the input pipeline and counts every sample into two planes of
+4-bit saturating counts. The waveform plane has 192 columns of 128 levels and shows either luma or
+an RGB parade of three 64-column segments. The vectorscope plane has 128 by 128 cells addressed by
+the two chroma components. For the parade the block derives BT.709 R'G'B' from each pixel, and each
+component passes through a gain and an offset of its own. The display compositor reads the planes
+through a sweep unit, which writes each word back decayed so that old traces fade.
+
+The block is implemented flat in sky130hd as one level named ``trac``. The core clock runs at 82.5
+MHz and the register port at 25 MHz on a separate clock. The design holds about 36,000 cells and ten
+sky130_sram_2kbyte_1rw1r_32x512_8 macros of 512 words by 32 bits. A second revision, ``trac_eco``,
+moves the readout bus to the south edge and is signed off separately. Ports, registers and
+arithmetic are specified in the Francolin-TRAC Interface document, and the chip-level view is given
+in the Francolin-TRAC Integration Notes.
+
+Block diagram
+-------------
+
+Data flows from west to east along a 4:1 strip. The pixel input register and a 32-beat FIFO stand at
+the west end, under the pixel pins. Six pipeline stages follow in the west region (FIFO output,
+colour matrix, gain product, offset and clamp, coordinate, router launch). The launch register
+drives a hit bus along the strip to ten banks. Each bank is one SRAM macro with its input register,
+queue and read-modify-write logic placed beside it. Banks 0 to 5 hold the waveform plane, two for
+each 64-column segment, and banks 6 to 9 hold the vectorscope plane.
+
+The sweep unit stands in the middle of the strip. It takes readout requests from the compositor,
+starts a sweep operation in both banks of one pair, gathers their two old words into a 64-bit beat
+and returns it. After a core reset it also clears every word. The banks' freeze requests return
+along the strip to the router, which stops the front pipeline while any queue is nearly full. The
+register file is in the core clock domain beside the control port, whose handshake front end runs on
+``ctl_clk`` at the west edge.
+
+Units
+-----
+
+Each unit is one module in one file. The SRAM, the clock gate and the synchronizers are reached only
+through wrappers. The units are listed below.
+
++-----------------------+------------------------------------------------------------------------+
+| Unit                  | Function                                                               |
++=======================+========================================================================+
+| ``trac_input``        | Pixel input register, 32-entry FIFO of 44-bit beats, drop counter,     |
+|                       | FIFO peak, kept start flags                                            |
++-----------------------+------------------------------------------------------------------------+
+| ``trac_convert``      | BT.709 matrix, ten gain products, offset and clamp (stages S2 to S4)   |
++-----------------------+------------------------------------------------------------------------+
+| ``trac_coordinate``   | Line position, column and level of each waveform hit, vectorscope cell |
+|                       | (stage S5)                                                             |
++-----------------------+------------------------------------------------------------------------+
+| ``trac_router``       | Launch register, hit bus, bank select, freeze (stage S6)               |
++-----------------------+------------------------------------------------------------------------+
+| ``trac_bank`` (ten)   | Input register, hit merge, queue, issue, read-modify-write loop with   |
+|                       | forwarding                                                             |
++-----------------------+------------------------------------------------------------------------+
+| ``trac_sweep``        | Readout requests, pair issue, gather, output buffer, clear walker      |
++-----------------------+------------------------------------------------------------------------+
+| ``trac_registers``    | Register file, status and counters in the core domain                  |
++-----------------------+------------------------------------------------------------------------+
+| ``trac_control_port`` | ``ctl_clk`` handshake front end and clock crossing                     |
++-----------------------+------------------------------------------------------------------------+
+| ``trac_sram``         | SRAM macro wrapper (port 0 writes, port 1 reads)                       |
++-----------------------+------------------------------------------------------------------------+
+| ``trac_clock_gate``   | Wrapper of the sky130_fd_sc_hd__sdlclkp clock gate                     |
++-----------------------+------------------------------------------------------------------------+
+| ``trac_sync``         | Two-flop synchronizer                                                  |
++-----------------------+------------------------------------------------------------------------+
+| ``trac_reset_sync``   | Two-flop reset synchronizer with a bypass for scan                     |
++-----------------------+------------------------------------------------------------------------+
+| ``trac_pkg``          | Shared sizes and constants                                             |
++-----------------------+------------------------------------------------------------------------+
+
+The top parameter ``QUEUE_DEPTH`` sets the number of queue entries in every bank. It is accepted
+from 4 to 16 and is set at the first synthesis (see `Queue depth and size`_).
+
+=========================
+Clocks, modes and resets
+=========================
+
+Clocks
+------
+
+The block has two clock domains, which are asynchronous to each other. They are listed below.
+
++--------------+--------------------------------+------------+--------------------------------------------------------------+
+| Clock        | Functional mode                | Shift mode | Drives                                                       |
++==============+================================+============+==============================================================+
+| ``core_clk`` | 12.12 ns (82.5 MHz)            | 40 ns      | Every datapath register, the register file and all 20 SRAM   |
+|              |                                |            | clock pins                                                   |
++--------------+--------------------------------+------------+--------------------------------------------------------------+
+| ``ctl_clk``  | 40 ns (25 MHz), asynchronous   | 40 ns      | Register port front end                                      |
+|              | to ``core_clk``                |            |                                                              |
++--------------+--------------------------------+------------+--------------------------------------------------------------+
+
+Setup uncertainty is 0.36 ns and hold uncertainty 50 ps on both clocks in both modes. Timing is
+signed off at ss_100C_1v60 with 5% OCV, and hold is also checked at the fast corner (ff_n40C_1v95).
+
+Data crosses between the domains only under the register port handshake. The core reads the
+``ctl_clk`` launch registers only after it has seen the synchronized request, and the front end
+captures the core's held read-data register only after it has seen the synchronized done level. The
+only synchronized single bits are the request level, the done level and the core reset state.
+
+Modes
+-----
+
+Two modes are signed off, functional and scan shift. The pin settings of each are given below.
+
++-------+---------------+-------------+----------------------+--------------------------------+
+| Mode  | ``scan_mode`` | ``scan_en`` | Clock gates          | Reset synchronizers            |
++=======+===============+=============+======================+================================+
+| func  | 0             | 0           | Follow their enables | In use                         |
++-------+---------------+-------------+----------------------+--------------------------------+
+| shift | 1             | 1           | Pass the clock       | Bypassed, resets driven from   |
+|       |               |             |                      | the pins                       |
++-------+---------------+-------------+----------------------+--------------------------------+
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop reset synchronizer in its own
+domain, so the logic behind it leaves reset two edges of its own clock after the pin rises. While
+``scan_mode`` is 1 the synchronizers are bypassed. No port accepts a transfer while the logic behind
+it is in reset. The clear that follows a core reset counts as part of that reset for the pixel and
+readout ports, but not for the register port. The effect of each reset alone is given below.
+
++----------------+--------------------------------------------------------------------------------------------+
+| Reset          | Effect                                                                                     |
++================+============================================================================================+
+| ``core_rst_n`` | The register file returns to its defaults and every control register of the core is reset. |
+|                | The FIFO, the front pipeline, the bank queues and the sweep unit are emptied, kept start   |
+|                | flags are cleared, and readout beats that were accepted but not yet returned are lost. The |
+|                | SRAM contents are not reset.                                                               |
++----------------+--------------------------------------------------------------------------------------------+
+|                | When the core leaves reset, the sweep unit clears all 5,120 words, every bank in parallel, |
+|                | one address a clock. The 512 clear writes and the drain of the bank pipeline take about    |
+|                | 516 clocks (6.3 us). STATUS.CLEARING reads 1 from the end of the reset until the last      |
+|                | clear write.                                                                               |
++----------------+--------------------------------------------------------------------------------------------+
+|                | During the reset and the clear ``rd_req_ready`` is low, and pixel beats are discarded      |
+|                | without being counted in DROPPED. The register port works normally during the clear.       |
++----------------+--------------------------------------------------------------------------------------------+
+|                | After the reset no sample is counted until a beat with a start flag (SOL or SOF) has been  |
+|                | accepted, whatever ENABLE is.                                                              |
++----------------+--------------------------------------------------------------------------------------------+
+|                | The ``ctl_clk`` front end keeps its state. ``ctl_ack`` cannot rise while the core is in    |
+|                | reset, and an acknowledge that is already high stays high.                                 |
++----------------+--------------------------------------------------------------------------------------------+
+| ``ctl_rst_n``  | The register port returns to idle with ``ctl_ack`` low. A write that the core has already  |
+|                | taken may still take effect, but never with other data. The core, the register values and  |
+|                | accumulation are not affected.                                                             |
++----------------+--------------------------------------------------------------------------------------------+
+
+With both resets asserted, both effects apply. The outcome for each port and for a register access
+that meets a reset is given in the Francolin-TRAC Interface document, section Requests that meet.
+
+Minimum reset length
+--------------------
+
+Each reset must be held low for at least 160 ns, which is four ``ctl_clk`` periods and more than 13
+``core_clk`` periods (160 / 12.12 = 13.2). Both clocks must run while it is held. The same length
+applies to ``core_rst_n`` and ``ctl_rst_n``, alone or together.
+
+The length is set by the register port, because it is the only logic that a reset must clear in both
+clocks. The handshake holds a request level in ``ctl_clk`` and a done level in ``core_clk``, and
+each side sees the other's level through a two-flop synchronizer. A synchronizer holds a stale level
+for two edges of its own clock, and up to one more period can pass before the first of those edges
+because the clocks are asynchronous, so flushing it takes three periods of its clock. When a reset
+drops the level on one side, the far side must see the drop, and the near side must then see the far
+side's answer, before the port may start a new access. That round trip is three ``core_clk`` periods
+(36.4 ns) and three ``ctl_clk`` periods (120 ns), 156.4 ns in all, which fits in 160 ns. The rest of
+the core is reset asynchronously and needs no clock edge. The two edges that each reset synchronizer
+adds after the release are margin and are not counted.
+
+Register port crossing
+----------------------
+
+The control port has a front end in ``ctl_clk`` and a back end in ``core_clk``. The front end is a
+state machine with three states.
+
+* IDLE. When ``ctl_req`` is high and the synchronized done level is low, ``ctl_write``,
+  ``ctl_addr`` and ``ctl_wdata`` are captured into launch registers and the request level is raised.
+  A new access is never started while the done level is still seen high.
+* BUSY. When the synchronized done level is high and the core is not in reset, ``ctl_rdata`` is
+  captured from the core's read-data register, ``ctl_ack`` is raised and the request level is
+  lowered.
+* ACK. When ``ctl_req`` is low, ``ctl_ack`` is lowered and the port returns to IDLE.
+
+In the core the request level passes a two-flop synchronizer. On the rising edge of the synchronized
+level the core performs the access once, either writing the register or capturing the read data into
+a held register. The done level is high while the access has been performed and the request is still
+high, and it falls when the synchronized request falls. The core reset state reaches ``ctl_clk``
+through its own synchronizer, asserted at once from ``core_rst_n`` and released after two
+``ctl_clk`` edges, and it holds the front end in BUSY. The launch registers are data registers
+without reset, so a control reset cannot change a write that the core is taking. An access takes
+about six ``ctl_clk`` periods.
+
+==============
+Front pipeline
+==============
+
+The front pipeline runs from the FIFO read to the router's launch register in six stages, which
+advance together in every clock in which the freeze is low. The freeze is the OR of the ten banks'
+registered freeze requests. It stops the FIFO read and all six stages through clock-gate enables.
+Bubbles, with the valid bit low, flow when the FIFO is empty. The registers of the path are listed
+below.
+
++------------+---------------------+------------------------------------------------------------------------+
+| Stage      | Unit                | Content                                                                |
++============+=====================+========================================================================+
+| Input      | ``trac_input``      | ``pix_valid`` and ``pix_data`` registered at the pins, then written to |
+|            |                     | the FIFO or dropped                                                    |
++------------+---------------------+------------------------------------------------------------------------+
+| S1         | ``trac_input``      | Beat read from the FIFO                                                |
++------------+---------------------+------------------------------------------------------------------------+
+| S2         | ``trac_convert``    | BT.709 matrix for both pixels, offset chroma Cb' and Cr'               |
++------------+---------------------+------------------------------------------------------------------------+
+| S3         | ``trac_convert``    | Ten gain products                                                      |
++------------+---------------------+------------------------------------------------------------------------+
+| S4         | ``trac_convert``    | Offset and clamp to ten bits                                           |
++------------+---------------------+------------------------------------------------------------------------+
+| S5         | ``trac_coordinate`` | Line position, column, levels and vectorscope cell, hit valid bits     |
++------------+---------------------+------------------------------------------------------------------------+
+| S6         | ``trac_router``     | Launch register driving the hit bus                                    |
++------------+---------------------+------------------------------------------------------------------------+
+| Bank input | ``trac_bank``       | Up to two hits for each bank                                           |
++------------+---------------------+------------------------------------------------------------------------+
+
+The input register and the bank input registers are outside the frozen stages. The bank input
+registers are clocked every cycle and load no hits while the freeze is high, so a hit held in S6
+through a freeze reaches its bank once.
+
+The matrix uses shift-add terms. The ten gain products are Y of each pixel, R, G and B of each
+pixel, Cb and Cr, and each gets one stage for the product and one for offset and clamp. The FIFO
+holds 32 beats of 44 bits. A beat that meets a full FIFO is dropped and counted, and only its start
+flags are carried to the next accepted beat. The exact drop rule, the arithmetic and the coordinate
+rules are given in the Francolin-TRAC Interface document.
+
+=====
+Banks
+=====
+
+Each bank holds 512 words of one plane and performs one read-modify-write a clock. Port 1 of the
+macro only reads and port 0 only writes, with every byte enabled, and both ports are clocked by
+``core_clk``.
+
+Merge and queue
+---------------
+
+The input register takes up to two hits a clock. Two hits to one word merge into one operation that
+carries an increment for each nibble, so two hits to one nibble add two. Hits to different words are
+two operations. The queue holds ``QUEUE_DEPTH`` entries, oldest first, each of a 9-bit address and
+eight 4-bit increments that saturate at 15. An operation to a word that already has a queued entry
+coalesces into it by a saturating add, unless that entry is the head that issues in the same clock.
+
+One operation issues a clock, chosen in this order:
+
+#. a sweep operation, when the sweep unit signals go for this bank's pair,
+#. the queue head,
+#. the first operation of the input register, when the queue is empty.
+
+Operations of the input register that do not issue enter the queue, coalescing where they can.
+Because the queue issues before the input register and a new operation coalesces into an older
+entry, the operations to one word issue in the order of their beats.
+
+Freeze request and sweep allow
+------------------------------
+
+The bank raises its freeze request, a register, when fewer than four queue entries are free. The
+freeze reaches the bank input registers one clock after the request, so two more loads of up to two
+operations each can arrive after the occupancy that raised it, and a sweep can take the issue slot
+in both of those clocks. Four entries are therefore kept free. At ``QUEUE_DEPTH`` 8 four entries
+absorb conflicts, and at 4 the design still counts correctly but freezes on every conflict.
+
+The bank's sweep allow, also a register, is high when fewer than two entries are queued and the
+freeze request is low. The sweep unit issues to a pair only when both banks allow it. A sweep
+therefore goes ahead of the queue only while the queue is short, and a bank whose occupancy asserts
+the freeze issues from its queue before any sweep, at every depth. Without the second condition, a
+depth of 4 raises the freeze at one entry while sweeps still win every slot, and continuous readout
+of one pair holds the freeze indefinitely.
+
+Read-modify-write loop
+----------------------
+
+Every operation passes the same three edges, listed below.
+
++----------+----------------------------------------------------------------------------------+
+| Edge     | Bank action                                                                      |
++==========+==================================================================================+
+| E1       | The operation issues and port 1 takes the read address. Forwarding selects are   |
+|          | decoded from registered addresses.                                               |
++----------+----------------------------------------------------------------------------------+
+| E2       | Read data, which arrives after the falling edge, is registered at once. The      |
+|          | forwarding selects are registered.                                               |
++----------+----------------------------------------------------------------------------------+
+| E2 to E3 | The modify step selects the newest copy of the word, then adds the increments    |
+|          | with saturation, decays the word (sweep) or sets it to zero (clear).             |
++----------+----------------------------------------------------------------------------------+
+| E3       | Port 0 writes the result. The write data is registered for forwarding. For a     |
+|          | sweep the old word, after forwarding, is registered as readout data with a valid |
+|          | bit.                                                                             |
++----------+----------------------------------------------------------------------------------+
+
+A read at edge E does not see the writes at E and E+1. The macro gives no defined result for a read
+of the word written at the same edge, and the simulation model returns inverted data there on
+purpose. The modify step therefore takes the newest of three copies: the write data registered at
+the operation's own E2, that registered at its E1, and the SRAM data. The loop is one cycle that
+feeds the next operation's modify step, so it cannot be pipelined. Decoding the forwarding selects a
+cycle early keeps the address compare out of it.
+
+As a result, a readout returns every operation issued to its word before its own issue edge, and its
+order against hits still queued or in the front pipeline is free. The interface gives the rule at
+the ports.
+
+==========
+Sweep unit
+==========
+
+The sweep unit serves the compositor's readout and clears the planes after a core reset.
+
+A request is loaded into the request register (edge E0) when ``rd_req_valid`` and ``rd_req_ready``
+are both high. It names one pair of banks and one address, or is out of range. Go for the pair is
+raised when the request register holds a request for it and both banks' registered sweep allow bits
+are high. Without contention, go is high in the cycle after E0, so the banks issue at E1. Decay mode
+comes from CONTROL.DECAY as it is when the request issues. The banks register the old words at E3,
+and the sweep unit loads its 64-bit output register at E4 with bank 2k in the low half and bank 2k+1
+in the high half. An out-of-range request makes no bank operation and returns a beat of zeros in its
+turn.
+
+An output buffer behind the output register keeps every beat while ``rd_ready`` is low. The sweep
+unit raises ``rd_req_ready`` only when the buffer can hold every request in flight plus a new one
+and no request waits for its pair, so backpressure never drops a beat.
+
+The clear walker runs when the core leaves reset. It raises go on every pair with clear operations
+at addresses 0 to 511, one a clock, and drops ``clearing`` once the last clear write has been made.
+``clearing`` drives STATUS.CLEARING, keeps ``rd_req_ready`` low, makes the pixel input discard
+beats, and stops hit generation in S5.
+
+===================
+Memory organization
+===================
+
+Each SRAM word holds eight 4-bit counts. The two pixels of a beat share a column, so a word holds
+eight consecutive levels of one column, and the two banks of a pair alternate with level bit 3. The
+two hits of a beat then share a word or fall in different banks of the pair, unless their levels
+differ by at least nine. In the vectorscope plane a word holds eight consecutive values of v for one
+u.
+
+The planes fill the ten macros exactly. The waveform plane holds 192 by 128 = 24,576 counts, which
+is 3,072 words in six banks. The vectorscope plane holds 128 by 128 = 16,384 counts, 2,048 words in
+four banks. The block holds 5,120 words in all. A readout beat is the two words at one address of
+banks 2k and 2k+1, that is 16 consecutive levels of one column, so the waveform plane reads out in
+1,536 beats and the vectorscope plane in 1,024. The map from cells to bank, word and nibble is given
+in the Francolin-TRAC Interface document, section Memory map.
+
+=========
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 4:1 strip at 45% utilization, counting cells, taps and SRAMs over the core. The
+SRAM is 683.1 by 416.5 um, 0.2845 mm² each and 2.845 mm² for ten. With about 0.5 mm² of standard
+cells after repair, the core needs (0.5 + 2.845) / 0.45 = 7.43 mm², and a 4:1 aspect gives a height
+of 1,363 um and a width of 5,452 um. The core is set at 5,450 by 1,365 um (7.44 mm²) and is fixed
+from the measured area at RTL freeze. The standard cells occupy about 11% of the area that the SRAMs
+leave free, so the width comes from the macros and not from routing.
+
+SRAM rows and channels
+----------------------
+
+Five SRAMs stand in a north row (orientation R0) and five in a south row (orientation MX), so the
+bottom edge of every macro, with all of port 0, faces a central logic spine. The bands from south to
+north are listed below.
+
++----------------+-------------+------------------------------------------------------------------------+
+| Band           | Height (um) | Content                                                                |
++================+=============+========================================================================+
+| South channel  | 50          | Port 1 read-data registers and address of the south macros, ECO        |
+|                |             | readout pins                                                           |
++----------------+-------------+------------------------------------------------------------------------+
+| South row (MX) | 416.5       | Odd banks 1, 3, 5, 7 and 9                                             |
++----------------+-------------+------------------------------------------------------------------------+
+| Spine          | 432         | Bank logic, hit bus, freeze path, sweep unit                           |
++----------------+-------------+------------------------------------------------------------------------+
+| North row (R0) | 416.5       | Even banks 0, 2, 4, 6 and 8                                            |
++----------------+-------------+------------------------------------------------------------------------+
+| North channel  | 50          | Port 1 read-data registers and address of the north macros             |
++----------------+-------------+------------------------------------------------------------------------+
+| Total          | 1,365       |                                                                        |
++----------------+-------------+------------------------------------------------------------------------+
+
+The pins of the macro, on all four edges in the R0 view of its LEF (met3 and met4), are listed
+below.
+
++--------+---------------------------------------------------------------------------------+
+| Edge   | Pins                                                                            |
++========+=================================================================================+
+| Bottom | ``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]``                 |
++--------+---------------------------------------------------------------------------------+
+| Left   | ``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``                                    |
++--------+---------------------------------------------------------------------------------+
+| Top    | ``dout1``, ``addr1[1:0]``, ``clk1``                                             |
++--------+---------------------------------------------------------------------------------+
+| Right  | ``addr1[6:2]`` (68 to 97 um from the bottom), ``csb1`` (396 um from the bottom) |
++--------+---------------------------------------------------------------------------------+
+
+The channel between each row and the core edge reaches ``dout1``, ``clk1``, ``addr1[1:0]`` and
+``csb1``. The read data is registered in that channel and buffered from there, because ``dout1``
+drives at most 27.6 fF. The read address reaches both sides of the macro through the channels
+between columns.
+
+Columns
+-------
+
+Columns 0 to 2 hold the waveform banks of segments 0 to 2, even bank north and odd bank south, and
+columns 3 and 4 hold the vectorscope banks. Column 4 is flush with the east core edge, the channels
+between columns are 330 um, and the west region takes the rest. The positions, in core coordinates
+from the west edge, are listed below.
+
++-------------+------------+-----------+------------------------------------------------------------------------+
+| Region      | x from     | x to (um) | Content                                                                |
+|             | (um)       |           |                                                                        |
++=============+============+===========+========================================================================+
+| West region | 0          | 714.5     | Input register and FIFO, conversion, coordinate, router launch,        |
+|             |            |           | register file, control port                                            |
++-------------+------------+-----------+------------------------------------------------------------------------+
+| Column 0    | 714.5      | 1,397.6   | Banks 0 and 1 (segment 0)                                              |
++-------------+------------+-----------+------------------------------------------------------------------------+
+| Channel     | 1,397.6    | 1,727.6   | Read address, bank logic                                               |
++-------------+------------+-----------+------------------------------------------------------------------------+
+| Column 1    | 1,727.6    | 2,410.7   | Banks 2 and 3 (segment 1)                                              |
++-------------+------------+-----------+------------------------------------------------------------------------+
+| Channel     | 2,410.7    | 2,740.7   | ECO readout pins below it on the south edge                            |
++-------------+------------+-----------+------------------------------------------------------------------------+
+| Column 2    | 2,740.7    | 3,423.8   | Banks 4 and 5 (segment 2)                                              |
++-------------+------------+-----------+------------------------------------------------------------------------+
+| Channel     | 3,423.8    | 3,753.8   | Read address, bank logic                                               |
++-------------+------------+-----------+------------------------------------------------------------------------+
+| Column 3    | 3,753.8    | 4,436.9   | Banks 6 and 7 (vectorscope, u below 64)                                |
++-------------+------------+-----------+------------------------------------------------------------------------+
+| Channel     | 4,436.9    | 4,766.9   | Read address, bank logic                                               |
++-------------+------------+-----------+------------------------------------------------------------------------+
+| Column 4    | 4,766.9    | 5,450.0   | Banks 8 and 9 (vectorscope, u from 64)                                 |
++-------------+------------+-----------+------------------------------------------------------------------------+
+
+The width adds up as 714.5 + 5 x 683.1 + 4 x 330 = 5,450 um. The floorplan script snaps each macro
+to the placement grid, so the positions move by less than one site. Each bank's logic is guided to
+its macro. The sweep unit sits in the spine at the middle of the strip (x about 2,725 um), so no
+readout wire is much longer than half the strip.
+
+Pins
+----
+
+Pins are placed on the sides listed below, next to the logic that registers them. The pin counts and
+spans are given in the Francolin-TRAC Integration Notes.
+
++----------------------------+--------------------------------------------------------------+
+| Interface                  | Side                                                         |
++============================+==============================================================+
+| Pixel input                | North edge, west end (over the west region)                  |
++----------------------------+--------------------------------------------------------------+
+| ``core_clk``               | North edge, middle (x about 2,725 um)                        |
++----------------------------+--------------------------------------------------------------+
+| Register port,             | West edge                                                    |
+| ``ctl_clk``, resets        |                                                              |
++----------------------------+--------------------------------------------------------------+
+| Scan                       | West edge                                                    |
++----------------------------+--------------------------------------------------------------+
+| Readout request and data   | East edge, or south edge at x about 2,400 to 2,720 um in the |
+|                            | ECO revision                                                 |
++----------------------------+--------------------------------------------------------------+
+
+The ECO pin site lies below the channel between columns 1 and 2, in the west half of the strip. The
+base revision places no pin on the south edge and keeps the site open, so the ECO moves no other
+pin. Signals route on met1 to met4, and the power grid uses met4 and met5.
+
+==============================
+Power, clock and scan plans
+==============================
+
+Power
+-----
+
+The supply nets are VPWR and VGND, and the SRAMs' vccd1 and vssd1 are joined to them. The grid has
+met1 rails along the standard-cell rows, met4 straps over the standard cells, and met5 straps across
+the whole strip that land on the met4 power rings at both ends of every SRAM. The block's power pins
+are the met5 straps. The static drop must stay within 3% of 1.60 V, 48 mV, on each rail, with each
+SRAM taken at 5 mW (50 mW and about 31 mA for ten) and the standard cells at the activity of the
+workload run.
+
+Clock
+-----
+
+``core_clk`` enters at the middle of the north edge. Its tree reaches about 9,000 registers and the
+20 SRAM clock pins (``clk0`` on the left edge and ``clk1`` on the top edge of each macro), and the
+SRAM pins are balanced against the registers. The farthest sinks lie about 4.1 mm from the root
+(2,725 um along the strip and 1,365 um across it). Clock gates are sky130_fd_sc_hd__sdlclkp cells
+behind ``trac_clock_gate``, with the test enable on ``scan_en``. ``ctl_clk`` enters on the west edge
+and reaches only the control port's front end.
+
+Scan
+----
+
+Full scan uses eight chains, stitched by location after global placement. A chain never crosses a
+clock domain, so the ``ctl_clk`` registers form one chain and the ``core_clk`` registers the other
+seven, about 1,300 registers each. One load at the 40 ns shift period then takes about 52 us. The
+SRAMs and the clock-gate latches are not in the chains. In shift mode ``scan_en`` makes every clock
+gate pass its clock, and ``scan_mode`` bypasses the reset synchronizers so that the resets are
+driven from the pins. Until stitching, ``scan_out`` is tied low in the RTL.
+
+=======
+Budgets
+=======
+
+The main budgets and their margins are listed below and derived in the subsections that follow.
+
++--------------------+----------------------------+--------------------------------------+--------------------------------+
+| Item               | Target                     | Design                               | Margin                         |
++====================+============================+======================================+================================+
+| Throughput         | 148.5 Mpixel/s (1080p60)   | 165 Mpixel/s at one beat a clock     | Freeze in up to 10% of clocks  |
++--------------------+----------------------------+--------------------------------------+--------------------------------+
+| Line timing        | 1,222 clocks a line        | 960 beats in 1,066 clocks, 156       | About 35 frozen clocks in a    |
+|                    |                            | clocks of blanking                   | row                            |
++--------------------+----------------------------+--------------------------------------+--------------------------------+
+| Pixel input        | 4.85 ns input delay        | Input register at the pins           | 6.91 ns inside                 |
++--------------------+----------------------------+--------------------------------------+--------------------------------+
+| Readout ports      | 4.85 ns in and out         | Registers in the sweep unit, about   | 6.91 ns each way               |
+|                    |                            | 2.9 mm of route                      |                                |
++--------------------+----------------------------+--------------------------------------+--------------------------------+
+| Readout ports, ECO | 6.06 ns in, 6.67 ns out    | Same registers, about 0.8 mm of      | 5.70 ns in, 5.09 ns out        |
+|                    |                            | route                                |                                |
++--------------------+----------------------------+--------------------------------------+--------------------------------+
+| Register port      | 18 ns in and out           | Registers at the west edge           | 21.64 ns each way              |
++--------------------+----------------------------+--------------------------------------+--------------------------------+
+| Hit bus and freeze | One cycle across about 4.8 | Register to register                 | About 3 ns of wire in 11.76 ns |
+|                    | mm                         |                                      |                                |
++--------------------+----------------------------+--------------------------------------+--------------------------------+
+| Bank modify loop   | One cycle                  | Forwarding selects decoded a cycle   | About 10 ns estimated in 11.76 |
+|                    |                            | early                                | ns                             |
++--------------------+----------------------------+--------------------------------------+--------------------------------+
+| Readout latency    | 6 cycles                   | 5 cycles at the interface            | 1 cycle                        |
++--------------------+----------------------------+--------------------------------------+--------------------------------+
+| IR drop            | 3% per rail (48 mV)        | Grid fed from the met5 straps        | Measured at sign-off           |
++--------------------+----------------------------+--------------------------------------+--------------------------------+
+| Cells              | About 36,000               | 35,400 at ``QUEUE_DEPTH`` 8          | Set at first synthesis         |
++--------------------+----------------------------+--------------------------------------+--------------------------------+
+
+Throughput
+----------
+
+Two pixels a clock at 82.5 MHz give 165 Mpixel/s. 1080p60 carries 2,200 by 1,125 pixels a frame at
+60 frames a second, 148.5 Mpixel/s, which is 90% of that capacity. The capacity run therefore passes
+while the front pipeline is frozen in no more than 10% of its clocks. The pipeline freezes only when
+a bank's queue is nearly full, which needs more hits in different words of one bank than the bank
+can issue, or sweeps that take its issue slot.
+
+Line timing
+-----------
+
+A 1080p60 line lasts 2,200 / 148.5 MHz = 14.81 us, which is 1,222 core clocks. Its 1,920 active
+pixels are 960 beats, which arrive over 1,066 clocks, nine beats in every ten clocks, and are
+followed by 156 clocks of blanking. During the active part each frozen clock adds 0.9 beat to the
+FIFO and each running clock removes 0.1, so an empty FIFO fills after about 35 frozen clocks in a
+row (32 / 0.9). Over any window of W clocks with F of them frozen, the FIFO overflows only when F
+exceeds 32 + 0.1 W. When nothing freezes, the blanking empties a full FIFO with 124 clocks to spare,
+so each line starts with an empty FIFO.
+
+Port budgets
+------------
+
+The time left inside the block is the period less the external delay and the 0.36 ns setup
+uncertainty. This gives 12.12 - 4.85 - 0.36 = 6.91 ns for the pixel input and for each direction of
+the base readout ports. The ECO leaves 5.70 ns for the readout inputs and 5.09 ns for the outputs,
+and 21.64 ns remain on the register port. At a repeated-wire delay of about 0.6 ns per mm at ss (3
+ns over the 4.8 mm hit bus), the base readout route of about 2.9 mm takes about 1.8 ns and the ECO
+route of about 0.8 mm about 0.5 ns. The output budgets also carry the clock insertion delay to the
+sweep unit's output register.
+
+Hit bus and freeze
+------------------
+
+The launch register at the east side of the west region drives hits to the bank input registers of
+column 4, about 4.8 mm away, in one cycle. At ss this is about 3 ns of repeated wire out of 11.76
+ns. The freeze path spans the same distance from the occupancy registers of any bank to the
+clock-gate enables of the front pipeline and to the valid bits of every bank input register, with
+one gate after the OR.
+
+Modify loop
+-----------
+
+The modify step has 12.12 - 0.36 = 11.76 ns. It contains the forwarding select of three copies,
+eight 4-bit saturating adds, the decay and clear options and the write-data mux to port 0. The first
+Liberty estimate at ss put it at about 10 ns with the address compare inside the loop. The compare
+is now decoded in the issue stage from registered addresses and registered at E2, which leaves about
+1.8 ns of margin before that saving. Placed timing of the loop is reported with the trial netlist.
+
+Readout latency
+---------------
+
+A request accepted at E0 has its beat in the output register at E4, and the compositor takes it at
+E5. The latency at the interface is five cycles against the bound of six, and neither revision may
+add a stage. The edge table is given in the Francolin-TRAC Interface document, section Readout
+latency.
+
+IR drop
+-------
+
+The limit is 3% of 1.60 V, 48 mV, on each rail, measured from the block's met5 pins. The SRAMs draw
+about 31 mA at 5 mW each. The standard-cell current comes from the workload run's activity. The chip
+top's own drop to those pins adds to the block's, so the top budgets it separately.
+
+Queue depth and size
+--------------------
+
+``QUEUE_DEPTH`` is set at the first synthesis to the value within 4 to 16 that brings the block
+nearest the planned size, and that value must also pass the capacity run. Each entry holds a 9-bit
+address and eight 4-bit increments, 41 bits, so a step of four entries moves 164 flip-flops in each
+bank and 1,640 over the ten banks, before the coalescing compares and adders. The planned cells by
+unit are listed below. The synthesized figures are filled from the first synthesis run.
+
++--------------------------------+---------------+-------------------+
+| Unit                           | Planned cells | Synthesized cells |
++================================+===============+===================+
+| ``trac_input``                 | 3,000         |                   |
++--------------------------------+---------------+-------------------+
+| ``trac_convert``               | 5,000         |                   |
++--------------------------------+---------------+-------------------+
+| ``trac_coordinate``            | 800           |                   |
++--------------------------------+---------------+-------------------+
+| ``trac_router``                | 600           |                   |
++--------------------------------+---------------+-------------------+
+| ``trac_bank`` (ten)            | 23,000        |                   |
++--------------------------------+---------------+-------------------+
+| ``trac_sweep``                 | 1,500         |                   |
++--------------------------------+---------------+-------------------+
+| ``trac_registers``,            | 1,500         |                   |
+| ``trac_control_port``          |               |                   |
++--------------------------------+---------------+-------------------+
+| Total                          | 35,400        |                   |
++--------------------------------+---------------+-------------------+
+
+The chosen depth and its capacity figure are recorded in the next table, also from the first
+synthesis run.
+
++--------------------------------+----------------+-----------------+
+| Item                           | Planned        | First synthesis |
++================================+================+=================+
+| ``QUEUE_DEPTH``                | 8              |                 |
++--------------------------------+----------------+-----------------+
+| ``FIGURE mpixel_per_s``        | At least 148.5 |                 |
+| (capacity run)                 |                |                 |
++--------------------------------+----------------+-----------------+
+
+============
+Verification
+============
+
+The specification and a Python reference model come before the RTL. The model applies the conversion
+bit exactly, generates the same hits and keeps both planes. The top-level testbench is self-checking
+and is written from this specification and the Francolin-TRAC Interface document, independently of
+the RTL. Each unit also has its own bench (Verilator) with the behavioural models of the SRAM and
+the clock gate, and the bank's bench runs at ``QUEUE_DEPTH`` 4, 8 and 16.
+
+Figures
+-------
+
+Two runs of the top-level testbench print the figures that the sign-off goals read. They are defined
+below.
+
++-----------------------------+----------+------------------------------------------------------------------------+----------------+
+| Figure                      | Run      | Definition                                                             | Goal           |
++=============================+==========+========================================================================+================+
+| ``FIGURE mpixel_per_s X``   | capacity | X = 165 x (offered - dropped) / offered, where offered is the 34,560   | At least 148.5 |
+|                             |          | beats of 36 lines sent back to back, a beat every clock with no        |                |
+|                             |          | blanking, and dropped is DROPPED read through the register port after  |                |
+|                             |          | the last beat                                                          |                |
++-----------------------------+----------+------------------------------------------------------------------------+----------------+
+| ``FIGURE fifo_overflows N`` | workload | N is DROPPED read through the register port after the last of 36 lines | 0              |
+|                             |          | at 1080p60 line timing                                                 |                |
++-----------------------------+----------+------------------------------------------------------------------------+----------------+
+
+The workload run sends 36 lines of 1,222 clocks, each with 960 active beats spread over 1,066 clocks
+as nine beats in ten clocks followed by blanking. Twelve lines each carry colour bars, ramps and
+synthetic camera content from a seeded generator of the project's own. Parade mode and the
+vectorscope are on, and the compositor requests a readout beat on every clock. The run also prints
+the peak FIFO occupancy from FIFO_PEAK, and its activity is used for power. The capacity run sends
+the same 36 lines with the same settings, back to back. The 32 beats that the FIFO can hold at the
+end bias its figure by under 0.1% (32 / 34,560).
+
+Runs
+----
+
+The testbench has the runs listed below. Directed runs keep every count below 15, so that saturation
+cannot hide a lost hit. In every run, both planes are compared exactly with the model after the
+pipeline drains with the sweep stopped. While the sweep runs, each readout beat is checked against
+the order rule of the Francolin-TRAC Interface document.
+
++--------------------+----------------------------------------------------------+----------------------------------------------+
+| Run                | Stimulus                                                 | Covers                                       |
++====================+==========================================================+==============================================+
+| workload           | 1080p60 line timing, 36 lines, readout on every clock    | No FIFO overflow, order rule under load,     |
+|                    |                                                          | power activity                               |
++--------------------+----------------------------------------------------------+----------------------------------------------+
+| capacity           | The same lines, one beat every clock                     | Throughput figure at the chosen depth        |
++--------------------+----------------------------------------------------------+----------------------------------------------+
+| hit order          | Two hits to one word and to one nibble in a clock, three | Merge, coalescing, forwarding from both      |
+|                    | operations in a row to one word, a sweep between hits to | writes in flight, order rule                 |
+|                    | one word, two readouts of one word back to back          |                                              |
++--------------------+----------------------------------------------------------+----------------------------------------------+
+| pair readout       | Readout of one pair back to back over colour bars, then  | Sweep allow, queue priority under freeze, no |
+|                    | continuous readout of one pair                           | overflow                                     |
++--------------------+----------------------------------------------------------+----------------------------------------------+
+| freeze             | Freeze raised by one bank while other banks hold hits in | No hit presented twice                       |
+|                    | their input registers                                    |                                              |
++--------------------+----------------------------------------------------------+----------------------------------------------+
+| overflow           | FIFO full over line-boundary beats, a write to DROPPED   | Start flags carried, end flags discarded,    |
+|                    | in the clock of a drop                                   | DROPPED and FIFO_PEAK rules                  |
++--------------------+----------------------------------------------------------+----------------------------------------------+
+| core reset         | Core reset alone in mid-traffic at 160 ns, a pixel beat, | Clear, port blocking, start-flag rule after  |
+|                    | a readout request and a register write in the first      | reset                                        |
+|                    | cycle after the reset and after the clear, ENABLE        |                                              |
+|                    | written during the clear                                 |                                              |
++--------------------+----------------------------------------------------------+----------------------------------------------+
+| register port      | Each reset alone and both together at 160 ns, asserted   | ``ctl_ack`` rules, no repeated write, no     |
+| resets             | in each ``ctl_clk`` cycle of a read and of a write, from | other data                                   |
+|                    | a random point in traffic                                |                                              |
++--------------------+----------------------------------------------------------+----------------------------------------------+
+| readout latency    | Uncontended requests to both planes, ``rd_ready`` held   | Five-cycle latency, word layout, no lost     |
+|                    | low at random, out-of-range indexes                      | beat, zeros in order                         |
++--------------------+----------------------------------------------------------+----------------------------------------------+
+| conversion         | Matrix, gain and offset corners, clamps, luma, parade    | Bit-exact arithmetic, coordinate rules,      |
+|                    | and vectorscope maps, every register                     | register map and defaults                    |
++--------------------+----------------------------------------------------------+----------------------------------------------+
+
+Model checking
+--------------
+
+The bank pipeline, whose state a pipeline reads and later writes, is model-checked cycle by cycle
+with Murphi (rumur, run by ``make model``). The model holds the issue priority, the queue with
+coalescing, the forwarding from both writes in flight, the sweep allow and the freeze request
+exactly as stated in section `Banks`_, for one bank pair at the smallest size at which operations
+collide. It checks that every hit is counted once, that readouts follow the order rule, and that
+neither the freeze nor a waiting sweep can last indefinitely once hits stop. Each counterexample
+becomes a directed test.
+
+Other checks
+------------
+
+A scan shift simulation passes a pattern through every chain of the netlist. A short four-state
+simulation (Icarus) checks that no control output is unknown after reset. A check in CI holds the
+placed design to the floorplan and scan targets (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers). The installed ``signoff`` command covers the testbench on
+RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, timing in both modes,
+layout, power grid and IR drop. The uncontended readout latency is measured by the readout latency
+run in both revisions.
