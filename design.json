@@ -25,12 +25,14 @@
   "more_resets": [{"port": "ctl_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "trac_tb",
-    "files": ["tb/trac_tb.sv"],
-    "inc": [],
-    "data": [],
+    "files": ["tb/trac_tb_pkg.sv", "tb/trac_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=workload", "+test=capacity", "+test=luma", "+test=readout", "+test=hazards",
+                 "+test=overflow", "+test=reset_core", "+test=reset_ctl", "+test=reset_handshake",
+                 "+test=reset_random +seed=1", "+test=reset_random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/trac_model.py",

@@ -1,19 +1,131 @@
+// -----------------------------------------------------------------------------
+// trac_tb.sv
+// Top-level testbench of the trace accumulator
+// -----------------------------------------------------------------------------
+
 `timescale 1ns / 1ps
+
 module trac_tb;
-  logic core_clk = 0, ctl_clk = 0, core_rst_n = 0, ctl_rst_n = 0;
-  real period_ns = 12.12;
+
+  import trac_tb_pkg::*;
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        ctl_clk;
+  logic        ctl_rst_n;
+  logic        pix_valid;
+  logic [43:0] pix_data;
+  logic        rd_req_valid;
+  logic        rd_req_ready;
+  logic        rd_req_plane;
+  logic [10:0] rd_req_index;
+  logic        rd_valid;
+  logic        rd_ready;
+  logic [63:0] rd_data;
+  logic        ctl_req;
+  logic        ctl_ack;
+  logic        ctl_write;
+  logic [7:0]  ctl_addr;
+  logic [31:0] ctl_wdata;
+  logic [31:0] ctl_rdata;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  trac dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .ctl_clk      (ctl_clk),
+    .ctl_rst_n    (ctl_rst_n),
+    .pix_valid    (pix_valid),
+    .pix_data     (pix_data),
+    .rd_req_valid (rd_req_valid),
+    .rd_req_ready (rd_req_ready),
+    .rd_req_plane (rd_req_plane),
+    .rd_req_index (rd_req_index),
+    .rd_valid     (rd_valid),
+    .rd_ready     (rd_ready),
+    .rd_data      (rd_data),
+    .ctl_req      (ctl_req),
+    .ctl_ack      (ctl_ack),
+    .ctl_write    (ctl_write),
+    .ctl_addr     (ctl_addr),
+    .ctl_wdata    (ctl_wdata),
+    .ctl_rdata    (ctl_rdata),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  `include "trac_tb_ports.svh"
+  `include "trac_tb_tests.svh"
+
+  // ===========================================================================
+  // Run selection
+  // ===========================================================================
+
   initial begin
-    if ($value$plusargs("period_ns=%f", period_ns)) ;
+    string test;
+    int    seed;
+    real   watchdog_us;
+
+    init_bench();
+    core_rst_n   = 1;
+    ctl_rst_n    = 1;
+    pix_valid    = 0;
+    pix_data     = '0;
+    rd_req_valid = 0;
+    rd_req_plane = 0;
+    rd_req_index = '0;
+    rd_ready     = 1;
+    ctl_req      = 0;
+    ctl_write    = 0;
+    ctl_addr     = '0;
+    ctl_wdata    = '0;
+    scan_en      = 0;
+    scan_mode    = 0;
+    scan_in      = '0;
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    end
+    test_name = test;
+    load_cases();
+    check_scoreboard();
+
+    // Resets are released high at time 0 and asserted after 2 ns, so that
+    // their falling edges reach every flop
+    #2;
+    fork
+      begin
+        watchdog_us = test == "reset_random" ? 1600.0 : 1000.0;
+        #(watchdog_us * 1000.0);
+        fail("watchdog expired");
+      end
+    join_none
+
+    case (test)
+      "workload":        test_workload();
+      "capacity":        test_capacity();
+      "luma":            test_luma();
+      "readout":         test_readout();
+      "hazards":         test_hazards();
+      "overflow":        test_overflow();
+      "reset_core":      test_reset_core();
+      "reset_ctl":       test_reset_ctl();
+      "reset_handshake": test_reset_handshake();
+      "reset_random":    test_reset_random();
+      default:           fail($sformatf("unknown test %s", test));
+    endcase
   end
-  always #(period_ns/2) core_clk = ~core_clk;
-  always #20 ctl_clk = ~ctl_clk;
-  logic [7:0] scan_out; logic rd_req_ready, rd_valid, ctl_ack; logic [63:0] rd_data; logic [31:0] ctl_rdata;
-  trac dut (.core_clk, .core_rst_n, .ctl_clk, .ctl_rst_n, .pix_valid(1'b0), .pix_data('0),
-    .rd_req_valid(1'b0), .rd_req_ready, .rd_req_plane(1'b0), .rd_req_index('0), .rd_valid, .rd_ready(1'b1), .rd_data,
-    .ctl_req(1'b0), .ctl_ack, .ctl_write(1'b0), .ctl_addr('0), .ctl_wdata('0), .ctl_rdata,
-    .scan_en(1'b0), .scan_mode(1'b0), .scan_in('0), .scan_out);
-  initial begin
-    #200 core_rst_n = 1; ctl_rst_n = 1;
-    #1000 $display("BENCH PASS"); $finish;
-  end
+
 endmodule
