@@ -7,13 +7,16 @@ SHELL  := /bin/bash
 BUILD  := build
 export TMPDIR := /tmp
 
-.PHONY: all test units model flow signoff clean
+.PHONY: all test ci units model flow signoff clean bench function
 
 all: test
 
 include tb/units.mk
 include model/model.mk
+include tests/cases/cases.mk
 include flow/flow.mk
+-include scripts/scan.mk
+-include scripts/checks.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -21,6 +24,16 @@ include flow/flow.mk
 
 bench:
 	signoff run signoff/trac.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+function:
+	signoff run signoff/trac.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Function checks, then the flow through global placement and its early sign-off
+ci: units cases-check function place-gp flow-check-gp flow-early-gp
 
 clean:
 	rm -rf $(BUILD)/*

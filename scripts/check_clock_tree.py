@@ -1,0 +1,295 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_clock_tree.py
+# Core clock insertion delay, skew and slew
+# -----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import shutil
+import statistics
+import subprocess
+import sys
+import time
+
+ROOT        = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+RESULTS     = os.path.join(ROOT, "build/flow/results/sky130hd/trac/base")
+VIEWS       = os.path.join(ROOT, "build/flow/views")
+SDC         = os.path.join(ROOT, "flow/trac_func.sdc")
+CELL_LIBS   = "sky130A/libs.ref/sky130_fd_sc_hd/lib"
+SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
+SRAM_LIB    = f"{SRAM_MASTER}_TT_1p8V_25C.lib"
+SRAM_PINS   = 20
+CLOCK       = "core_clk"
+LIMIT       = 0.5              # SRAM clock pin from the register mean, ns
+
+# The flow's corners
+CORNERS = {
+    "slow": "sky130_fd_sc_hd__ss_100C_1v60.lib",
+    "fast": "sky130_fd_sc_hd__ff_n40C_1v95.lib",
+}
+
+# Each corner runs in its own session, so that a pin's arrival and slew are
+# that corner's. The walk starts at the clock port and passes buffers,
+# inverters and clock gates. Every other pin that it reaches is a sink.
+MEASURE = """define_corners {corner}
+read_liberty -corner {corner} {cell_lib}
+read_liberty -corner {corner} {sram_lib}
+read_db {odb}
+set ::clock_tree_built 1
+read_sdc {sdc}
+{parasitics}
+
+set block  [ord::get_db_block]
+set period [get_property [get_clocks {clock}] period]
+puts "period $period"
+foreach inst [$block getInsts] {{
+  if {{[[$inst getMaster] getName] eq "{sram}"}} {{
+    puts "macro [$inst getName]"
+  }}
+}}
+
+set registers {{}}
+foreach pin [all_registers -clock_pins] {{
+  dict set registers [get_full_name $pin] 1
+}}
+
+# Clock network
+set port  [$block findBTerm {clock}]
+set nets  [list [list [get_nets [[$port getNet] getName]] 0]]
+set seen  {{}}
+set stages 0
+set gates 0
+while {{[llength $nets]}} {{
+  set next {{}}
+  foreach item $nets {{
+    lassign $item net inverted
+    foreach pin [get_pins -of_objects $net] {{
+      set name [get_full_name $pin]
+      if {{[dict exists $seen $name]}} continue
+      dict set seen $name 1
+      puts "pin $name [get_property $pin slew_max]"
+      if {{[get_property $pin direction] ne "input"}} continue
+
+      set cell   [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set lib    [get_lib_cells -of_objects $cell]
+      set terminal [get_property $pin lib_pin_name]
+      set follow 0
+      set flipped $inverted
+      if {{$master ne "{sram}" && ([get_property $lib is_buffer] || [get_property $lib is_inverter])}} {{
+        incr stages
+        set follow 1
+        set flipped [expr {{$inverted ^ [get_property $lib is_inverter]}}]
+      }} elseif {{[regexp {{dlclkp}} $master] && $terminal eq "CLK"}} {{
+        incr gates
+        set follow 1
+      }}
+      if {{$follow}} {{
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {{
+          set output_net [get_nets -quiet -of_objects $output]
+          if {{$output_net ne ""}} {{
+            lappend next [list $output_net $flipped]
+          }}
+        }}
+        continue
+      }}
+
+      # Sinks: the edge that clocks the pin, and the source edge behind it
+      if {{$master eq "{sram}"}} {{
+        set kind sram
+      }} elseif {{[dict exists $registers $name]}} {{
+        set kind register
+      }} else {{
+        set kind other
+      }}
+      set edge   [expr {{$terminal eq "CLK_N" ? "fall" : "rise"}}]
+      set source [expr {{($edge eq "fall") ^ $inverted ? $period / 2.0 : 0.0}}]
+      puts "sink $kind $name [get_property $pin arrival_min_$edge] [get_property $pin arrival_max_$edge] $source"
+    }}
+  }}
+  set nets $next
+}}
+puts "tree $stages $gates"
+puts "end"
+"""
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    sys.exit(1)
+
+
+def clock_path_limit(sdc):
+    """Smallest clock-path transition limit that the SDC sets, or None."""
+    limits = []
+    for line in open(sdc):
+        line = line.split("#")[0]
+        if "set_max_transition" not in line or "-clock_path" not in line:
+            continue
+        words = [word for word in line.split() if not word.startswith("-")]
+        try:
+            limits.append(float(words[1]))
+        except (IndexError, ValueError):
+            fail(f"{sdc}: can't read the limit in '{line.strip()}'")
+    return min(limits) if limits else None
+
+
+def layer_rc(path, corner):
+    """Wire and layer resistance of one corner from the flow's view."""
+    lines = [line for line in open(path) if re.search(rf"-corner\s+{corner}\b", line)]
+    if not any(line.startswith("set_wire_rc") for line in lines):
+        fail(f"{path} sets no wire resistance for the {corner} corner")
+    return "".join(lines) + "estimate_parasitics -placement\n"
+
+
+def read_corner(log, corner):
+    """Sinks, tree pins and counts from one corner's session."""
+    period = re.search(r"^period ([0-9.]+)$", log, re.M)
+    tree = re.search(r"^tree (\d+) (\d+)$", log, re.M)
+    if not (period and tree and re.search(r"^end$", log, re.M)):
+        fail(f"the {corner} session stopped before the end of its report")
+    period = float(period.group(1))
+    macros = re.findall(r"^macro (\S+)$", log, re.M)
+    stages, gates = map(int, tree.groups())
+    sinks = {"register": {}, "sram": {}, "other": {}}
+    # Insertion delay midway between the early and late arrival, clear of the derates
+    for kind, name, early, late, source in re.findall(r"^sink (\S+) (\S+) (\S+) (\S+) (\S+)$", log, re.M):
+        try:
+            sinks[kind][name] = (float(early) + float(late)) / 2 - float(source)
+        except ValueError:
+            fail(f"{corner}: no clock arrival at {name} ({early}, {late})")
+    slews = {}
+    for name, slew in re.findall(r"^pin (\S+) (\S+)$", log, re.M):
+        try:
+            slews[name] = float(slew)
+        except ValueError:
+            fail(f"{corner}: no slew at {name} ({slew})")
+    return period, macros, stages, gates, sinks, slews
+
+
+def spread(values):
+    return min(values), statistics.fmean(values), max(values)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Core clock insertion delay, skew and slew")
+    parser.add_argument("--odb", default=os.path.join(RESULTS, "6_final.odb"), help="database after the clock tree")
+    parser.add_argument("--spef", help="extracted parasitics (default: beside the database, where present)")
+    parser.add_argument("--sdc", default=SDC)
+    parser.add_argument("--views", default=VIEWS, help="the flow's SRAM Liberty and layer resistance")
+    parser.add_argument("--limit", type=float, default=LIMIT, help="SRAM offset from the register mean, ns")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build/checks/clock_tree"))
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+
+    start = time.time()
+    pdk_root = os.environ.get("PDK_ROOT")
+    if not pdk_root:
+        fail("PDK_ROOT is not set")
+    if shutil.which("openroad") is None:
+        fail("openroad is not installed")
+    spef = args.spef
+    if spef is None and os.path.isfile(os.path.splitext(args.odb)[0] + ".spef"):
+        spef = os.path.splitext(args.odb)[0] + ".spef"
+    sram_lib = os.path.join(args.views, SRAM_LIB)
+    rc_view = os.path.join(args.views, "layer_rc.tcl")
+    needed = [args.odb, args.sdc, sram_lib] + [os.path.join(pdk_root, CELL_LIBS, lib) for lib in CORNERS.values()]
+    needed.append(spef if spef else rc_view)
+    for path in needed:
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+    limit = clock_path_limit(args.sdc)
+    os.makedirs(args.build, exist_ok=True)
+
+    # =========================================================================
+    # One session for each corner
+    # =========================================================================
+
+    sessions = {}
+    for corner, cell_lib in CORNERS.items():
+        parasitics = f"read_spef {os.path.abspath(spef)}\n" if spef else layer_rc(rc_view, corner)
+        script = os.path.join(args.build, f"{corner}.tcl")
+        with open(script, "w") as out:
+            out.write(MEASURE.format(corner=corner, cell_lib=os.path.join(pdk_root, CELL_LIBS, cell_lib),
+                                     sram_lib=os.path.abspath(sram_lib), odb=os.path.abspath(args.odb),
+                                     sdc=os.path.abspath(args.sdc), parasitics=parasitics, clock=CLOCK,
+                                     sram=SRAM_MASTER))
+        log = open(os.path.join(args.build, f"{corner}.log"), "w")
+        sessions[corner] = (subprocess.Popen(["openroad", "-no_splash", "-exit", script], stdout=log,
+                                             stderr=subprocess.STDOUT, cwd=ROOT), log)
+    for corner, (process, log) in sessions.items():
+        try:
+            process.wait(timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            fail(f"the {corner} session ran over {args.timeout} s")
+        log.close()
+        if process.returncode != 0:
+            fail(f"the {corner} session exited with {process.returncode} (log {args.build}/{corner}.log)")
+
+    # =========================================================================
+    # Figures
+    # =========================================================================
+
+    print(f"database             {args.odb}")
+    print(f"parasitics           {spef if spef else 'estimated from placement, ' + rc_view}")
+    failures = []
+    for corner in CORNERS:
+        log = open(os.path.join(args.build, f"{corner}.log")).read()
+        period, macros, stages, gates, sinks, slews = read_corner(log, corner)
+        registers = list(sinks["register"].values())
+        srams = sinks["sram"]
+        label = f"{corner:<21}"
+
+        print(f"{label}{stages} buffers and inverters, {gates} clock gates, {len(registers)} registers, "
+              f"{len(srams)} SRAM clock pins, {len(sinks['other'])} other sinks")
+        if not stages:
+            failures.append(f"{corner}: {CLOCK} reaches its sinks through no buffer, so the tree is not built")
+        if not registers:
+            failures.append(f"{corner}: {CLOCK} reaches no register")
+            continue
+        if len(macros) * 2 != SRAM_PINS or len(srams) != SRAM_PINS:
+            failures.append(f"{corner}: {len(srams)} SRAM clock pins reached in {len(macros)} SRAMs, "
+                            f"{SRAM_PINS} expected")
+        if not srams:
+            continue
+
+        low, mean, high = spread(registers)
+        print(f"{label}registers insertion {low:.3f} min, {mean:.3f} mean, {high:.3f} max ns, "
+              f"skew {high - low:.3f} ns")
+        sram_low, sram_mean, sram_high = spread(list(srams.values()))
+        print(f"{label}SRAMs insertion {sram_low:.3f} min, {sram_mean:.3f} mean, {sram_high:.3f} max ns, "
+              f"skew {sram_high - sram_low:.3f} ns")
+        every = registers + list(srams.values())
+        print(f"{label}all sinks skew {max(every) - min(every):.3f} ns")
+        worst = max(srams, key=lambda name: abs(srams[name] - mean))
+        offset = srams[worst] - mean
+        print(f"{label}SRAM offset {offset:+.3f} ns from the register mean at {worst}, "
+              f"limit {args.limit:.3f} ns ({100 * args.limit / period:.1f}% of {period:.2f} ns)")
+        if abs(offset) > args.limit:
+            failures.append(f"{corner}: {worst} is {offset:+.3f} ns from the register mean, over {args.limit:.3f} ns")
+
+        slowest = max(slews, key=slews.get)
+        if limit is None:
+            print(f"{label}clock slew {slews[slowest]:.3f} ns largest at {slowest}, "
+                  f"no clock-path limit in the SDC")
+        else:
+            over = [name for name, slew in slews.items() if slew > limit]
+            print(f"{label}clock slew {slews[slowest]:.3f} ns largest at {slowest}, {len(over)} of {len(slews)} "
+                  f"pins over the SDC's clock-path limit of {limit:.3f} ns")
+            if over:
+                failures.append(f"{corner}: {len(over)} clock pins over {limit:.3f} ns, {slews[slowest]:.3f} ns "
+                                f"at {slowest}")
+
+    print(f"run time             {time.time() - start:.0f} s")
+    for failure in failures:
+        print(f"FAIL  {failure}")
+    if failures:
+        sys.exit(1)
+    print(f"PASS  SRAM clock pins within {args.limit:.3f} ns of the register mean at every corner")
+
+
+if __name__ == "__main__":
+    main()
