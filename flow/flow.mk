@@ -1,1 +1,89 @@
-# flow (filled in by the flow work)
+# -----------------------------------------------------------------------------
+# flow.mk
+# Physical flow targets of the trace accumulator
+# -----------------------------------------------------------------------------
+
+FLOW_WORK    := $(abspath $(BUILD))/flow
+FLOW_VARIANT ?= base
+FLOW_CORES   ?= 8
+FLOW_DESIGN  ?= $(CURDIR)/design.json
+FLOW_RESULTS  = $(FLOW_WORK)/results/sky130hd/trac/$(FLOW_VARIANT)
+FLOW_REPORTS  = $(FLOW_WORK)/reports/sky130hd/trac/$(FLOW_VARIANT)
+FLOW_LOGS     = $(FLOW_WORK)/logs/sky130hd/trac/$(FLOW_VARIANT)
+
+# NUM_CORES is pinned so that a run repeats
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_CORES) \
+  TRAC_DESIGN=$(FLOW_DESIGN)
+
+FLOW_RTL     := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
+FLOW_CONFIG   = flow/config.mk flow/trac_func.sdc
+FLOW_VIEWS    = $(FLOW_WORK)/views/layer_rc.tcl
+
+.PHONY: views synth floorplan place cts route final flow-cells flow-timing flow-check flow-early
+
+# =============================================================================
+# Run-time views
+# =============================================================================
+
+views: $(FLOW_VIEWS)
+
+$(FLOW_VIEWS): flow/macro_views.py
+	python3 flow/macro_views.py --pdk $(PDK_ROOT)/sky130A --out $(FLOW_WORK)/views
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+synth: $(FLOW_RESULTS)/1_synth.odb flow-cells
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_VIEWS) flow/trac_func.sdc
+	$(ORFS) synth
+
+# The floorplan script runs between the outline and the tap cells
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_CONFIG) flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl
+	$(ORFS) do-2_1_floorplan
+	set -o pipefail; openroad -python -no_splash -exit flow/floorplan.py \
+	  --odb $(FLOW_RESULTS)/2_1_floorplan.odb \
+	  --sram-lef $(FLOW_WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	  2>&1 | tee $(FLOW_LOGS)/2_1_floorplan_strip.log
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/release_guides.tcl flow/padding.tcl flow/connect_supplies.tcl
+	$(ORFS) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/post_cts.tcl
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) gds
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+flow-cells:
+	set -o pipefail; python3 flow/cell_count.py $(FLOW_RESULTS)/1_2_yosys.v | tee $(FLOW_REPORTS)/synth_cells.txt
+
+# Reports read the stage's database as it stands and never rebuild it
+flow-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+
+flow-check:
+	openroad -python -no_splash -exit scripts/check_floorplan.py \
+	  --odb $(FLOW_RESULTS)/3_place.odb --config flow/config.mk
+
+flow-early:
+	signoff run signoff/trac.toml --early $(FLOW_RESULTS)/3_place.odb

@@ -193,7 +193,23 @@ foreach chain [lsort -integer [dict keys $chain_units]] {
   lassign [scan_center [lindex [$in_port getBPins] 0]] last_x last_y
   set wire  0
   set names {}
-  foreach unit [scan_order [dict get $chain_units $chain] $last_x $last_y] {
+  set ordered [scan_order [dict get $chain_units $chain] $last_x $last_y]
+
+  # The chain ends on a register with a reset, so that scan_out is known as
+  # soon as the reset has acted in functional mode
+  for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+    set unit [lindex $ordered $index]
+    set tail [lindex $unit 0]
+    if {[dict exists $partner $tail]} {
+      set tail [dict get $partner $tail]
+    }
+    if {[string match "*sdf\[rs\]*" [[$tail getMaster] getName]]} {
+      set ordered [concat [lreplace $ordered $index $index] [list $unit]]
+      break
+    }
+  }
+
+  foreach unit $ordered {
     set members [list [lindex $unit 0]]
     if {[dict exists $partner [lindex $unit 0]]} {
       lappend members [dict get $partner [lindex $unit 0]]

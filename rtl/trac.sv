@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module trac #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 7
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -249,6 +249,7 @@ module trac #(
     ) u_bank (
       .clk            (core_clk),
       .rst_n          (core_reset_n),
+      .test_enable    (scan_en),
       .freeze         (freeze),
       .hit_valid      (bank_hit_valid[index]),
       .hit_address    (bank_hit_address[index]),

@@ -1,0 +1,8 @@
+# -----------------------------------------------------------------------------
+# padding.tcl
+# Placement padding ahead of legalization
+# -----------------------------------------------------------------------------
+
+# A tie cell abutting some cells (o21ai_0, and3_1) breaks npc.2, so each one
+# keeps a site clear on both sides
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -1,0 +1,19 @@
+# -----------------------------------------------------------------------------
+# post_cts.tcl
+# Port budgets against the built tree, then timing repair
+# -----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, which
+# exists only now, so the constraints are read again before repair
+set ::clock_tree_built 1
+read_sdc $::env(TRAC_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+source [file join [file dirname [info script]] connect_supplies.tcl]
+
+report_tns
+report_wns
+report_worst_slack -min
