@@ -11,6 +11,8 @@ export TMPDIR := /tmp
 
 all: test
 
+test: ci
+
 include tb/units.mk
 include model/model.mk
 include tests/cases/cases.mk
@@ -26,14 +28,26 @@ bench:
 	signoff run signoff/trac.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 function:
-	signoff run signoff/trac.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/trac.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
 # Function checks, then the flow through global placement and its early sign-off
-ci: units cases-check function place-gp flow-check-gp flow-early-gp
+ci: units cases-check function place-gp check-placed early-placed
+
+CI_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+place-gp: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+check-placed:
+	openroad -python -no_splash -exit scripts/check_floorplan.py \
+	  --odb $(CI_PLACED) --config flow/config.mk
+
+early-placed:
+	signoff run signoff/trac.toml --early $(CI_PLACED) --out $(BUILD)/signoff/early
 
 clean:
 	rm -rf $(BUILD)/*

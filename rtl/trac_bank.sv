@@ -33,41 +33,41 @@ module trac_bank #(
   // Two hits to one word are merged on the way in. Operation 0 is always the
   // first valid one, so that the issue mux has a single input-register leg.
   logic            hits_same_word;
-  logic [1:0]      op_valid;
-  logic [1:0][8:0] op_address;
-  logic [1:0][2:0] op_nibble;
-  logic            op_double;
+  logic [1:0]      operation_valid;
+  logic [1:0][8:0] operation_address;
+  logic [1:0][2:0] operation_nibble;
+  logic            operation_double;
 
   assign hits_same_word = hit_address[0] == hit_address[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_valid <= 2'b00;
+      operation_valid <= 2'b00;
     end else begin
-      op_valid[0] <= (hit_valid[0] | hit_valid[1]) & ~freeze;
-      op_valid[1] <= hit_valid[0] & hit_valid[1] & ~hits_same_word & ~freeze;
+      operation_valid[0] <= (hit_valid[0] | hit_valid[1]) & ~freeze;
+      operation_valid[1] <= hit_valid[0] & hit_valid[1] & ~hits_same_word & ~freeze;
     end
   end
 
   always_ff @(posedge clk) begin
-    op_address[0] <= hit_valid[0] ? hit_address[0] : hit_address[1];
-    op_nibble[0]  <= hit_valid[0] ? hit_nibble[0] : hit_nibble[1];
-    op_address[1] <= hit_address[1];
-    op_nibble[1]  <= hit_nibble[1];
-    op_double     <= hit_valid[0] & hit_valid[1] & hits_same_word;
+    operation_address[0] <= hit_valid[0] ? hit_address[0] : hit_address[1];
+    operation_nibble[0]  <= hit_valid[0] ? hit_nibble[0] : hit_nibble[1];
+    operation_address[1] <= hit_address[1];
+    operation_nibble[1]  <= hit_nibble[1];
+    operation_double     <= hit_valid[0] & hit_valid[1] & hits_same_word;
   end
 
   // Increments per nibble
-  logic [1:0][31:0] op_increment;
+  logic [1:0][31:0] operation_increment;
 
   always_comb begin
     for (int nibble = 0; nibble < 8; nibble++) begin
       logic first;
       logic second;
-      first  = op_nibble[0] == nibble[2:0];
-      second = op_double & (op_nibble[1] == nibble[2:0]);
-      op_increment[0][4*nibble +: 4] = {2'b00, first & second, first ^ second};
-      op_increment[1][4*nibble +: 4] = {3'b000, op_nibble[1] == nibble[2:0]};
+      first  = operation_nibble[0] == nibble[2:0];
+      second = operation_double & (operation_nibble[1] == nibble[2:0]);
+      operation_increment[0][4*nibble +: 4] = {2'b00, first & second, first ^ second};
+      operation_increment[1][4*nibble +: 4] = {3'b000, operation_nibble[1] == nibble[2:0]};
     end
   end
 
@@ -106,7 +106,7 @@ module trac_bank #(
     for (int op = 0; op < 2; op++) begin
       match_increment[op] = '0;
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
-        match[op][index] = entry_valid[index] & (entry_address[index] == op_address[op]);
+        match[op][index] = entry_valid[index] & (entry_address[index] == operation_address[op]);
         match_increment[op] |= {32{match[op][index]}} & entry_increment[index];
       end
       match_head[op]  = |(match[op] & head);
@@ -126,20 +126,20 @@ module trac_bank #(
 
   assign head_issues = ~queue_empty;
 
-  logic [QUEUE_DEPTH-1:0]                tail_next_one;
-  logic [QUEUE_DEPTH-1:0]                tail_next_two;
-  logic [1:0][1:0]                       allocate;
-  logic [1:0][1:0][QUEUE_DEPTH-1:0]      allocate_slot;
-  logic [1:0][QUEUE_DEPTH-1:0]           tail_case;
-  logic [1:0][COUNT_BITS-1:0]            occupancy_case;
+  logic [QUEUE_DEPTH-1:0]           tail_next_one;
+  logic [QUEUE_DEPTH-1:0]           tail_next_two;
+  logic [1:0][1:0]                  allocate;
+  logic [1:0][1:0][QUEUE_DEPTH-1:0] allocate_slot;
+  logic [1:0][QUEUE_DEPTH-1:0]      tail_case;
+  logic [1:0][COUNT_BITS-1:0]       occupancy_case;
 
   assign tail_next_one = {tail[QUEUE_DEPTH-2:0], tail[QUEUE_DEPTH-1]};
   assign tail_next_two = {tail[QUEUE_DEPTH-3:0], tail[QUEUE_DEPTH-1 -: 2]};
 
-  assign allocate[IDLE][0]  = op_valid[0] & ~match_other[0] & head_issues;
-  assign allocate[IDLE][1]  = op_valid[1] & ~match_other[1];
-  assign allocate[SWEEP][0] = op_valid[0] & ~match_other[0] & ~match_head[0];
-  assign allocate[SWEEP][1] = op_valid[1] & ~match_other[1] & ~match_head[1];
+  assign allocate[IDLE][0]  = operation_valid[0] & ~match_other[0] & head_issues;
+  assign allocate[IDLE][1]  = operation_valid[1] & ~match_other[1];
+  assign allocate[SWEEP][0] = operation_valid[0] & ~match_other[0] & ~match_head[0];
+  assign allocate[SWEEP][1] = operation_valid[1] & ~match_other[1] & ~match_head[1];
 
   for (genvar issue_case = 0; issue_case < 2; issue_case++) begin : update
     logic [1:0] count;
@@ -163,22 +163,22 @@ module trac_bank #(
 
   // Late selection by sweep_go
   logic                        pop;
-  logic [1:0][QUEUE_DEPTH-1:0] entry_write_op;
+  logic [1:0][QUEUE_DEPTH-1:0] entry_write_by;
   logic [QUEUE_DEPTH-1:0]      entry_write;
   logic [1:0]                  fresh;
   logic [COUNT_BITS-1:0]       occupancy_next;
 
   assign pop = head_issues & ~sweep_go;
 
-  // A match on the head that issues also writes that entry. This is harmless,
-  // because the entry is freed at the same edge and cannot be allocated then.
+  // The head that issues takes no write, because its slot can be allocated
+  // again at the same edge when the queue is close to full.
   for (genvar op = 0; op < 2; op++) begin : write_decode
-    assign entry_write_op[op] = ({QUEUE_DEPTH{op_valid[op]}} & match[op])
+    assign entry_write_by[op] = ({QUEUE_DEPTH{operation_valid[op]}} & match[op] & ~({QUEUE_DEPTH{pop}} & head))
                               | (sweep_go ? allocate_slot[SWEEP][op] : allocate_slot[IDLE][op]);
-    assign fresh[op]          = match_head[op] & ~sweep_go;
+    assign fresh[op] = match_head[op] & ~sweep_go;
   end
 
-  assign entry_write    = entry_write_op[0] | entry_write_op[1];
+  assign entry_write    = entry_write_by[0] | entry_write_by[1];
   assign occupancy_next = sweep_go ? occupancy_case[SWEEP] : occupancy_case[IDLE];
 
   // Coalesced increments, plain increments for a new entry
@@ -188,11 +188,11 @@ module trac_bank #(
     for (int op = 0; op < 2; op++) begin
       for (int nibble = 0; nibble < 8; nibble++) begin
         logic [4:0] sum;
-        sum = {1'b0, match_increment[op][4*nibble +: 4]} + {1'b0, op_increment[op][4*nibble +: 4]};
+        sum = {1'b0, match_increment[op][4*nibble +: 4]} + {1'b0, operation_increment[op][4*nibble +: 4]};
         entry_result[op][4*nibble +: 4] = sum[4] ? 4'hF : sum[3:0];
       end
       if (fresh[op]) begin
-        entry_result[op] = op_increment[op];
+        entry_result[op] = operation_increment[op];
       end
     end
   end
@@ -212,10 +212,10 @@ module trac_bank #(
 
     // Exactly one operation writes an enabled entry, so an AND-OR replaces the mux
     always_ff @(posedge entry_clk) begin
-      address   <= ({9{entry_write_op[0][index]}} & op_address[0])
-                 | ({9{entry_write_op[1][index]}} & op_address[1]);
-      increment <= ({32{entry_write_op[0][index]}} & entry_result[0])
-                 | ({32{entry_write_op[1][index]}} & entry_result[1]);
+      address   <= ({9{entry_write_by[0][index]}} & operation_address[0])
+                 | ({9{entry_write_by[1][index]}} & operation_address[1]);
+      increment <= ({32{entry_write_by[0][index]}} & entry_result[0])
+                 | ({32{entry_write_by[1][index]}} & entry_result[1]);
     end
 
     assign entry_address[index]   = address;
@@ -258,9 +258,11 @@ module trac_bank #(
   logic [8:0]  issue_address;
   logic [31:0] issue_increment;
 
-  assign issue_valid     = sweep_go | ~queue_empty | op_valid[0];
-  assign issue_address   = sweep_go ? sweep_address : (queue_empty ? op_address[0] : head_address);
-  assign issue_increment = queue_empty ? op_increment[0] : head_increment;
+  assign issue_valid     = sweep_go | ~queue_empty | operation_valid[0];
+  assign issue_address   = sweep_go    ? sweep_address
+                         : queue_empty ? operation_address[0]
+                         : head_address;
+  assign issue_increment = queue_empty ? operation_increment[0] : head_increment;
 
   // Read stage
   logic        read_valid;
@@ -278,6 +280,7 @@ module trac_bank #(
     end
   end
 
+  // A clear runs as a sweep that decays to zero and has no readout
   always_ff @(posedge clk) begin
     read_address   <= issue_address;
     read_increment <= issue_increment;

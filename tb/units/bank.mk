@@ -4,14 +4,16 @@
 # -----------------------------------------------------------------------------
 
 BANK_BUILD   := $(BUILD)/units/bank
-BANK_DEPTHS  := 4 8 16
+BANK_DEPTHS  := 4 7 8 16
 BANK_SEED    ?= 1
 BANK_RTL     := rtl/trac_pkg.sv rtl/trac_sram.sv rtl/trac_clock_gate.sv rtl/trac_bank.sv
 BANK_MODELS  := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.sv
 BANK_BENCH   := tb/units/trac_bank_tb.sv
 BANK_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-.PHONY: unit-bank synth-bank
+.PHONY: units unit-bank synth-bank
+
+units: unit-bank
 
 # -----------------------------------------------------------------------------
 # Testbench, one build per queue depth

@@ -33,6 +33,7 @@ module trac_bank_tb #(
   ) u_bank (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .freeze         (freeze),
     .hit_valid      (hit_valid),
     .hit_address    (hit_address),
@@ -53,7 +54,8 @@ module trac_bank_tb #(
   // Types and word arithmetic
   // ===========================================================================
 
-  localparam int WORDS = 512;
+  localparam int WORDS    = 512;
+  localparam int RESERVED = 4;
 
   typedef logic [31:0] word_t;
 
@@ -79,7 +81,7 @@ module trac_bank_tb #(
     int    edge_index;
     int    nonsweep;
     word_t increment;
-  } logged_op_t;
+  } logged_operation_t;
 
   typedef struct {
     int    taken;
@@ -170,15 +172,15 @@ module trac_bank_tb #(
 
   // The model applies every operation to its word when it issues, so the
   // word seen by a sweep is exactly what the bank must read out.
-  word_t      model_memory [WORDS];
-  logic [1:0] model_op_valid;
-  logic [8:0] model_op_address [2];
-  word_t      model_op_increment [2];
-  entry_t     model_queue [$];
+  word_t      model_memory              [WORDS];
+  logic [1:0] model_operation_valid;
+  logic [8:0] model_operation_address   [2];
+  word_t      model_operation_increment [2];
+  entry_t     model_queue               [$];
   logic       expect_freeze_request;
   logic       expect_sweep_allow;
   logic [1:0] readout_pipe_valid;
-  word_t      readout_pipe_word [2];
+  word_t      readout_pipe_word         [2];
   logic       expect_readout_valid;
   word_t      expect_readout_word;
 
@@ -194,7 +196,7 @@ module trac_bank_tb #(
   endfunction
 
   function automatic void model_reset();
-    model_op_valid        = 2'b00;
+    model_operation_valid = 2'b00;
     model_queue           = {};
     expect_freeze_request = 1'b0;
     expect_sweep_allow    = 1'b1;
@@ -211,39 +213,39 @@ module trac_bank_tb #(
   // after it was handed if that edge is a sweep. A readout must therefore
   // include a prefix of the word's operations that is at least the ones
   // handed long enough ago and at most the ones handed two edges before it.
-  logged_op_t op_log     [WORDS][$];
-  candidate_t candidates [WORDS][$];
-  int         low_cursor [WORDS];
-  int         high_cursor[WORDS];
-  bit         decayed    [WORDS];
-  bit         touched    [WORDS];
-  bit         untracked  [WORDS];
-  int         dropped_words = 0;
-  pending_t   pending    [$];
-  bit         strict_reads = 0;
-  int         maximum_candidates = 0;
+  logged_operation_t operation_log      [WORDS][$];
+  candidate_t        candidates         [WORDS][$];
+  int                low_cursor         [WORDS];
+  int                high_cursor        [WORDS];
+  bit                decayed            [WORDS];
+  bit                touched            [WORDS];
+  bit                untracked          [WORDS];
+  pending_t          pending            [$];
+  int                dropped_words      = 0;
+  bit                strict_reads       = 0;
+  int                maximum_candidates = 0;
 
   function automatic void order_reset(int address);
-    op_log[address]      = {};
-    candidates[address]  = {};
+    operation_log[address] = {};
+    candidates[address]    = {};
     candidates[address].push_back('{taken: 0, value: '0});
-    low_cursor[address]  = 0;
-    high_cursor[address] = 0;
-    decayed[address]     = 0;
-    untracked[address]   = 0;
+    low_cursor[address]    = 0;
+    high_cursor[address]   = 0;
+    decayed[address]       = 0;
+    untracked[address]     = 0;
   endfunction
 
   function automatic void order_sweep(int address, logic clear, logic [1:0] decay);
-    while (low_cursor[address] < op_log[address].size()
-           && nonsweep_count - op_log[address][low_cursor[address]].nonsweep >= QUEUE_DEPTH + 1) begin
+    while (low_cursor[address] < operation_log[address].size()
+           && nonsweep_count - operation_log[address][low_cursor[address]].nonsweep >= QUEUE_DEPTH + 1) begin
       low_cursor[address]++;
     end
-    while (high_cursor[address] < op_log[address].size()
-           && op_log[address][high_cursor[address]].edge_index <= edge_index - 2) begin
+    while (high_cursor[address] < operation_log[address].size()
+           && operation_log[address][high_cursor[address]].edge_index <= edge_index - 2) begin
       high_cursor[address]++;
     end
-    if (strict_reads && (low_cursor[address] != op_log[address].size()
-                         || high_cursor[address] != op_log[address].size())) begin
+    if (strict_reads && (low_cursor[address] != operation_log[address].size()
+                         || high_cursor[address] != operation_log[address].size())) begin
       fail($sformatf("final read of word %0d issued before the drain", address));
     end
     pending.push_back('{address: address, low: low_cursor[address], high: high_cursor[address],
@@ -288,7 +290,7 @@ module trac_bank_tb #(
           end
         end
         if (taken < item.high) begin
-          value = add_saturate(value, op_log[address][taken].increment);
+          value = add_saturate(value, operation_log[address][taken].increment);
         end
       end
     end
@@ -312,9 +314,9 @@ module trac_bank_tb #(
   // Plain sum of every hit handed, for words that were never decayed
   function automatic word_t handed_total(int address);
     word_t      total;
-    logged_op_t log [$];
+    logged_operation_t log [$];
     total = '0;
-    log   = op_log[address];
+    log   = operation_log[address];
     foreach (log[index]) begin
       total = add_saturate(total, log[index].increment);
     end
@@ -369,8 +371,8 @@ module trac_bank_tb #(
       end
     end
     for (int op = 0; op < 2; op++) begin
-      if (model_op_valid[op] && model_op_address[op] == address) begin
-        total += int'(model_op_increment[op][4*nibble +: 4]);
+      if (model_operation_valid[op] && model_operation_address[op] == address) begin
+        total += int'(model_operation_increment[op][4*nibble +: 4]);
       end
     end
     for (int slot = 0; slot < slots; slot++) begin
@@ -559,13 +561,14 @@ module trac_bank_tb #(
       model_memory[head.address] = add_saturate(model_memory[head.address], head.increment);
       issued_address = int'(head.address);
       for (int op = 0; op < 2; op++) begin
-        if (model_op_valid[op] && model_op_address[op] == head.address) begin
+        if (model_operation_valid[op] && model_operation_address[op] == head.address) begin
           cover_head_match++;
         end
       end
-    end else if (model_op_valid[0]) begin
-      model_memory[model_op_address[0]] = add_saturate(model_memory[model_op_address[0]], model_op_increment[0]);
-      issued_address = int'(model_op_address[0]);
+    end else if (model_operation_valid[0]) begin
+      model_memory[model_operation_address[0]] = add_saturate(model_memory[model_operation_address[0]],
+                                                              model_operation_increment[0]);
+      issued_address = int'(model_operation_address[0]);
       taken = 1'b1;
     end
     if (issued_address >= 0) begin
@@ -586,8 +589,8 @@ module trac_bank_tb #(
     end
     coalesced = 0;
     for (int op = 0; op < 2; op++) begin
-      if (model_op_valid[op] && !(op == 0 && taken)) begin
-        coalesced += int'(model_coalesce(model_op_address[op], model_op_increment[op]));
+      if (model_operation_valid[op] && !(op == 0 && taken)) begin
+        coalesced += int'(model_coalesce(model_operation_address[op], model_operation_increment[op]));
       end
     end
     if (coalesced == 2) begin
@@ -601,7 +604,7 @@ module trac_bank_tb #(
     end
 
     // Input register and hit log
-    model_op_valid = 2'b00;
+    model_operation_valid = 2'b00;
     if (!freeze && (bus.valid != 2'b00)) begin
       pair = bus;
       if (!pair.valid[0]) begin
@@ -609,23 +612,24 @@ module trac_bank_tb #(
         pair.address[0] = pair.address[1];
         pair.nibble[0]  = pair.nibble[1];
       end
-      model_op_valid[0]     = 1'b1;
-      model_op_address[0]   = pair.address[0];
-      model_op_increment[0] = nibble_one(pair.nibble[0]);
+      model_operation_valid[0]     = 1'b1;
+      model_operation_address[0]   = pair.address[0];
+      model_operation_increment[0] = nibble_one(pair.nibble[0]);
       if (pair.valid[1]) begin
         if (pair.address[1] == pair.address[0]) begin
-          model_op_increment[0] = model_op_increment[0] + nibble_one(pair.nibble[1]);
+          model_operation_increment[0] = model_operation_increment[0] + nibble_one(pair.nibble[1]);
         end else begin
-          model_op_valid[1]     = 1'b1;
-          model_op_address[1]   = pair.address[1];
-          model_op_increment[1] = nibble_one(pair.nibble[1]);
+          model_operation_valid[1]     = 1'b1;
+          model_operation_address[1]   = pair.address[1];
+          model_operation_increment[1] = nibble_one(pair.nibble[1]);
         end
       end
       for (int op = 0; op < 2; op++) begin
-        if (model_op_valid[op]) begin
-          op_log[model_op_address[op]].push_back('{edge_index: edge_index, nonsweep: nonsweep_count,
-                                                   increment: model_op_increment[op]});
-          touched[model_op_address[op]] = 1;
+        if (model_operation_valid[op]) begin
+          operation_log[model_operation_address[op]].push_back('{edge_index: edge_index,
+                                                                 nonsweep:   nonsweep_count,
+                                                                 increment:  model_operation_increment[op]});
+          touched[model_operation_address[op]] = 1;
         end
       end
       hits_handed += int'(bus.valid[0]) + int'(bus.valid[1]);
@@ -636,7 +640,7 @@ module trac_bank_tb #(
     end
 
     // Registered outputs after this edge
-    expect_freeze_request = (QUEUE_DEPTH - model_queue.size()) < 4;
+    expect_freeze_request = (QUEUE_DEPTH - model_queue.size()) < RESERVED;
     expect_sweep_allow    = model_queue.size() < 2 && !expect_freeze_request;
     if (expect_freeze_request) begin
       cover_freeze++;
@@ -668,7 +672,7 @@ module trac_bank_tb #(
   endfunction
 
   function automatic bit quiet();
-    return model_queue.size() == 0 && model_op_valid == 2'b00 && bus.valid == 2'b00
+    return model_queue.size() == 0 && model_operation_valid == 2'b00 && bus.valid == 2'b00
         && !request.valid && hit_backlog.size() == 0 && sweep_backlog.size() == 0
         && pending.size() == 0;
   endfunction
