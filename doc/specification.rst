@@ -630,40 +630,55 @@ Queue depth and size
 
 ``QUEUE_DEPTH`` is set at the first synthesis to the value within 4 to 16 that brings the block
 nearest the planned size, and that value must also pass the capacity run. Each entry holds a 9-bit
-address and eight 4-bit increments, 41 bits, so a step of four entries moves 164 flip-flops in each
-bank and 1,640 over the ten banks, before the coalescing compares and adders. The planned cells by
-unit are listed below. The synthesized figures are filled from the first synthesis run.
+address and eight 4-bit increments, 41 bits, and costs about 220 cells with its clock gate, write
+steering and address compares. The planned and synthesized cells by unit are listed below. The
+synthesized figures are those of run ``run1`` (Yosys through the flow at ``QUEUE_DEPTH`` 7, counted
+by ``flow/cell_count.py``), buffers and tie cells included.
 
 +--------------------------------+---------------+-------------------+
 | Unit                           | Planned cells | Synthesized cells |
 +================================+===============+===================+
-| ``trac_input``                 | 3,000         |                   |
+| ``trac_input``                 | 3,000         | 4,675             |
 +--------------------------------+---------------+-------------------+
-| ``trac_convert``               | 5,000         |                   |
+| ``trac_convert``               | 5,000         | 15,559            |
 +--------------------------------+---------------+-------------------+
-| ``trac_coordinate``            | 800           |                   |
+| ``trac_coordinate``            | 800           | 339               |
 +--------------------------------+---------------+-------------------+
-| ``trac_router``                | 600           |                   |
+| ``trac_router``                | 600           | 353               |
 +--------------------------------+---------------+-------------------+
-| ``trac_bank`` (ten)            | 23,000        |                   |
+| ``trac_bank`` (ten)            | 23,000        | 39,042            |
 +--------------------------------+---------------+-------------------+
-| ``trac_sweep``                 | 1,500         |                   |
+| ``trac_sweep``                 | 1,500         | 2,802             |
 +--------------------------------+---------------+-------------------+
-| ``trac_registers``,            | 1,500         |                   |
+| ``trac_registers``,            | 1,500         | 1,320             |
 | ``trac_control_port``          |               |                   |
 +--------------------------------+---------------+-------------------+
-| Total                          | 35,400        |                   |
+| Total (with reset synchronizers| 35,400        | 64,115            |
+| and top-level buffers)         |               |                   |
 +--------------------------------+---------------+-------------------+
 
-The chosen depth and its capacity figure are recorded in the next table, also from the first
-synthesis run.
+Of the 64,115 cells, 9,428 are buffers and 26 are tie cells. The synthesis maps for delay with
+plain adders (the flow's ``ABC_AREA``, an empty adder map and ``-noabc``), which the conversion stage
+needs to meet 12.12 ns at the slow corner and which costs cells. The conversion stage is therefore
+three times its plan. The banks are 70% over theirs, with about 1,150 fixed cells per bank beside
+the queue.
+
+The depth was measured with the top-level testbench at each value. Depths 4 and 5 gave wrong
+counts at the first measurement, and depth 4 reached only 91.65 Mpixel/s in the capacity run. At
+depth 6 the capacity run passed (164.68 Mpixel/s) but the two-word conflict run of the ``hazards``
+test filled the FIFO, because three queued entries then assert the freeze. Depth 7 is the smallest
+at which every run passes, so it is the nearest to the planned size that keeps the coalescing
+headroom of the plan. The figures are listed below.
 
 +--------------------------------+----------------+-----------------+
 | Item                           | Planned        | First synthesis |
 +================================+================+=================+
-| ``QUEUE_DEPTH``                | 8              |                 |
+| ``QUEUE_DEPTH``                | 8              | 7               |
 +--------------------------------+----------------+-----------------+
-| ``FIGURE mpixel_per_s``        | At least 148.5 |                 |
+| Cells at that depth            | 35,400         | 64,115 (65,510  |
+|                                |                | at depth 8)     |
++--------------------------------+----------------+-----------------+
+| ``FIGURE mpixel_per_s``        | At least 148.5 | 165.00          |
 | (capacity run)                 |                |                 |
 +--------------------------------+----------------+-----------------+
 

@@ -19,12 +19,14 @@ units: unit-back
 unit-back: unit-back-sweep unit-back-control
 
 unit-back-sweep:
+	mkdir -p $(BACK_BUILD)/sweep
 	verilator $(BACK_LINT) --top-module trac_sweep $(BACK_SWEEP)
 	verilator $(BACK_FLAGS) --top-module trac_sweep_tb --Mdir $(BACK_BUILD)/sweep \
 	  -o trac_sweep_tb $(BACK_SWEEP) tb/units/trac_sweep_tb.sv
 	$(BACK_BUILD)/sweep/trac_sweep_tb
 
 unit-back-control:
+	mkdir -p $(BACK_BUILD)/control
 	verilator $(BACK_LINT) -Wno-UNUSEDSIGNAL --top-module trac_registers $(BACK_CONTROL)
 	verilator $(BACK_LINT) --top-module trac_control_port $(BACK_CONTROL)
 	verilator $(BACK_FLAGS) --top-module trac_control_tb --Mdir $(BACK_BUILD)/control \
