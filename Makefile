@@ -49,5 +49,13 @@ check-placed:
 early-placed:
 	signoff run signoff/trac.toml --early $(CI_PLACED) --out $(BUILD)/signoff/early
 
+# The whole sign-off: the flow to GDS, the command, then the project's own checks.
+# Both sets always run, and the target fails if either does.
+signoff: final
+	status=0; \
+	signoff run signoff/trac.toml --out $(BUILD)/signoff/trac || status=1; \
+	$(MAKE) --no-print-directory scan-sim own-checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/*
