@@ -663,12 +663,15 @@ needs to meet 12.12 ns at the slow corner and which costs cells. The conversion 
 three times its plan. The banks are 70% over theirs, with about 1,150 fixed cells per bank beside
 the queue.
 
-The depth was measured with the top-level testbench at each value. Depths 4 and 5 gave wrong
-counts at the first measurement, and depth 4 reached only 91.65 Mpixel/s in the capacity run. At
-depth 6 the capacity run passed (164.68 Mpixel/s) but the two-word conflict run of the ``hazards``
-test filled the FIFO, because three queued entries then assert the freeze. Depth 7 is the smallest
-at which every run passes, so it is the nearest to the planned size that keeps the coalescing
-headroom of the plan. The figures are listed below.
+The depth was measured with the top-level testbench at each value from 4 to 16. At depths 4 and 5
+a sweep that meets a hit asserts the freeze at once, because one queued entry already leaves fewer
+than four free, so the FIFO fills and beats are dropped in the workload run. The counts stay correct
+(with the FIFO enlarged in a scratch copy the workload and luma runs pass exactly at depth 4), but
+depth 4 reaches only 91.65 Mpixel/s in the capacity run and depth 5 149.98. At depth 6 the capacity
+run passes (164.68 Mpixel/s) but the two-word conflict run of the ``hazards`` test fills the FIFO,
+because three queued entries then assert the freeze. Depth 7 is the smallest at which every run
+passes, so it is the nearest to the planned size that keeps the coalescing headroom of the plan.
+The figures are listed below.
 
 +--------------------------------+----------------+-----------------+
 | Item                           | Planned        | First synthesis |

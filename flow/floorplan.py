@@ -133,7 +133,8 @@ def keep_outs(placed):
     # them inside each unit guide and diverges.
     import odb
     for inst in placed.values():
-        odb.dbBox_create(inst, nm(KEEP_OUT), nm(KEEP_OUT), nm(KEEP_OUT), nm(KEEP_OUT))
+        if inst.getHalo() is None:
+            odb.dbBox_create(inst, nm(KEEP_OUT), nm(KEEP_OUT), nm(KEEP_OUT), nm(KEEP_OUT))
 
 
 # =============================================================================
@@ -214,6 +215,10 @@ def place_pins(design, block, die, core, sites, sram_height):
 
 def guide(block, name, box, members):
     import odb
+    if block.findGroup(name):
+        odb.dbGroup_destroy(block.findGroup(name))
+    if block.findRegion(name):
+        odb.dbRegion_destroy(block.findRegion(name))
     region = odb.dbRegion_create(block, name)
     region.setRegionType("INCLUSIVE")
     odb.dbBox_create(region, *box)
@@ -230,40 +235,52 @@ def unit_guides(block, core, sites, sram_width, sram_height):
     sweep_x1 = (core[0] + core[2]) // 2 - nm(SWEEP_WIDTH) // 2
     sweep_x2 = sweep_x1 + nm(SWEEP_WIDTH)
 
-    # The read data registers stay free, so that they settle in the outer
-    # channel beside the SRAM's dout1 pins
-    outer = set()
+    # Read data registers, the loads of each SRAM's dout1
+    readers = {}
     for inst in block.getInsts():
-        if inst.getMaster().getName() != SRAM_MASTER:
+        match = re.match(r"bank\\?\[(\d+)\\?\]\.u_bank/", inst.getName())
+        if not match or inst.getMaster().getName() != SRAM_MASTER:
             continue
         for iterm in inst.getITerms():
             net = iterm.getNet()
             if net and iterm.getMTerm().getName().startswith("dout1"):
-                outer.update(other.getInst().getName() for other in net.getITerms())
+                loads = {other.getInst().getName() for other in net.getITerms() if other.getInst() != inst}
+                readers.setdefault(int(match.group(1)), set()).update(loads)
+    read_names = set().union(*readers.values()) if readers else set()
 
     members = {}
     for inst in block.getInsts():
         match = re.match(r"bank\\?\[(\d+)\\?\]\.u_bank/|u_sweep/", inst.getName())
-        if match and inst.getMaster().getName() != SRAM_MASTER and inst.getName() not in outer:
-            key = int(match.group(1)) if match.group(1) else "sweep"
-            members.setdefault(key, []).append(inst)
+        name = inst.getName()
+        if not match or inst.getMaster().getName() == SRAM_MASTER:
+            continue
+        if name in read_names:
+            members.setdefault(("read", int(match.group(1))), []).append(inst)
+        else:
+            members.setdefault(int(match.group(1)) if match.group(1) else "sweep", []).append(inst)
 
-    # Each bank in the spine half at its SRAM's port 0
+    # Each bank in the spine half at its SRAM's port 0, and its read data
+    # registers in the outer channel at port 1, since dout1 drives 27.6 fF at most
     for bank, (x, y, orient) in sites.items():
         x1 = x + nm(GUIDE_INSET)
         x2 = x + sram_width - nm(GUIDE_INSET)
+        if orient == "R0":
+            outer = (x1, y + sram_height + nm(KEEP_OUT), x2, core[3])
+        else:
+            outer = (x1, core[1], x2, y - nm(KEEP_OUT))
         if x1 < sweep_x2 and x2 > sweep_x1:
             x1, x2 = (sweep_x2, x2) if x2 - sweep_x2 > sweep_x1 - x1 else (x1, sweep_x1)
         if orient == "R0":
-            box = (x1, spine_middle, x2, y - nm(GUIDE_INSET))
+            spine = (x1, spine_middle, x2, y - nm(GUIDE_INSET))
         else:
-            box = (x1, spine_bottom + nm(GUIDE_INSET), x2, spine_middle)
-        count = guide(block, f"bank{bank}", box, members.get(bank, []))
-        print(f"guide bank {bank}: {count} cells")
+            spine = (x1, spine_bottom + nm(GUIDE_INSET), x2, spine_middle)
+        count = guide(block, f"bank{bank}", spine, members.get(bank, []))
+        read = guide(block, f"bank{bank}_read", outer, members.get(("read", bank), []))
+        print(f"guide bank {bank}: {count} cells in the spine, {read} read data registers in the outer channel")
 
     box = (sweep_x1, spine_bottom + nm(GUIDE_INSET), sweep_x2, spine_top - nm(GUIDE_INSET))
     count = guide(block, "sweep", box, members.get("sweep", []))
-    print(f"guide sweep: {count} cells, {len(outer)} cells left free at the outer pins")
+    print(f"guide sweep: {count} cells")
 
 
 # =============================================================================

@@ -51,7 +51,8 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_VIEWS) flow/trac_func.sdc
 # The floorplan script runs between the outline and the tap cells
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_CONFIG) flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl
 	$(ORFS) do-2_1_floorplan
-	set -o pipefail; openroad -python -no_splash -exit flow/floorplan.py \
+	set -o pipefail; env time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
+	  openroad -python -no_splash -exit flow/floorplan.py \
 	  --odb $(FLOW_RESULTS)/2_1_floorplan.odb \
 	  --sram-lef $(FLOW_WORK)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	  2>&1 | tee $(FLOW_LOGS)/2_1_floorplan_strip.log

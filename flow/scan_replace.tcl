@@ -38,37 +38,4 @@ foreach inst [$block getInsts] {
   incr replaced
 }
 
-# Clock gates behind a fixed test enable (the banks have no scan port) would
-# stop the clock of their registers in shift, so every gate takes scan_en
-set rewired 0
-foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set enable [$inst findITerm SCE]
-  set tie    [$enable getNet]
-  if {$tie eq $scan_enable} {
-    continue
-  }
-  $enable disconnect
-  $enable connect $scan_enable
-  incr rewired
-
-  # A tie cell left without loads goes too
-  if {$tie eq "NULL" || [llength [$tie getITerms]] != 1} {
-    continue
-  }
-  set driver [[lindex [$tie getITerms] 0] getInst]
-  set used 0
-  foreach iterm [$driver getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
-      incr used
-    }
-  }
-  if {$used == 1 && [string match sky130_fd_sc_hd__conb_* [[$driver getMaster] getName]]} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $tie
-  }
-}
-
-puts "scan_replace: $replaced flops, $rewired clock gate test enables moved to scan_en"
+puts "scan_replace: $replaced flops"
