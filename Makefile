@@ -34,13 +34,12 @@ function:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Function checks, then the flow through global placement and its early sign-off
-ci: units cases-check function place-gp check-placed early-placed
+# Function checks, then the flow through placement and its early sign-off.
+# Placement runs on to legal rows, since the floorplan check reads the
+# rails and keep-outs, which only a legal placement shows.
+ci: units cases-check function place check-placed early-placed
 
-CI_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
-
-place-gp: $(FLOW_RESULTS)/2_floorplan.odb
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+CI_PLACED = $(FLOW_RESULTS)/3_place.odb
 
 check-placed:
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
