@@ -777,6 +777,47 @@ collide. It checks that every hit is counted once, that readouts follow the orde
 neither the freeze nor a waiting sweep can last indefinitely once hits stop. Each counterexample
 becomes a directed test.
 
+Two models are run. The pipeline model holds one bank pair at depths 4 and 5 (one word of bank 0
+carries data as a version number, bank 1 is modelled by its occupancy, and the other eight banks
+appear only as a free freeze input). The message model holds the path from the request register
+through the banks to the output buffer, in which a readout word that no request expects is an
+error. Their sizes and results are listed below.
+
++----------------+---------------------------------------------+-----------+--------+
+| Model          | Size                                        | States    | Time   |
++================+=============================================+===========+========+
+| pipeline, 4    | depth 4, two nibbles, counts modulo 3       | 1,063,488 | 25 s   |
++----------------+---------------------------------------------+-----------+--------+
+| pipeline, 5    | depth 5, one nibble, two readouts on the    | 1,335,036 | 42 s   |
+|                | pair in a row at most                       |           |        |
++----------------+---------------------------------------------+-----------+--------+
+| messages       | two request slots, six output slots, two    | 11,451    | 1 s    |
+|                | clear words                                 |           |        |
++----------------+---------------------------------------------+-----------+--------+
+
+The models fixed the following rules, each of which fails its check when it is changed (``make
+model-variants`` flips one constant in each of sixteen variants):
+
+* The freeze request and the sweep allow bit must be loaded from the occupancy after the same edge.
+  Loaded one clock later, the queue overflows at depths 4 and 5.
+* A sweep is allowed only below two queued entries and with no freeze request. Without the freeze
+  term the freeze persists at depth 4. Allowing a sweep only on an empty queue starves the readout
+  at depth 5, because one new operation a clock keeps one entry queued.
+* Forwarding needs both writes in flight, newest first, and the readout word must be the forwarded
+  old word.
+* The input register must clear its valid bits under freeze, or hits are counted twice.
+* A hit coalesces into any queued entry of its word except the head that issues in the same clock.
+* The request path needs a skid entry, an out-of-range zero beat must pass through the same delay as
+  a bank beat, a clear operation raises no readout valid, and ``rd_req_ready`` must count the beats
+  in flight as well as the output buffer (six beats in all).
+
+Under a readout of one pair on every clock, a queued hit and a waiting request can both wait as
+long as that traffic lasts: from depth 5 a queued entry waits while the pair is swept, and from depth
+6 a request can wait indefinitely while the partner bank holds two entries and receives one new
+operation a clock. The latency bound therefore holds only without contention. Saturation and the
+decay arithmetic, the front pipeline, reset and the clear walker in the pipeline model, and depths
+above 5 are not modelled. They are covered by simulation.
+
 Other checks
 ------------
 

@@ -3,9 +3,9 @@
 # OpenROAD flow settings of the trace accumulator
 # -----------------------------------------------------------------------------
 
-TRAC_HOME  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-TRAC_FLOW  := $(TRAC_HOME)/flow
-TRAC_VIEWS  = $(WORK_HOME)/views
+TRAC_HOME   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+TRAC_FLOW   := $(TRAC_HOME)/flow
+TRAC_VIEWS   = $(WORK_HOME)/views
 TRAC_DESIGN ?= $(TRAC_HOME)/design.json
 
 export PLATFORM        = sky130hd
@@ -51,13 +51,13 @@ export TRAC_SCAN_FREE = 1
 export VERILOG_FILES = $(addprefix $(TRAC_HOME)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TRAC_DESIGN)))
 
-export SYNTH_HDL_FRONTEND    = slang
-export SYNTH_HIERARCHICAL    = 1
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
 export SYNTH_REPEATABLE_BUILD = 1
 export ABC_CLOCK_PERIOD_IN_PS = 12120
 
-# The delay script and plain adders map a pipeline at the slow corner
-# about a third faster than the stock adder cells, for some area.
+# ABC_AREA selects ABC's delay script. With plain adders in place of the
+# adder cells it maps deep arithmetic faster at the slow corner, for area.
 export ABC_AREA       = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
@@ -88,19 +88,19 @@ export MIN_CLK_ROUTING_LAYER = met3
 # =============================================================================
 
 export PLACE_DENSITY         = 0.55
-
-# Left to itself, port buffering picks a delay cell (clkdlybuf4s15_1), which
-# costs half a nanosecond of the port budgets and can't be resized away
-export BUFFER_PORTS_ARGS     = -buffer_cell sky130_fd_sc_hd__buf_4
 export GPL_TIMING_DRIVEN     = 1
+export POST_GLOBAL_PLACE_TCL = $(TRAC_FLOW)/release_guides.tcl
+export PRE_DETAIL_PLACE_TCL  = $(TRAC_FLOW)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(TRAC_FLOW)/connect_supplies.tcl
 
 # The placer's congestion estimate counts every tile over an SRAM as
 # overflowed (39% of the tiles, the SRAMs' share of the core), so its
 # routability mode only inflated cells, by 80% until it diverged
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(TRAC_FLOW)/release_guides.tcl
-export PRE_DETAIL_PLACE_TCL  = $(TRAC_FLOW)/padding.tcl
-export POST_DETAIL_PLACE_TCL = $(TRAC_FLOW)/connect_supplies.tcl
+
+# Port buffering otherwise picks a delay cell (clkdlybuf4s15_1), which sits in
+# every port path and keeps its footprint through resizing
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 
 # =============================================================================
 # Clock tree
@@ -109,7 +109,10 @@ export POST_DETAIL_PLACE_TCL = $(TRAC_FLOW)/connect_supplies.tcl
 export PRE_CTS_TCL            = $(TRAC_FLOW)/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TRAC_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+
+# Hold is repaired with 50 ps to spare for the step from estimated to
+# extracted parasitics
+export HOLD_SLACK_MARGIN = 0.05
 
 # =============================================================================
 # Routing

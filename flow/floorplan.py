@@ -235,48 +235,36 @@ def unit_guides(block, core, sites, sram_width, sram_height):
     sweep_x1 = (core[0] + core[2]) // 2 - nm(SWEEP_WIDTH) // 2
     sweep_x2 = sweep_x1 + nm(SWEEP_WIDTH)
 
-    # Read data registers, the loads of each SRAM's dout1
-    readers = {}
+    # The read data registers stay free, so that they can settle beside the
+    # SRAM's dout1 pins. A guide of their own in the outer channel made the
+    # placer diverge.
+    readers = set()
     for inst in block.getInsts():
-        match = re.match(r"bank\\?\[(\d+)\\?\]\.u_bank/", inst.getName())
-        if not match or inst.getMaster().getName() != SRAM_MASTER:
+        if inst.getMaster().getName() != SRAM_MASTER:
             continue
         for iterm in inst.getITerms():
             net = iterm.getNet()
             if net and iterm.getMTerm().getName().startswith("dout1"):
-                loads = {other.getInst().getName() for other in net.getITerms() if other.getInst() != inst}
-                readers.setdefault(int(match.group(1)), set()).update(loads)
-    read_names = set().union(*readers.values()) if readers else set()
+                readers.update(other.getInst().getName() for other in net.getITerms())
 
     members = {}
     for inst in block.getInsts():
         match = re.match(r"bank\\?\[(\d+)\\?\]\.u_bank/|u_sweep/", inst.getName())
-        name = inst.getName()
-        if not match or inst.getMaster().getName() == SRAM_MASTER:
-            continue
-        if name in read_names:
-            members.setdefault(("read", int(match.group(1))), []).append(inst)
-        else:
+        if match and inst.getMaster().getName() != SRAM_MASTER and inst.getName() not in readers:
             members.setdefault(int(match.group(1)) if match.group(1) else "sweep", []).append(inst)
 
-    # Each bank in the spine half at its SRAM's port 0, and its read data
-    # registers in the outer channel at port 1, since dout1 drives 27.6 fF at most
+    # Each bank in the spine half at its SRAM's port 0
     for bank, (x, y, orient) in sites.items():
         x1 = x + nm(GUIDE_INSET)
         x2 = x + sram_width - nm(GUIDE_INSET)
-        if orient == "R0":
-            outer = (x1, y + sram_height + nm(KEEP_OUT), x2, core[3])
-        else:
-            outer = (x1, core[1], x2, y - nm(KEEP_OUT))
         if x1 < sweep_x2 and x2 > sweep_x1:
             x1, x2 = (sweep_x2, x2) if x2 - sweep_x2 > sweep_x1 - x1 else (x1, sweep_x1)
         if orient == "R0":
-            spine = (x1, spine_middle, x2, y - nm(GUIDE_INSET))
+            box = (x1, spine_middle, x2, y - nm(GUIDE_INSET))
         else:
-            spine = (x1, spine_bottom + nm(GUIDE_INSET), x2, spine_middle)
-        count = guide(block, f"bank{bank}", spine, members.get(bank, []))
-        read = guide(block, f"bank{bank}_read", outer, members.get(("read", bank), []))
-        print(f"guide bank {bank}: {count} cells in the spine, {read} read data registers in the outer channel")
+            box = (x1, spine_bottom + nm(GUIDE_INSET), x2, spine_middle)
+        count = guide(block, f"bank{bank}", box, members.get(bank, []))
+        print(f"guide bank {bank}: {count} cells")
 
     box = (sweep_x1, spine_bottom + nm(GUIDE_INSET), sweep_x2, spine_top - nm(GUIDE_INSET))
     count = guide(block, "sweep", box, members.get("sweep", []))
