@@ -20,6 +20,7 @@ taps and SRAMs over the core.
 |         | (RTL   | placement    |         |          |          |           |           |                   |
 |         | before)|              |         |          |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
-| run1    | 3e30cf5| clock tree   | -0.07   | -0.48    | +0.05    | pending   | pending   | 48% after the     |
-|         |        | (running on) |         |          |          |           |           | tree              |
+| run1    | 3e30cf5| global route | -0.07   | -0.48    | +0.05    | 29,637    | n/a       | 48% after the     |
+|         |        | (stopped, no | (after  | (after   | (after   | tracks    |           | tree              |
+|         |        | convergence) | tree)   | tree)    | tree)    |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+

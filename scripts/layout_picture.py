@@ -65,6 +65,10 @@ for name, master, x1, y1, x2, y2 in data["boxes"]:
     unit = int(master)
     top.shapes(layers[unit]).insert(pya.DBox(x1, y1, x2, y2))
 
+overflow = layout.layer(101, 0)
+for box in data["congestion"]:
+    top.shapes(overflow).insert(pya.DBox(*box))
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.show_layout(layout, False)
@@ -81,6 +85,12 @@ for index, (label, colour) in enumerate(units):
     properties.frame_color = colour
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
+properties = pya.LayerPropertiesNode()
+properties.source = "101/0"
+properties.fill_color = 0xff0000
+properties.frame_color = 0xff0000
+properties.dither_pattern = 0
+view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_box(pya.DBox(die[0] - 20, die[1] - 20, die[2] + 20, die[3] + 20))
 view.save_image(png_file, int(width), int(height))
@@ -92,6 +102,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--congestion", help="global-route congestion report to overlay")
     arguments = parser.parse_args()
     if not os.path.exists(arguments.odb):
         sys.exit(f"layout_picture: {arguments.odb} is missing")
@@ -110,6 +121,13 @@ def main():
         for box in data["boxes"]:
             name = box[0]
             box[1] = next(index for index, pattern in enumerate(patterns) if pattern.search(name))
+        data["congestion"] = []
+        if arguments.congestion:
+            text = open(arguments.congestion).read()
+            for match in re.finditer(r"overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
+                data["congestion"].append([float(value) for value in match.groups()[1:]])
+            if not data["congestion"]:
+                sys.exit(f"layout_picture: no overflow found in {arguments.congestion}")
         with open(dump_file, "w") as handle:
             json.dump(data, handle)
         units_file = os.path.join(scratch, "units.json")
