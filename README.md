@@ -7,7 +7,7 @@ per-component gain and offset, and counts every sample into a 192 by 128 wavefor
 reads the planes through a sweep unit that writes each word back decayed. The block is built flat in
 sky130hd at 82.5 MHz as one level, `trac`, in a 4:1 strip.
 
-![Placed layout of run1](runs/run1/layout.png)
+![Layout of run1 after the clock tree, cells coloured by unit](runs/run1/layout.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the
 review table in `doc/design_review.rst` and the integration notes in `doc/integration.rst`.
@@ -15,29 +15,37 @@ review table in `doc/design_review.rst` and the integration notes in `doc/integr
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure, with the run
-that measured it. Figures come from commit `3e30cf5` unless a row says otherwise.
+that measured it (records in `runs/`). The bench figures are from commit `3e30cf5` and later, run1's
+from `3e30cf5`, place0's from the RTL before it at `QUEUE_DEPTH` 8. No figure here is from a routed
+database, and the SRAM timing rests on its typical-only Liberty, so every slack below is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | not yet measured after routing | |
-| Placed setup slack at ss (trial netlist bar) | >= -0.61 ns (5% of the period) | -0.59 ns, TNS -4.72 ns (QUEUE_DEPTH 8) | place0 |
-| Hold at ff_n40C_1v95 | >= 0 | not yet measured | |
-| Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.0 | bench |
+| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 after routing | -0.07 ns WNS, -0.48 ns TNS after the tree, estimated parasitics; no routed figure | run1 |
+| Placed setup slack at ss (trial netlist bar) | >= -0.61 ns | -0.59 ns (place0); 0.00 ns after detailed placement (run1) | place0, run1 |
+| Hold at ff_n40C_1v95 | >= 0 | +0.05 ns after the tree, estimated parasitics | run1 |
+| Global routing | no overflow | 29,637 tracks of overflow, stopped | run1 |
+| Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 | bench |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 | bench |
-| Readout latency, uncontended | <= 6 cycles | 5 | bench |
-| Utilization (cells, taps and SRAMs over core) | 45% | 47.7% (QUEUE_DEPTH 8) | place0 |
-| Cells | about 36,000 | 65,510 at QUEUE_DEPTH 8 (55,510 without buffers and ties) | synth0 |
-| Static IR drop | 3% per rail | not yet measured | |
+| Readout latency, uncontended | <= 6 cycles | 5 (RTL and synthesized netlist) | bench, own check |
+| Utilization (cells, taps and SRAMs over core) | 45% | 46.7% placed, 48% after the tree | run1 |
+| Cells | about 36,000 | 64,115 at `QUEUE_DEPTH` 7 (54,661 without buffers and ties) | run1 |
+| Static IR drop | 3% per rail | not measured | |
+| ECO revision | signed off | not started | |
 
 ## Status
 
-Closed: the RTL of every unit at full size with the ten SRAMs, the unit benches, the top-level
-testbench (eleven runs, passing on RTL with mutants caught), the bank pipeline model checks
-(`make model`), the constraints of both modes, and the flow through detailed placement.
+Closed: the RTL of every unit at full size with the ten SRAMs (`QUEUE_DEPTH` 7), the unit benches,
+the top-level testbench (eleven runs on RTL, with coverage and mutants passing in `signoff`), the
+bank pipeline and readout message models (`make model`), the constraints of both modes, scan
+stitching with its shift simulation, and the flow through the clock tree.
 
-Open: the design is not signed off. The first full run to GDS is in progress, and the clock tree,
-routing, sign-off verdict, IR drop and the ECO revision are open. Every known miss is listed in
-`signoff/pending` and in `runs/`.
+Open: the design is not signed off. Global routing of run1 did not converge (overflow over the
+SRAMs, see `runs/run1.rst`), so no routed database, GDS or `signoff` verdict exists yet, and the
+IR drop, the clock-tree skew check, the hand-off views and the ECO revision are open. RTL freeze
+has not been declared.
+
+The block is one flat level, so no flat-timing script across levels is needed.
 
 ## Tools
 
