@@ -19,6 +19,21 @@ after 55 of its extra iterations and no routed database exists.
 Timing
 ======
 
+After detailed placement the flow's placement report (``make flow-timing``, placement parasitics,
+ideal clocks) gave the lines below. The worst paths run from the ``rd_ready`` pin at the east edge
+to the output buffer of the sweep unit at the middle of the strip, 17 cells deep. The bank modify
+loop, from the forwarding selects through merge, add and forward to the SRAM write port, had 4.95 ns
+to spare in its worst bank.
+
+.. code-block:: text
+
+   worst setup slack (slow)      -0.020 ns
+   total negative slack (slow)   -0.070 ns
+   worst hold slack (fast)        0.048 ns
+   failing setup endpoints            5
+     -0.020    17  rd_ready                  u_sweep/buffer_data[72]$_DFFE_PP_/D
+      4.951    15  bank[1].u_bank/select_newer$_DFF_P_/Q   bank[1].u_bank/u_sram/u_macro/din0[20]
+
 The clock-tree step's own report shows the slack from before the post-tree repair. The repair in
 the flow's post-tree hook, with the port budgets read again against the built tree, gave the lines
 below (estimated parasitics, ss_100C_1v60 for setup, ff_n40C_1v95 for hold).
@@ -68,6 +83,10 @@ The figures of the run are listed below.
 | Cells at synthesis           | 64,115                                           |
 +------------------------------+--------------------------------------------------+
 | Utilization after the tree   | 48%                                              |
++------------------------------+--------------------------------------------------+
+| Setup WNS and TNS placed     | -0.020 ns, -0.070 ns                             |
++------------------------------+--------------------------------------------------+
+| Modify loop slack placed     | +4.95 ns (worst bank)                            |
 +------------------------------+--------------------------------------------------+
 | Setup WNS and TNS after the  | -0.07 ns, -0.48 ns                               |
 | tree (estimated parasitics)  |                                                  |
