@@ -57,18 +57,22 @@ placed cells.
 .. image:: run1/congestion.png
 
 Almost all of the overflow lies over the SRAMs of columns 0, 2, 3 and 4 and in the outer channels
-beside them, and the spine is nearly clean. The SRAM's LEF obstructs met1 to met4 only in part (its
-met4 obstruction is a set of straps), so the router sees some capacity over the macro and routes
-nets across it, where the capacity is far below the demand. Which nets they are was not read from
-the route, and why column 1 has almost no overflow was not examined.
+beside them, and the spine is nearly clean. The router already gives the macros almost no capacity:
+a trial global route on the same database with a region adjustment of 1.0 on met1 to met4 over
+every SRAM lowered the derated resources by under 0.2% (met1 524,738 tracks against 525,612, the
+others unchanged). So the overflow is demand that crosses the macros where there is no room, not
+capacity that the obstructions leave open. Nets between the macros' outer edges (``dout1``,
+``clk1``, ``addr1[1:0]``, ``csb1``) and logic in the spine are the likely source, because their
+legal detour runs through a column channel. Which nets they are was not read from the route, and
+why column 1 has almost no overflow was not examined. The trial route was stopped before its end.
 
 Fix for the next run
 ====================
 
-The next run should first list the nets routed over each SRAM. The likely fix is to keep global
-routing off the SRAMs on met1 to met4 (a routing blockage or a region adjustment of 1.0 over each
-macro), so that those nets take the 330 um column channels, and to keep each bank's read-data
-registers in the outer channel beside its own ``dout1`` pins, as the floorplan plans. The bank guides also pack each bank's logic into a dense block of the spine
+The next run should first list the nets routed over each SRAM. The likely fix is to keep each
+bank's read-data registers, and the drivers of its ``addr1``, ``clk1`` and ``csb1`` pins, in the
+outer channel and the column channel beside its own macro, as the floorplan plans, so that only
+registered signals leave for the spine, through the 330 um column channels. The bank guides also pack each bank's logic into a dense block of the spine
 (the green blocks in the picture), which leaves the channels nearly empty. Wider guides spread that
 logic into the channels.
 
