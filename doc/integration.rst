@@ -146,8 +146,9 @@ to those pins adds to the block's and must be budgeted at the top.
 Hand-off views
 ===============
 
-The Makefile builds the views listed below for each revision, from a clean checkout and the
-installed tools.
+The views listed below are delivered for each revision, built by the Makefile from a clean checkout
+and the installed tools. The targets that write them are not written yet, because no routed
+database exists so far, and no view has been built.
 
 +---------+--------------+------------------------------------------------------------------------+
 | View    | Format       | Contents                                                               |
