@@ -519,7 +519,9 @@ Scan
 
 Full scan uses eight chains, stitched by location after global placement. A chain never crosses a
 clock domain, so the ``ctl_clk`` registers form one chain and the ``core_clk`` registers the other
-seven, about 1,300 registers each. One load at the 40 ns shift period then takes about 52 us. The
+seven, 1,200 or 1,201 registers each in run1 (the ``ctl_clk`` chain holds 60). One load at the 40 ns
+shift period then takes about 48 us. Each chain ends on a register with a reset, so that
+``scan_out`` is known once the reset has acted. The
 SRAMs and the clock-gate latches are not in the chains. In shift mode ``scan_en`` makes every clock
 gate pass its clock, and ``scan_mode`` bypasses the reset synchronizers so that the resets are
 driven from the pins. Until stitching, ``scan_out`` is tied low in the RTL.
