@@ -24,3 +24,16 @@ taps and SRAMs over the core.
 |         |        | (stopped, no | (after  | (after   | (after   | tracks    |           | tree              |
 |         |        | convergence) | tree)   | tree)    | tree)    |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| place2  | db74bd7| detailed     | -0.743  | -13.49   | +0.060   | 2 (met2,  | n/a       | 0.457 mm2 at      |
+|         |        | placement    |         |          |          | placement | n/a       | synthesis, 47.3%  |
+|         |        |              |         |          |          | estimate) |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run place2 is the flow's own ``base`` variant after the port buffers were fixed to ``buf_4`` and the
+read-data registers were left free of the bank guides. Its worst paths are the same ``rd_ready``
+paths as run1's, 92 of its 93 failing endpoints among them, now 0.743 ns short. About 1.7 ns of each
+is buffered wire from the east pin to the sweep unit and about 5.0 ns is control logic and a fanout
+tree to the output-buffer registers, so the logic depth of the ``rd_ready`` path must come down in
+the RTL whatever the route. The bank modify loop kept +4.50 ns. Global placement took 34 minutes,
+almost all of it in repair of the 9,000-pin ``scan_en`` and reset nets.
+

@@ -22,7 +22,7 @@ database, and the SRAM timing rests on its typical-only Liberty, so every slack 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 after routing | -0.07 ns WNS, -0.48 ns TNS after the tree, estimated parasitics; no routed figure | run1 |
-| Placed setup slack at ss (trial netlist bar) | >= -0.61 ns | -0.59 ns (place0); -0.020 ns, TNS -0.070 ns (run1); bank modify loop +4.95 ns | place0, run1 |
+| Placed setup slack at ss (trial netlist bar) | >= -0.61 ns | -0.59 ns (place0); -0.020 ns, TNS -0.070 ns (run1); -0.743 ns, TNS -13.49 ns (place2, `rd_ready` paths); bank modify loop +4.50 to +4.95 ns | place0, run1, place2 |
 | Hold at ff_n40C_1v95 | >= 0 | +0.05 ns after the tree, estimated parasitics | run1 |
 | Global routing | no overflow | 29,637 tracks of overflow, stopped | run1 |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 | bench |
