@@ -43,7 +43,9 @@ stitching with its shift simulation, and the flow through the clock tree.
 Open: the design is not signed off. Global routing of run1 did not converge (overflow over the
 SRAMs, see `runs/run1.rst`), so no routed database, GDS or `signoff` verdict exists yet, and the
 IR drop, the clock-tree skew check, the hand-off views and the ECO revision are open. RTL freeze
-has not been declared.
+has not been declared. Placed timing met the trial bar in run1 (-0.020 ns) but not in place2 at the
+current flow settings (-0.743 ns against -0.61 ns), on the paths from `rd_ready` into the sweep
+unit's output buffer, whose logic depth must come down in the RTL.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
