@@ -239,9 +239,12 @@ module trac_sweep (
     end
   end
 
+  // Every arriving beat is written at the write pointer, bypassed or not. The
+  // credits keep that entry free, and a bypassed beat leaves the pointer where
+  // it is, so rd_ready reaches only the pointers and the output register.
   for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : buffer
     always_ff @(posedge clk) begin
-      if (push && write_pointer == 3'(entry)) begin
+      if (arrive && write_pointer == 3'(entry)) begin
         buffer_data[entry] <= gathered;
       end
     end
