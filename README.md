@@ -45,7 +45,8 @@ SRAMs, see `runs/run1.rst`), so no routed database, GDS or `signoff` verdict exi
 IR drop, the clock-tree skew check, the hand-off views and the ECO revision are open. RTL freeze
 has not been declared. Placed timing met the trial bar in run1 (-0.020 ns) but not in place2 at the
 current flow settings (-0.743 ns against -0.61 ns), on the paths from `rd_ready` into the sweep
-unit's output buffer, whose logic depth must come down in the RTL.
+unit's output buffer. The last commit takes `rd_ready` off the buffer's 384 write enables, which
+was the fanout on those paths, but no placement has measured the change yet.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
