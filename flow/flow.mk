@@ -17,7 +17,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_CORES) \
-  TRAC_DESIGN=$(FLOW_DESIGN)
+  TRAC_DESIGN=$(FLOW_DESIGN) \
+  $(FLOW_ARGS)
 
 FLOW_RTL     := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
 FLOW_CONFIG   = flow/config.mk flow/trac_func.sdc
