@@ -305,7 +305,7 @@ Register map
 ============
 
 ``ctl_addr`` is a word index. The registers are listed below, and their fields in the subsections
-that follow. Unused bits read 0. Unmapped addresses read 0 and ignore writes. Reads have no side
+that follow. Unused bits read 0, and write data above bit 10 is ignored, since no field is wider than 11 bits. Unmapped addresses read 0 and ignore writes. Reads have no side
 effects, and writes to read-only registers are ignored. A core reset restores every default, and a
 control reset changes no register.
 
@@ -674,6 +674,9 @@ Every case in which two requests meet on one address or resource has the outcome
 +------------------------------------+----------------------------------------------------------------------------------+
 | A register access against a        | The port returns to idle with ``ctl_ack`` low. A write that the core has already |
 | control reset                      | taken may still take effect, always with the address and data of that access. A  |
+|                                    | write that the core has not yet taken is dropped. This includes a write held     |
+|                                    | through a core reset when the control reset comes in the first core cycle after  |
+|                                    | the core leaves reset, before the request has passed the core's synchronizer. A  |
 |                                    | ``ctl_req`` still high when the port leaves reset starts a new access.           |
 +------------------------------------+----------------------------------------------------------------------------------+
 | A readout against the clear        | No request is accepted during the reset or the clear. A request accepted before  |

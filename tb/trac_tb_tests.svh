@@ -1002,6 +1002,46 @@ task automatic handshake_case(input int kind, input bit write, input int step);
   end
 endtask
 
+// A write held through a core reset is cut off by a control reset in the first
+// core cycle after the core leaves reset. The core's request synchronizer
+// restarts from its reset value, so the core cannot have taken the write.
+task automatic cancelled_write_case(input realtime delay);
+  logic [31:0] value = 32'h2C0 + 32'($rtoi(delay));
+  logic [31:0] data;
+  bit          completed;
+
+  step_note = $sformatf(", control reset %0.1f ns after the core left reset", delay);
+  reg_write(REG_GAIN, 32'h155);
+  fork
+    ctl_access(1, REG_GAIN, value, data, completed);
+    begin
+      wait (ctl_req);
+      @(posedge ctl_clk);
+      #5;
+      core_rst_n = 0;
+      note_core_reset();
+      #160;
+      @(posedge core_clk);
+      #3;
+      core_rst_n = 1;
+
+      // The core leaves reset at the second core edge after the release
+      repeat (2) @(posedge core_clk);
+      #(delay);
+      ctl_reset_pulse(160.0);
+    end
+  join
+  if (completed) begin
+    fail("a write cut off by the control reset was acknowledged");
+  end
+
+  reg_read(REG_GAIN, data);
+  if (data != 32'h100) begin
+    fail($sformatf("GAIN_Y reads 0x%08h, a write cancelled before the core could take it landed", data));
+  end
+  wait_clear();
+endtask
+
 task automatic test_reset_handshake();
   start_up();
   for (int kind = 0; kind < 3; kind++) begin
@@ -1011,6 +1051,11 @@ task automatic test_reset_handshake();
       end
     end
   end
+
+  // Control reset right after a core reset, in two phases of the core cycle
+  cancelled_write_case(2.0);
+  cancelled_write_case(9.0);
+  step_note = "";
   settle();
   read_planes();
   pass();

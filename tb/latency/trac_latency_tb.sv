@@ -7,70 +7,11 @@
 
 module trac_latency_tb;
 
-  localparam real CORE_PERIOD  = 12.12;
-  localparam real CTL_PERIOD   = 40.0;
-  localparam real RESET_LENGTH = 160.0;
-  localparam int  TIMEOUT      = 2000;
-  localparam int  IDLE         = 8;
-  localparam int  REQUESTS     = 8;
+  localparam int TIMEOUT  = 2000;
+  localparam int IDLE     = 8;
+  localparam int REQUESTS = 8;
 
-  // ===========================================================================
-  // Design
-  // ===========================================================================
-
-  logic        core_clk     = 1'b0;
-  logic        ctl_clk      = 1'b0;
-  logic        core_rst_n   = 1'b0;
-  logic        ctl_rst_n    = 1'b0;
-  logic        rd_req_valid = 1'b0;
-  logic        rd_req_plane = 1'b0;
-  logic [10:0] rd_req_index = '0;
-  logic        rd_ready     = 1'b1;
-  logic        rd_req_ready;
-  logic        rd_valid;
-  logic [63:0] rd_data;
-  logic        ctl_ack;
-  logic [31:0] ctl_rdata;
-  logic [7:0]  scan_out;
-
-  trac dut (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .ctl_clk      (ctl_clk),
-    .ctl_rst_n    (ctl_rst_n),
-    .pix_valid    (1'b0),
-    .pix_data     (44'd0),
-    .rd_req_valid (rd_req_valid),
-    .rd_req_ready (rd_req_ready),
-    .rd_req_plane (rd_req_plane),
-    .rd_req_index (rd_req_index),
-    .rd_valid     (rd_valid),
-    .rd_ready     (rd_ready),
-    .rd_data      (rd_data),
-    .ctl_req      (1'b0),
-    .ctl_ack      (ctl_ack),
-    .ctl_write    (1'b0),
-    .ctl_addr     (8'd0),
-    .ctl_wdata    (32'd0),
-    .ctl_rdata    (ctl_rdata),
-    .scan_en      (1'b0),
-    .scan_mode    (1'b0),
-    .scan_in      (8'h00),
-    .scan_out     (scan_out)
-  );
-
-  // ===========================================================================
-  // Clocks and resets
-  // ===========================================================================
-
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
-  always #(CTL_PERIOD / 2)  ctl_clk  = ~ctl_clk;
-
-  initial begin
-    #(RESET_LENGTH);
-    core_rst_n = 1'b1;
-    ctl_rst_n  = 1'b1;
-  end
+  `include "tb/trac_netlist_tb.svh"
 
   // ===========================================================================
   // Requests

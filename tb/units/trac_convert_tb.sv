@@ -15,10 +15,9 @@ module trac_convert_tb;
   // Clock, reset and unit
   // ===========================================================================
 
-  logic clk = 1'b0;
-  logic rst_n;
+  localparam string UNIT = "trac_convert";
 
-  always #5 clk = ~clk;
+  `include "tb/units/trac_unit_tb.svh"
 
   logic             advance;
   logic             beat_valid;
@@ -167,7 +166,6 @@ module trac_convert_tb;
   int      expected_edge  [$];
   int      advance_edges;
   int      checked;
-  int      errors;
   result_t held;
 
   function automatic result_t observed();
@@ -307,18 +305,7 @@ module trac_convert_tb;
       errors++;
     end
 
-    if (errors != 0) begin
-      $display("FAIL trac_convert: %0d errors, %0d samples checked", errors, checked);
-      $fatal(1);
-    end
-    $display("PASS trac_convert: %0d samples checked", checked);
-    $finish;
-  end
-
-  initial begin
-    #100ms;
-    $display("FAIL trac_convert: timeout");
-    $fatal(1);
+    finish_unit($sformatf("%0d samples checked", checked));
   end
 
 endmodule

@@ -24,10 +24,9 @@ module trac_coordinate_tb;
   // Clock, reset and unit
   // ===========================================================================
 
-  logic clk = 1'b0;
-  logic rst_n;
+  localparam string UNIT = "trac_coordinate";
 
-  always #5 clk = ~clk;
+  `include "tb/units/trac_unit_tb.svh"
 
   logic                 advance;
   logic                 sample_valid;
@@ -79,7 +78,6 @@ module trac_coordinate_tb;
   logic [6:0]           want_u;
   logic [6:0]           want_v;
 
-  int errors;
   int hits;
   int cut_beats;
   int dropped_after_reset;
@@ -325,18 +323,7 @@ module trac_coordinate_tb;
       errors++;
     end
 
-    if (errors != 0) begin
-      $display("FAIL trac_coordinate: %0d errors", errors);
-      $fatal(1);
-    end
-    $display("PASS trac_coordinate: %0d hit beats, %0d beats past the active width", hits, cut_beats);
-    $finish;
-  end
-
-  initial begin
-    #100ms;
-    $display("FAIL trac_coordinate: timeout");
-    $fatal(1);
+    finish_unit($sformatf("%0d hit beats, %0d beats past the active width", hits, cut_beats));
   end
 
 endmodule

@@ -18,10 +18,9 @@ module trac_input_tb;
   // Clock, reset and unit
   // ===========================================================================
 
-  logic clk = 1'b0;
-  logic rst_n;
+  localparam string UNIT = "trac_input";
 
-  always #5 clk = ~clk;
+  `include "tb/units/trac_unit_tb.svh"
 
   logic        clearing;
   logic        pix_valid;
@@ -63,7 +62,6 @@ module trac_input_tb;
   logic [43:0] stage_data;
   int unsigned dropped;
   int          peak;
-  int          errors;
   int          drops_seen;
   int          carried_starts;
   int          full_reads;
@@ -398,18 +396,7 @@ module trac_input_tb;
       errors++;
     end
 
-    if (errors != 0) begin
-      $display("FAIL trac_input: %0d errors", errors);
-      $fatal(1);
-    end
-    $display("PASS trac_input: %0d drops, %0d carried start flags", drops_seen, carried_starts);
-    $finish;
-  end
-
-  initial begin
-    #100ms;
-    $display("FAIL trac_input: timeout");
-    $fatal(1);
+    finish_unit($sformatf("%0d drops, %0d carried start flags", drops_seen, carried_starts));
   end
 
 endmodule

@@ -13,10 +13,9 @@ module trac_router_tb;
   // Clock, reset and unit
   // ===========================================================================
 
-  logic clk = 1'b0;
-  logic rst_n;
+  localparam string UNIT = "trac_router";
 
-  always #5 clk = ~clk;
+  `include "tb/units/trac_unit_tb.svh"
 
   logic [2:0][1:0]      segment_valid;
   logic [2:0][5:0]      segment_column;
@@ -61,7 +60,6 @@ module trac_router_tb;
   logic [6:0]           launch_u;
   logic [6:0]           launch_v;
 
-  int errors;
   int checked_hits;
   int frozen_edges;
   int bank_hits [10];
@@ -183,18 +181,7 @@ module trac_router_tb;
       errors++;
     end
 
-    if (errors != 0) begin
-      $display("FAIL trac_router: %0d errors", errors);
-      $fatal(1);
-    end
-    $display("PASS trac_router: %0d hits checked, %0d frozen edges", checked_hits, frozen_edges);
-    $finish;
-  end
-
-  initial begin
-    #100ms;
-    $display("FAIL trac_router: timeout");
-    $fatal(1);
+    finish_unit($sformatf("%0d hits checked, %0d frozen edges", checked_hits, frozen_edges));
   end
 
 endmodule
