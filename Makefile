@@ -41,10 +41,6 @@ ci: units cases-check function place check-placed early-placed
 
 CI_PLACED = $(FLOW_RESULTS)/3_place.odb
 
-# Timing-driven global placement diverged (GPL-0307) in two of four runs of
-# the same netlist and settings, so CI places without it. Full runs keep it.
-ci: FLOW_ARGS = GPL_TIMING_DRIVEN=0
-
 check-placed:
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --odb $(CI_PLACED) --config flow/config.mk

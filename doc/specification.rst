@@ -430,37 +430,40 @@ Columns
 
 Columns 0 to 2 hold the waveform banks of segments 0 to 2, even bank north and odd bank south, and
 columns 3 and 4 hold the vectorscope banks. Column 4 is flush with the east core edge, the channels
-between columns are 330 um, and the west region takes the rest. The positions, in core coordinates
+between columns are 331.2 um, and the west region takes the rest. The positions, in core coordinates
 from the west edge, are listed below.
 
 +-------------+------------+-----------+------------------------------------------------------------------------+
 | Region      | x from     | x to (um) | Content                                                                |
 |             | (um)       |           |                                                                        |
 +=============+============+===========+========================================================================+
-| West region | 0          | 714.5     | Input register and FIFO, conversion, coordinate, router launch,        |
+| West region | 0          | 713.0     | Input register and FIFO, conversion, coordinate, router launch,        |
 |             |            |           | register file, control port                                            |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Column 0    | 714.5      | 1,397.6   | Banks 0 and 1 (segment 0)                                              |
+| Column 0    | 713.0      | 1,396.1   | Banks 0 and 1 (segment 0)                                              |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Channel     | 1,397.6    | 1,727.6   | Read address, bank logic                                               |
+| Channel     | 1,396.1    | 1,727.3   | Read address, bank logic                                               |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Column 1    | 1,727.6    | 2,410.7   | Banks 2 and 3 (segment 1)                                              |
+| Column 1    | 1,727.3    | 2,410.4   | Banks 2 and 3 (segment 1)                                              |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Channel     | 2,410.7    | 2,740.7   | ECO readout pins below it on the south edge                            |
+| Channel     | 2,410.4    | 2,741.6   | ECO readout pins below it on the south edge                            |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Column 2    | 2,740.7    | 3,423.8   | Banks 4 and 5 (segment 2)                                              |
+| Column 2    | 2,741.6    | 3,424.7   | Banks 4 and 5 (segment 2)                                              |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Channel     | 3,423.8    | 3,753.8   | Read address, bank logic                                               |
+| Channel     | 3,424.7    | 3,755.9   | Read address, bank logic                                               |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Column 3    | 3,753.8    | 4,436.9   | Banks 6 and 7 (vectorscope, u below 64)                                |
+| Column 3    | 3,755.9    | 4,439.0   | Banks 6 and 7 (vectorscope, u below 64)                                |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Channel     | 4,436.9    | 4,766.9   | Read address, bank logic                                               |
+| Channel     | 4,439.0    | 4,770.2   | Read address, bank logic                                               |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Column 4    | 4,766.9    | 5,450.0   | Banks 8 and 9 (vectorscope, u from 64)                                 |
+| Column 4    | 4,770.2    | 5,453.3   | Banks 8 and 9 (vectorscope, u from 64)                                 |
 +-------------+------------+-----------+------------------------------------------------------------------------+
 
-The width adds up as 714.5 + 5 x 683.1 + 4 x 330 = 5,450 um. The floorplan script snaps each macro
-to the placement grid, so the positions move by less than one site. Each bank's logic is guided to
+The width adds up as 713.0 + 5 x 683.1 + 4 x 331.2 = 5,453.3 um. Global routing divides the die into
+squares of 6.9 um from its origin, and an SRAM edge that cuts deep into one of them leaves the pins
+there without routing capacity. The SRAM is 99 such squares wide and the column pitch of 1,014.3 um
+is 147, so every west edge can lie 1.38 um short of a square's boundary and every top edge 0.8 um
+above one. The channel width and the west region were chosen to allow this. Each bank's logic is guided to
 its macro. The sweep unit sits in the spine at the middle of the strip (x about 2,725 um), so no
 readout wire is much longer than half the strip.
 

@@ -87,8 +87,13 @@ export MIN_CLK_ROUTING_LAYER = met3
 # Placement
 # =============================================================================
 
-export PLACE_DENSITY         = 0.55
-export GPL_TIMING_DRIVEN     = 1
+# Cells, taps and SRAMs fill under half of the core, so the logic is spread
+# to keep the banks' blocks in the spine from crowding the lower layers
+export PLACE_DENSITY         = 0.35
+
+# Timing-driven global placement took three times as long and diverged
+# (GPL-0307) in two of four runs of the same netlist and settings
+export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(TRAC_FLOW)/release_guides.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TRAC_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TRAC_FLOW)/connect_supplies.tcl

@@ -16,15 +16,19 @@ import sys
 SRAM_MASTER     = "sky130_sram_2kbyte_1rw1r_32x512_8"
 COLUMNS         = 5
 WEST_REGION     = 714.0
-COLUMN_CHANNEL  = 330.0
+COLUMN_CHANNEL  = 331.2
 OUTER_CHANNEL   = 50.0
 SPINE           = 430.0
 DIE_MARGIN      = 10.0
 KEEP_OUT        = 5.0
 
-# SRAM top edges at 0.8 um above a multiple of 6.9 um, an offset that routes
-TOP_EDGE_PITCH  = 6.9
+# Global routing cells are 6.9 um squares from the die origin. An SRAM edge
+# that cuts deep into a cell leaves its pins there without capacity, so
+# the top edges lie 0.8 um above a cell boundary and the west edges 1.38 um
+# short of one. The SRAM width and the column pitch are whole cells.
+GCELL           = 6.9
 TOP_EDGE_OFFSET = 0.8
+WEST_EDGE_OFFSET = 5.52
 SWEEP_WIDTH     = 400.0
 GUIDE_INSET     = 20.0
 
@@ -75,11 +79,17 @@ def channel_width():
 
 
 def outline(sram_width, sram_height):
-    core_width = nm(WEST_REGION) + COLUMNS * sram_width + (COLUMNS - 1) * channel_width()
-    core_width = snap_up(core_width, nm(SITE_WIDTH))
-    core_height = snap_up(2 * nm(OUTER_CHANNEL) + 2 * sram_height + nm(SPINE), nm(ROW_HEIGHT))
     margin_x = snap_up(nm(DIE_MARGIN), nm(SITE_WIDTH))
     margin_y = snap_up(nm(DIE_MARGIN), nm(ROW_HEIGHT))
+
+    # Column 4 is flush east, so the east core edge sets every west edge
+    core_width = nm(WEST_REGION) + COLUMNS * sram_width + (COLUMNS - 1) * channel_width()
+    east = margin_x + core_width
+    east = snap_near(east, nm(GCELL), nm(WEST_EDGE_OFFSET) + sram_width % nm(GCELL))
+    while (east - margin_x) % nm(SITE_WIDTH):
+        east -= nm(GCELL)
+    core_width = east - margin_x
+    core_height = snap_up(2 * nm(OUTER_CHANNEL) + 2 * sram_height + nm(SPINE), nm(ROW_HEIGHT))
     die = (0, 0, core_width + 2 * margin_x, core_height + 2 * margin_y)
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
     return die, core
@@ -92,7 +102,7 @@ def outline(sram_width, sram_height):
 def sram_sites(core, sram_width, sram_height):
     """Lower-left corner and orientation of each bank's SRAM."""
     core_x1, core_y1, core_x2, core_y2 = core
-    pitch = nm(TOP_EDGE_PITCH)
+    pitch = nm(GCELL)
     offset = nm(TOP_EDGE_OFFSET)
     north_top = snap_near(core_y2 - nm(OUTER_CHANNEL), pitch, offset)
     south_top = snap_near(core_y1 + nm(OUTER_CHANNEL) + sram_height, pitch, offset)

@@ -18,6 +18,7 @@ KEEP_OUT        = 5.0
 SRAM_SPACING    = 60.0
 TOP_EDGE_PITCH  = 6.9
 TOP_EDGE_OFFSET = 0.8
+WEST_EDGE_OFFSET = 5.52
 GRID            = 0.005
 ECO_PIN_SITE    = (2400.0, 2720.0)
 WEST_END        = 700.0
@@ -160,6 +161,9 @@ def main():
         check(box.xMin() % grid == 0 and box.yMin() % grid == 0, f"bank {bank} SRAM on the {GRID} um grid")
         check(min(offset, TOP_EDGE_PITCH - offset) < 0.01,
               f"bank {bank} SRAM top edge {top:.3f} um lies {TOP_EDGE_OFFSET} um above a multiple of {TOP_EDGE_PITCH} um")
+        west = (um(box.xMin()) - WEST_EDGE_OFFSET) % TOP_EDGE_PITCH
+        check(min(west, TOP_EDGE_PITCH - west) < 0.01,
+              f"bank {bank} SRAM west edge {um(box.xMin()):.3f} um lies {WEST_EDGE_OFFSET} um above a multiple of {TOP_EDGE_PITCH} um")
         check(core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and
               core.yMin() <= box.yMin() and box.yMax() <= core.yMax(), f"bank {bank} SRAM inside the core")
     east = max((inst.getBBox().xMax() for inst in srams.values()), default=None)
