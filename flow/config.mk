@@ -111,7 +111,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 # Clock tree
 # =============================================================================
 
-export PRE_CTS_TCL            = $(TRAC_FLOW)/padding.tcl
+export PRE_CTS_TCL            = $(TRAC_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TRAC_FLOW)/post_cts.tcl
 

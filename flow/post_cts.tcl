@@ -6,6 +6,7 @@
 # The port budgets count from the registers' mean clock arrival, which
 # exists only now, so the constraints are read again before repair
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] sram_clock.tcl]
 read_sdc $::env(TRAC_SDC)
 estimate_parasitics -placement
 
