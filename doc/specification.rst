@@ -460,10 +460,12 @@ from the west edge, are listed below.
 +-------------+------------+-----------+------------------------------------------------------------------------+
 
 The width adds up as 713.0 + 5 x 683.1 + 4 x 331.2 = 5,453.3 um. Global routing divides the die into
-squares of 6.9 um from its origin, and an SRAM edge that cuts deep into one of them leaves the pins
-there without routing capacity. The SRAM is 99 such squares wide and the column pitch of 1,014.3 um
-is 147, so every west edge can lie 1.38 um short of a square's boundary and every top edge 0.8 um
-above one. The channel width and the west region were chosen to allow this. Each bank's logic is guided to
+squares of 6.9 um from its origin. The SRAM's pins reach 1.06 um in from its edges, and a pin that
+straddles a square's boundary is counted in the square inside the macro, which has no routing
+capacity. The SRAM is 99 squares wide and 416.54 um (60 squares and 2.54 um) tall, and the column
+pitch of 1,014.3 um is 147 squares. Every SRAM therefore cuts 1.27 um into the squares along its top
+and bottom edges and 1.38 um into those along its west edge, so that no pin straddles a boundary. The
+channel width and the west region were chosen to allow this. Each bank's logic is guided to
 its macro. The sweep unit sits in the spine at the middle of the strip (x about 2,725 um), so no
 readout wire is much longer than half the strip.
 

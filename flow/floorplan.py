@@ -22,12 +22,13 @@ SPINE           = 430.0
 DIE_MARGIN      = 10.0
 KEEP_OUT        = 5.0
 
-# Global routing cells are 6.9 um squares from the die origin. An SRAM edge
-# that cuts deep into a cell leaves its pins there without capacity, so
-# the top edges lie 0.8 um above a cell boundary and the west edges 1.38 um
-# short of one. The SRAM width and the column pitch are whole cells.
-GCELL           = 6.9
-TOP_EDGE_OFFSET = 0.8
+# Global routing cells are 6.9 um squares from the die origin. The SRAM's
+# pins reach 1.06 um in from its edges, and a pin that straddles a cell
+# boundary lands in a cell inside the macro, with no capacity. Each edge
+# therefore cuts 1.27 um into its boundary cell, top and bottom alike, and
+# the west edges 1.38 um. The SRAM width and the column pitch are whole cells.
+GCELL            = 6.9
+TOP_EDGE_OFFSET  = 1.27
 WEST_EDGE_OFFSET = 5.52
 SWEEP_WIDTH     = 400.0
 GUIDE_INSET     = 20.0
