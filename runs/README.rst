@@ -28,6 +28,17 @@ taps and SRAMs over the core.
 |         |        | placement    |         |          |          | placement | n/a       | synthesis, 47.3%  |
 |         |        |              |         |          |          | estimate) |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run2    | 7a0dc36| global route | -0.19   | -0.19    | +0.05    | 494 edges | n/a       | 0.612 mm2 placed, |
+|         | (place | (stopped, no | (after  | (after   | (after   | at the    |           | 47.45%            |
+|         | 0a710a1| convergence) | tree);  | tree);   | tree)    | 25th      |           |                   |
+|         | )      |              | -0.092  | -0.110   |          | iteration |           |                   |
+|         |        |              | placed  | placed   |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run run2 placed the RTL that takes ``rd_ready`` off the sweep output buffer within the trial bar
+(-0.092 ns, two conversion-stage endpoints), and gave the SRAM clock pins local buffers. Its global
+route stopped short of convergence because the south SRAMs' port-0 pins straddled the router's cell
+boundaries, which commit ``656cbb4`` mends (record in ``run2.rst``).
 
 Run place2 is the flow's own ``base`` variant after the port buffers were fixed to ``buf_4`` and the
 read-data registers were left free of the bank guides. Its worst paths are the same ``rd_ready``
