@@ -7,7 +7,7 @@ per-component gain and offset, and counts every sample into a 192 by 128 wavefor
 reads the planes through a sweep unit that writes each word back decayed. The block is built flat in
 sky130hd at 82.5 MHz as one level, `trac`, in a 4:1 strip.
 
-![Layout of run1 after the clock tree, cells coloured by unit](runs/run1/layout.png)
+![Layout of run2 after the clock tree, cells coloured by unit](runs/run2/layout.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the
 review table in `doc/design_review.rst` and the integration notes in `doc/integration.rst`.
@@ -15,21 +15,22 @@ review table in `doc/design_review.rst` and the integration notes in `doc/integr
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure, with the run
-that measured it (records in `runs/`). The bench figures are from commit `3e30cf5` and later, run1's
-from `3e30cf5`, place0's from the RTL before it at `QUEUE_DEPTH` 8. No figure here is from a routed
-database, and the SRAM timing rests on its typical-only Liberty, so every slack below is an estimate.
+that measured it (records in `runs/`). The bench figures are from the RTL of commit `5fbe714`, the
+frozen RTL, and run2's from that RTL with the flow of commit `7a0dc36`. No figure here is from a
+routed database, and the SRAM timing rests on its typical-only Liberty, so every slack below is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 after routing | -0.07 ns WNS, -0.48 ns TNS after the tree, estimated parasitics; no routed figure | run1 |
-| Placed setup slack at ss (trial netlist bar) | >= -0.61 ns | -0.59 ns (place0); -0.020 ns, TNS -0.070 ns (run1); -0.743 ns, TNS -13.49 ns (place2, `rd_ready` paths); bank modify loop +4.50 to +4.95 ns | place0, run1, place2 |
-| Hold at ff_n40C_1v95 | >= 0 | +0.05 ns after the tree, estimated parasitics | run1 |
-| Global routing | no overflow | 29,637 tracks of overflow, stopped | run1 |
+| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 after routing | -0.19 ns WNS, -0.19 ns TNS after the tree, estimated parasitics; no routed figure | run2 |
+| Placed setup slack at ss (trial netlist bar) | >= -0.61 ns | -0.092 ns, TNS -0.110 ns (two conversion-stage endpoints); bank modify loop +4.74 ns | run2 |
+| Hold at ff_n40C_1v95 | >= 0 | +0.05 ns after the tree, estimated parasitics | run2 |
+| Global routing | no overflow | 494 congested edges at the 25th iteration (stopped; cause mended in `656cbb4`) | run2 |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 | bench |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 | bench |
 | Readout latency, uncontended | <= 6 cycles | 5 (RTL and synthesized netlist) | bench, own check |
-| Utilization (cells, taps and SRAMs over core) | 45% | 46.7% placed, 48% after the tree | run1 |
-| Cells | about 36,000 | 64,115 at `QUEUE_DEPTH` 7 (54,661 without buffers and ties) | run1 |
+| Utilization (cells, taps and SRAMs over core) | 45% | 47.45% placed (standard cells 0.6121 mm2, taps 0.0758 mm2, SRAMs 2.8454 mm2, core 7.4462 mm2) | run2 |
+| Cells | about 36,000 | 66,992 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties) | run2 |
 | Static IR drop | 3% per rail | not measured | |
 | ECO revision | signed off | not started | |
 
@@ -38,15 +39,17 @@ database, and the SRAM timing rests on its typical-only Liberty, so every slack 
 Closed: the RTL of every unit at full size with the ten SRAMs (`QUEUE_DEPTH` 7), the unit benches,
 the top-level testbench (eleven runs on RTL, with coverage and mutants passing in `signoff`), the
 bank pipeline and readout message models (`make model`), the constraints of both modes, scan
-stitching with its shift simulation, and the flow through the clock tree.
+stitching with its shift simulation, placement within the trial bar, and the flow through the clock
+tree, with the SRAM clock pins on local buffers.
 
-Open: the design is not signed off. Global routing of run1 did not converge (overflow over the
-SRAMs, see `runs/run1.rst`), so no routed database, GDS or `signoff` verdict exists yet, and the
-IR drop, the clock-tree skew check, the hand-off views and the ECO revision are open. RTL freeze
-has not been declared. Placed timing met the trial bar in run1 (-0.020 ns) but not in place2 at the
-current flow settings (-0.743 ns against -0.61 ns), on the paths from `rd_ready` into the sweep
-unit's output buffer. The last commit takes `rd_ready` off the buffer's 384 write enables, which
-was the fanout on those paths, but no placement has measured the change yet.
+RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
+a review or a failing test, given in its commit.
+
+Open: the design is not signed off. Global routing of run2 did not converge (the SRAM pins straddled
+the router's cell boundaries, see `runs/run2.rst`), so no routed database, GDS or `signoff` verdict
+exists yet, and the IR drop, the clock-tree checks on a final database, the hand-off views and the
+ECO revision are open. The own clock-tree check fails on run2 by 0.19 ns (an SRAM `clk1` pin 0.69 ns
+after the register mean, against 0.5 ns), and the register skew is 1.95 ns at ss.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
