@@ -124,4 +124,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # =============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TRAC_FLOW)/pre_global_route.tcl
+
+# The router gives no vertical capacity to the cell that holds an SRAM's top
+# edge, where the port-0 and dout1 pins are, so about a hundred pin tracks
+# stay over capacity in every run (147 in run2y). Global routing goes on with
+# them, and detailed routing, which sees the real pins, settles them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(TRAC_FLOW)/connect_supplies.tcl
