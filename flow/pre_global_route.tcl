@@ -31,3 +31,7 @@ if {[info commands ::trac_global_route] eq ""} {
 # nets to buffer. It is left out until it can be run as an ECO round on the
 # routed database, so that a run reaches sign-off within a working day.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
+# Antenna repair here ends in an incremental route that stops on that same
+# congestion (GRT-0232), so antennas are repaired after detailed routing only
+unset -nocomplain ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
