@@ -34,6 +34,11 @@ taps and SRAMs over the core.
 |         | )      |              | -0.092  | -0.110   |          | iteration |           |                   |
 |         |        |              | placed  | placed   |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run3    | 656cbb4| detailed     | +0.209  | 0.000    | +0.05    | 189       | 0 routing,| 47% placed        |
+|         | (route | route; stop  | placed; | placed   | (after   | tracks at | 715       |                   |
+|         | 3b0f51d| in antenna   | 0.00    |          | tree)    | SRAM top  | antenna   |                   |
+|         | )      | repair       | tree    |          |          | edges     |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
 
 Run run2 placed the RTL that takes ``rd_ready`` off the sweep output buffer within the trial bar
 (-0.092 ns, two conversion-stage endpoints), and gave the SRAM clock pins local buffers. Its global

@@ -16,16 +16,16 @@ review table in `doc/design_review.rst` and the integration notes in `doc/integr
 
 The table gives each target of the specification against the latest measured figure, with the run
 that measured it (records in `runs/`). The bench figures are from the RTL of commit `5fbe714`, the
-frozen RTL, and run2's from that RTL with the flow of commit `7a0dc36`. No figure here is from a
+frozen RTL, run2's from that RTL with the flow of commit `7a0dc36`, and run3's from commit `656cbb4` with the routing settings of `3b0f51d`. No figure here is from a
 routed database, and the SRAM timing rests on its typical-only Liberty, so every slack below is an
 estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 after routing | -0.19 ns WNS, -0.19 ns TNS after the tree, estimated parasitics; no routed figure | run2 |
-| Placed setup slack at ss (trial netlist bar) | >= -0.61 ns | -0.092 ns, TNS -0.110 ns (two conversion-stage endpoints); bank modify loop +4.74 ns | run2 |
+| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 after routing | 0.00 ns WNS after the tree, estimated parasitics; no extracted figure | run3 |
+| Placed setup slack at ss (trial netlist bar) | >= -0.61 ns | +0.209 ns, no failing endpoint (run3); -0.092 ns, TNS -0.110 ns (run2); bank modify loop +4.83 ns | run3, run2 |
 | Hold at ff_n40C_1v95 | >= 0 | +0.05 ns after the tree, estimated parasitics | run2 |
-| Global routing | no overflow | 494 congested edges at the 25th iteration (stopped; cause mended in `656cbb4`) | run2 |
+| Global routing | no overflow | 189 tracks, all at SRAM top edges; detailed routing 0 violations | run3 |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 | bench |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 | bench |
 | Readout latency, uncontended | <= 6 cycles | 5 (RTL and synthesized netlist) | bench, own check |
@@ -45,9 +45,9 @@ tree, with the SRAM clock pins on local buffers.
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit.
 
-Open: the design is not signed off. Global routing of run2 did not converge (the SRAM pins straddled
-the router's cell boundaries, see `runs/run2.rst`), so no routed database, GDS or `signoff` verdict
-exists yet, and the IR drop, the clock-tree checks on a final database, the hand-off views and the
+Open: the design is not signed off. Run3 (`runs/run3.rst`) routed in detail with no violations, but
+its antenna repair after routing stopped with GRT-0183 (715 antenna violations), so no final
+database, GDS or `signoff` verdict exists yet, and the IR drop, the clock-tree checks on a final database, the hand-off views and the
 ECO revision are open. The own clock-tree check fails on run2 by 0.19 ns (an SRAM `clk1` pin 0.69 ns
 after the register mean, against 0.5 ns), and the register skew is 1.95 ns at ss.
 
