@@ -108,26 +108,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 
 # =============================================================================
-# Clock tree
+# Later stages
 # =============================================================================
 
-export PRE_CTS_TCL            = $(TRAC_FLOW)/pre_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(TRAC_FLOW)/post_cts.tcl
-
-# Hold is repaired with 50 ps to spare for the step from estimated to
-# extracted parasitics
-export HOLD_SLACK_MARGIN = 0.05
-
-# =============================================================================
-# Routing
-# =============================================================================
-
-export PRE_GLOBAL_ROUTE_TCL  = $(TRAC_FLOW)/pre_global_route.tcl
-
-# The router gives no vertical capacity to the cell that holds an SRAM's top
-# edge, where the port-0 and dout1 pins are, so about a hundred pin tracks
-# stay over capacity in every run (147 in run2y). Global routing goes on with
-# them, and detailed routing, which sees the real pins, settles them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export POST_GLOBAL_ROUTE_TCL = $(TRAC_FLOW)/connect_supplies.tcl
+# Each stage's settings stand in a file of their own, so that a change to
+# them reruns only that stage and the ones after it
+include $(TRAC_FLOW)/cts.mk
+include $(TRAC_FLOW)/route.mk

@@ -21,10 +21,29 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(FLOW_ARGS)
 
 FLOW_RTL     := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
-FLOW_CONFIG   = flow/config.mk flow/trac_func.sdc
 FLOW_VIEWS    = $(FLOW_WORK)/views/layer_rc.tcl
+FLOW_STAMPS   = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 
-.PHONY: views synth floorplan place cts route final flow-cells flow-timing flow-check flow-early
+.PHONY: views synth floorplan place cts route final flow-cells flow-timing flow-check flow-early FORCE
+
+# =============================================================================
+# Stage inputs
+# =============================================================================
+
+# A stage reruns when the content of its own inputs changes, not their dates,
+# so that a build folder kept from an earlier checkout is reused. Each stage's
+# sum file is rewritten only when a digest in it differs.
+FLOW_INPUTS_synth     = $(FLOW_DESIGN) $(FLOW_RTL) flow/config.mk flow/trac_func.sdc flow/macro_views.py
+FLOW_INPUTS_floorplan = flow/config.mk flow/trac_func.sdc flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl
+FLOW_INPUTS_place     = flow/release_guides.tcl flow/scan_stitch.tcl flow/padding.tcl flow/connect_supplies.tcl
+FLOW_INPUTS_cts       = flow/cts.mk flow/pre_cts.tcl flow/sram_clock.tcl flow/post_cts.tcl
+FLOW_INPUTS_route     = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
+FLOW_INPUTS_final     =
+
+$(FLOW_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FLOW_INPUTS_$*) /dev/null | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # =============================================================================
 # Run-time views
@@ -46,11 +65,12 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_VIEWS) flow/trac_func.sdc
-	$(ORFS) synth
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sum
+	python3 flow/macro_views.py --pdk $(PDK_ROOT)/sky130A --out $(FLOW_WORK)/views
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # The floorplan script runs between the outline and the tap cells
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_CONFIG) flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sum
 	$(ORFS) do-2_1_floorplan
 	set -o pipefail; env time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
 	  openroad -python -no_splash -exit flow/floorplan.py \
@@ -59,16 +79,16 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_CONFIG) flow
 	  2>&1 | tee $(FLOW_LOGS)/2_1_floorplan_strip.log
 	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/release_guides.tcl flow/padding.tcl flow/connect_supplies.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sum
 	$(ORFS) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/sram_clock.tcl flow/post_cts.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sum
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sum
 	$(ORFS) do-route
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sum
 	$(ORFS) do-finish
 	$(ORFS) gds
 

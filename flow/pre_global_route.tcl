@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
 # The router gives no vertical capacity to the cell that holds an SRAM's top
-# edge, so about a hundred pin tracks stay over capacity (147 in run2y). The
+# edge, so about a hundred pin tracks stay over capacity (189 in run3). The
 # flow's incremental routes take no arguments of ours and stop on them, so
 # every global route here goes on with congestion and detailed routing, which
 # sees the real pins, settles it.
@@ -27,11 +27,11 @@ if {[info commands ::trac_global_route] eq ""} {
   }
 }
 
-# Repair with global-route parasitics took 39 minutes in run2y and found 1,260
-# nets to buffer. It is left out until it can be run as an ECO round on the
-# routed database, so that a run reaches sign-off within a working day.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
-
-# Antenna repair here ends in an incremental route that stops on that same
-# congestion (GRT-0232), so antennas are repaired after detailed routing only
-unset -nocomplain ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+# Clock nets lose the tree's non-default rules. With them run3's antenna
+# repair stopped in the router's incremental route (GRT-0183). Without them
+# the repair on the same tree database ran to the end.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
