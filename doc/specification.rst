@@ -835,3 +835,37 @@ orientation, chains and routing layers). The installed ``signoff`` command cover
 RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, timing in both modes,
 layout, power grid and IR drop. The uncontended readout latency is measured by the readout latency
 run in both revisions.
+
+Surviving mutants
+-----------------
+
+The testbench catches 27 of the 30 drawn mutants and 19 of the 20 in control logic, above the bars of
+26 and 14. The four survivors below were worked through against the RTL and are held to change no
+port in any state that reset reaches. This rests on reasoning, not on a proof, since the equivalence
+check of the ``signoff`` command starts from all-zero registers and left them undecided.
+
++--------------------------------------------+-------------------------------------------------------+
+| Mutant                                     | Why no port changes                                   |
++============================================+=======================================================+
+| ``clear_step`` stuck at 1 in the sweep     | The clear runs only after a core reset, while the     |
+| unit's ``clear_done``                      | pixel port accepts nothing, so every queue is empty   |
+|                                            | and every pair allows a sweep at the last address.    |
+|                                            | Outside the clear, ``clear_done`` only feeds          |
+|                                            | ``clearing``, which is already low.                   |
++--------------------------------------------+-------------------------------------------------------+
+| Clock of the gate of queue entry 3 in bank | The entry loads half a clock early with the same      |
+| 4 inverted                                 | data. An entry is never read at the edge where it is  |
+|                                            | written: a new entry is not yet valid, and the head   |
+|                                            | that issues takes no write.                           |
++--------------------------------------------+-------------------------------------------------------+
+| First stage of the core-state synchronizer | The register port's state leaves the core reset one   |
+| in the register port stuck at 1            | ``ctl_clk`` edge earlier. An access still waits for   |
+|                                            | the core, whose own reset synchronizer and the        |
+|                                            | request synchronizer take longer, so ``ctl_ack``      |
+|                                            | rises at the same edge.                               |
++--------------------------------------------+-------------------------------------------------------+
+| ``queue_empty`` of bank 7 not reset        | It is loaded from the next occupancy at every edge,   |
+|                                            | and the occupancy is held at zero in reset, so it is  |
+|                                            | right after the first edge of the reset, which lasts  |
+|                                            | longer than that.                                     |
++--------------------------------------------+-------------------------------------------------------+
