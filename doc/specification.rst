@@ -840,32 +840,34 @@ Surviving mutants
 -----------------
 
 The testbench catches 27 of the 30 drawn mutants and 19 of the 20 in control logic, above the bars of
-26 and 14. The four survivors below were worked through against the RTL and are held to change no
-port in any state that reset reaches. This rests on reasoning, not on a proof, since the equivalence
-check of the ``signoff`` command starts from all-zero registers and left them undecided.
+26 and 14. The equivalence check of the ``signoff`` command starts from all-zero registers and left
+the four survivors below undecided. Each was worked through against the RTL. Two are held to change
+no port in any state that reset reaches, which rests on that reasoning and not on a proof. The other
+two can change a port and still lack a test that catches them.
 
 +--------------------------------------------+-------------------------------------------------------+
-| Mutant                                     | Why no port changes                                   |
+| Mutant                                     | Finding                                               |
 +============================================+=======================================================+
-| ``clear_step`` stuck at 1 in the sweep     | The clear runs only after a core reset, while the     |
-| unit's ``clear_done``                      | pixel port accepts nothing, so every queue is empty   |
-|                                            | and every pair allows a sweep at the last address.    |
-|                                            | Outside the clear, ``clear_done`` only feeds          |
-|                                            | ``clearing``, which is already low.                   |
+| ``clear_step`` stuck at 1 in the sweep     | Held equivalent. The clear runs only after a core     |
+| unit's ``clear_done``                      | reset, while the pixel port accepts nothing, so every |
+|                                            | queue is empty and every pair allows a sweep at the   |
+|                                            | last address. Outside the clear, ``clear_done`` only  |
+|                                            | feeds ``clearing``, which is already low.             |
 +--------------------------------------------+-------------------------------------------------------+
-| Clock of the gate of queue entry 3 in bank | The entry loads half a clock early with the same      |
-| 4 inverted                                 | data. An entry is never read at the edge where it is  |
-|                                            | written: a new entry is not yet valid, and the head   |
-|                                            | that issues takes no write.                           |
+| Clock of the gate of queue entry 3 in bank | Held equivalent in zero-delay simulation. The entry   |
+| 4 inverted                                 | loads half a clock early with the same data, and an   |
+|                                            | entry is never read at the edge where it is written:  |
+|                                            | a new entry is not yet valid, and the head that       |
+|                                            | issues takes no write.                                |
 +--------------------------------------------+-------------------------------------------------------+
-| First stage of the core-state synchronizer | The register port's state leaves the core reset one   |
-| in the register port stuck at 1            | ``ctl_clk`` edge earlier. An access still waits for   |
-|                                            | the core, whose own reset synchronizer and the        |
-|                                            | request synchronizer take longer, so ``ctl_ack``      |
-|                                            | rises at the same edge.                               |
+| First stage of the core-state synchronizer | Not equivalent. When the core raises done before the  |
+| in the register port stuck at 1            | port's core state leaves reset, ``ctl_ack`` can rise  |
+|                                            | one ``ctl_clk`` edge early after a core reset. No     |
+|                                            | test checks the earliest acknowledge edge yet.        |
 +--------------------------------------------+-------------------------------------------------------+
-| ``queue_empty`` of bank 7 not reset        | It is loaded from the next occupancy at every edge,   |
-|                                            | and the occupancy is held at zero in reset, so it is  |
-|                                            | right after the first edge of the reset, which lasts  |
-|                                            | longer than that.                                     |
+| ``queue_empty`` of bank 7 not reset        | Not equivalent. A reset that finds the queue not      |
+|                                            | empty leaves the bank with a wrapped occupancy, and   |
+|                                            | it issues stray operations from stale entries before  |
+|                                            | the clear can step that pair. The clear zeroes those  |
+|                                            | words unless one lands behind it. No test yet.        |
 +--------------------------------------------+-------------------------------------------------------+
