@@ -841,9 +841,10 @@ Surviving mutants
 
 The testbench catches 27 of the 30 drawn mutants and 19 of the 20 in control logic, above the bars of
 26 and 14. The equivalence check of the ``signoff`` command starts from all-zero registers and left
-the four survivors below undecided. Each was worked through against the RTL. Two are held to change
-no port in any state that reset reaches, which rests on that reasoning and not on a proof. The other
-two can change a port and still lack a test that catches them.
+the four survivors below undecided. Each was worked through against the RTL, and the last two were
+also simulated with probes on the mutated netlist. Three are held to change no port in any state that
+reset reaches, which rests on that reasoning and not on a proof. The fourth changes a timing that the
+specification leaves free, so no check written from it can catch the mutant.
 
 +--------------------------------------------+-------------------------------------------------------+
 | Mutant                                     | Finding                                               |
@@ -860,14 +861,15 @@ two can change a port and still lack a test that catches them.
 |                                            | a new entry is not yet valid, and the head that       |
 |                                            | issues takes no write.                                |
 +--------------------------------------------+-------------------------------------------------------+
-| First stage of the core-state synchronizer | Not equivalent. When the core raises done before the  |
-| in the register port stuck at 1            | port's core state leaves reset, ``ctl_ack`` can rise  |
-|                                            | one ``ctl_clk`` edge early after a core reset. No     |
-|                                            | test checks the earliest acknowledge edge yet.        |
+| First stage of the core-state synchronizer | Timing left free. The done synchronizer leaves reset  |
+| in the register port stuck at 1            | one ``ctl_clk`` edge early, so after a core reset     |
+|                                            | ``ctl_ack`` can rise at the fourth edge after         |
+|                                            | ``core_rst_n`` rises instead of the fifth (7 of 31    |
+|                                            | acknowledges in the reset runs). The specification    |
+|                                            | bounds that edge only by the two synchronizers.       |
 +--------------------------------------------+-------------------------------------------------------+
-| ``queue_empty`` of bank 7 not reset        | Not equivalent. A reset that finds the queue not      |
-|                                            | empty leaves the bank with a wrapped occupancy, and   |
-|                                            | it issues stray operations from stale entries before  |
-|                                            | the clear can step that pair. The clear zeroes those  |
-|                                            | words unless one lands behind it. No test yet.        |
+| ``queue_empty`` of bank 7 not reset        | Held equivalent. During a core reset the occupancy is |
+|                                            | zero and no operation is valid, so the register loads |
+|                                            | 1 at the first ``core_clk`` edge of the reset, which  |
+|                                            | the reset synchronizer always gives.                  |
 +--------------------------------------------+-------------------------------------------------------+
