@@ -1,0 +1,147 @@
+# -----------------------------------------------------------------------------
+# eco_route.tcl
+# Repair round on the routed database
+# -----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc report_state {label} {
+  puts "eco_route: $label"
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "eco_route: $label slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]"
+}
+
+# =============================================================================
+# Routed parasitics
+# =============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+report_state "routed"
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Masters, places and pins before the repair, to find what it touched
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# New buffers get estimated wires among extracted ones (EST-0027). The
+# margins cover that step and the longer detailed routes of new nets.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Cells that kept master and place are locked, so that only new and resized
+# cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [dict get $before_insts $name] master location
+  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are removed, and the
+# router's incremental pass gives them new guides
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name]} {
+    lassign [dict get $before_insts $name] master location
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_route: [dict size $touched] nets rerouted"
+
+global_route -end_incremental -allow_congestion
+
+# =============================================================================
+# Detailed routing
+# =============================================================================
+
+set route_args [list -droute_end_iter 64 -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+detailed_route {*}$route_args
+
+# A repair that stops in the router's incremental pass leaves the
+# violations for sign-off to count, and the round goes on
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  if {[catch {repair_antennas -ratio_margin 10 -allow_congestion} message]} {
+    puts "eco_route: antenna repair stopped: $message"
+  } else {
+    detailed_route {*}$route_args
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
