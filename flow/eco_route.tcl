@@ -14,7 +14,7 @@ proc report_state {label} {
   report_wns
   report_worst_slack -max
   report_worst_slack -min
-  puts "eco_route: $label slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]"
+  puts "eco_route: $label slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
 }
 
 # =============================================================================

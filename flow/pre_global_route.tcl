@@ -5,12 +5,15 @@
 
 source [file join [file dirname [info script]] padding.tcl]
 
-# Lower layers keep room for pin access. The strip's long nets run east and
-# west on met1 and met3 only, and run1 did not converge with 0.6 on met1.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# Lower layers keep room for pin access. With 0.45 and 0.35 on met1 and
+# met2 the SRAM top-edge pins overflowed, and the router's extra iterations
+# then sent nets near those edges around the SRAMs (184 nets over 500 um out
+# of their pins' box in run4, up to 3 mm of wire). With these values global
+# routing of run4's tree database ended without overflow or such detours.
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 
 # The router gives no vertical capacity to the cell that holds an SRAM's top
 # edge, so about a hundred pin tracks stay over capacity (189 in run3). The

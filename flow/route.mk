@@ -12,13 +12,10 @@ export POST_GLOBAL_ROUTE_TCL = $(TRAC_FLOW)/post_global_route.tcl
 
 # The router gives no vertical capacity to the cell that holds an SRAM's top
 # edge, where the port-0 and dout1 pins are, so about a hundred pin tracks
-# stay over capacity in every run (189 in run3). Global routing goes on with
-# them, and detailed routing, which sees the real pins, settles them.
+# stay over capacity at the tighter layer adjustments of run3 and run4.
+# Global routing goes on with any that remain, and detailed routing, which
+# sees the real pins, settles them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-
-# Repair with global-route parasitics took 39 minutes in run2y and buffered
-# 1,260 nets. It is left to the ECO round on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # =============================================================================
 # Antennas
