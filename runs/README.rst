@@ -39,6 +39,16 @@ taps and SRAMs over the core.
 |         | 3b0f51d| in antenna   | 0.00    |          | tree)    | SRAM top  | antenna   |                   |
 |         | )      | repair       | tree    |          |          | edges     |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run4    | b5e23f0| sign-off     | -8.626  | -1713    | -1.467   | 373       | 0 routing,| 0.6714 mm2,       |
+|         | (clean | (FAIL)       | (ss,    | (ss)     | (ss)     | tracks    | 0 DRC,    | 48.25%            |
+|         | make   |              | extr.)  |          |          |           | 133       |                   |
+|         | signoff|              |         |          |          |           | antenna   |                   |
+|         | )      |              |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run run4 is the first to reach the GDS and the sign-off verdict. Its routing, DRC, LVS and IR drop
+passed, but global routing had sent about 200 nets round the SRAM rows, which cost 8.6 ns of setup
+after extraction. Commit ``d860d4e`` routes with more room on met1 and met2 (record in ``run4.rst``).
 
 Run run2 placed the RTL that takes ``rd_ready`` off the sweep output buffer within the trial bar
 (-0.092 ns, two conversion-stage endpoints), and gave the SRAM clock pins local buffers. Its global

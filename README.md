@@ -7,7 +7,7 @@ per-component gain and offset, and counts every sample into a 192 by 128 wavefor
 reads the planes through a sweep unit that writes each word back decayed. The block is built flat in
 sky130hd at 82.5 MHz as one level, `trac`, in a 4:1 strip.
 
-![Layout of run2 after the clock tree, cells coloured by unit](runs/run2/layout.png)
+![Final layout of run4, cells coloured by unit, SRAMs in blue](runs/run4/layout.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the
 review table in `doc/design_review.rst` and the integration notes in `doc/integration.rst`.
@@ -16,22 +16,23 @@ review table in `doc/design_review.rst` and the integration notes in `doc/integr
 
 The table gives each target of the specification against the latest measured figure, with the run
 that measured it (records in `runs/`). The bench figures are from the RTL of commit `5fbe714`, the
-frozen RTL, run2's from that RTL with the flow of commit `7a0dc36`, and run3's from commit `656cbb4` with the routing settings of `3b0f51d`. No figure here is from a
-routed database, and the SRAM timing rests on its typical-only Liberty, so every slack below is an
-estimate.
+frozen RTL. Run4's figures are from `make signoff` in a clean checkout at commit `b5e23f0`, read by
+`signoff` on the final database with extracted parasitics. The SRAM has a typical-only Liberty
+view, so every slack that passes through it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 after routing | 0.00 ns WNS after the tree, estimated parasitics; no extracted figure | run3 |
-| Placed setup slack at ss (trial netlist bar) | >= -0.61 ns | +0.209 ns, no failing endpoint (run3); -0.092 ns, TNS -0.110 ns (run2); bank modify loop +4.83 ns | run3, run2 |
-| Hold at ff_n40C_1v95 | >= 0 | +0.05 ns after the tree, estimated parasitics | run2 |
-| Global routing | no overflow | 189 tracks, all at SRAM top edges; detailed routing 0 violations | run3 |
+| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | -8.626 ns, 659 of 17,495 endpoints (nets detoured by global routing) | run4 |
+| Hold at ss, tt and ff | >= 0 | -1.467 ns at ss, 472 endpoints | run4 |
+| Port-register skew, clock slew | 0.5 ns from the mean, 150 ps at tt | 1.304 ns, 1,153 ps | run4 |
+| Slew and capacitance | within Liberty and SDC limits | 4,805 slew and 79 capacitance misses at ss | run4 |
+| Routing, DRC, LVS | clean | router 0, DRC 0, LVS clean; 133 antenna nets | run4 |
+| Static IR drop | 3% per rail, SRAMs at 5 mW | 0.048% (0.86 mV) | run4 |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 | bench |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 | bench |
-| Readout latency, uncontended | <= 6 cycles | 5 (RTL and synthesized netlist) | bench, own check |
-| Utilization (cells, taps and SRAMs over core) | 45% | 47.45% placed (standard cells 0.6121 mm2, taps 0.0758 mm2, SRAMs 2.8454 mm2, core 7.4462 mm2) | run2 |
-| Cells | about 36,000 | 66,992 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties) | run2 |
-| Static IR drop | 3% per rail | not measured | |
+| Readout latency, uncontended | <= 6 cycles | 5 (RTL, synthesized and final netlists) | bench, own check |
+| Utilization (cells, taps and SRAMs over core) | 45% | 47.46% placed, 48.25% final | run4 |
+| Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties); 79,963 placed | run4 |
 | ECO revision | signed off | not started | |
 
 ## Status
@@ -45,11 +46,14 @@ tree, with the SRAM clock pins on local buffers.
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit.
 
-Open: the design is not signed off. Run3 (`runs/run3.rst`) routed in detail with no violations, but
-its antenna repair after routing stopped with GRT-0183 (715 antenna violations), so no final
-database, GDS or `signoff` verdict exists yet, and the IR drop, the clock-tree checks on a final database, the hand-off views and the
-ECO revision are open. The own clock-tree check fails on run2 by 0.19 ns (an SRAM `clk1` pin 0.69 ns
-after the register mean, against 0.5 ns), and the register skew is 1.95 ns at ss.
+Open: the design is not signed off. Run4 (`runs/run4.rst`) is the first full run to the GDS and the
+`signoff` verdict (SIGNOFF FAIL). Its routing, DRC, LVS, IR drop, equivalence, crossings and
+gate-level simulation pass, and so do the scan shift simulation, the four-state simulation and the
+readout latency run on its final netlist. Timing, slew, clock skew and antennas miss, because global
+routing sent about 200 nets round the SRAM rows. Commit `d860d4e` routes with more room on met1 and
+met2 (no overflow and no such detour on run4's tree database) and repairs on the global routes, and
+`flow/eco_route.tcl` adds a repair round on the routed database. Each miss stands in
+`signoff/pending` with its figure. The hand-off views and the ECO revision are open.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
