@@ -49,10 +49,13 @@ early-placed:
 	signoff run signoff/trac.toml --early $(CI_PLACED) --out $(BUILD)/signoff/early
 
 # The whole sign-off: the flow to GDS, the command, then the project's own checks.
-# Both sets always run, and the target fails if either does.
+# Both sets always run, and the target fails if either does. SIGNOFF_ARGS=--record
+# writes runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
+
 signoff: final
 	status=0; \
-	signoff run signoff/trac.toml --out $(BUILD)/signoff/trac || status=1; \
+	signoff run signoff/trac.toml --out $(BUILD)/signoff/trac $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim own-checks || status=1; \
 	exit $$status
 

@@ -74,6 +74,6 @@ from `signoff` counts as signed off.
 | `make bench` | the top-level testbench through `signoff` |
 | `make model` | Murphi models of the bank pipeline and readout messages |
 | `make final` | the flow to GDS (several hours) |
-| `make signoff` | rebuild from a clean checkout, then `signoff` and the project's own checks |
+| `make signoff` | rebuild from a clean checkout, then `signoff` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 The test command is `make test`.
