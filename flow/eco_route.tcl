@@ -21,9 +21,6 @@ proc report_state {label} {
 # Routed parasitics
 # =============================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 read_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 report_state "routed"
 
