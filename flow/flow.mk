@@ -95,9 +95,11 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 
+# The flow's own gds target checks every stage by date, which rebuilds all
+# of them in a fresh checkout, so the stream-out steps are called directly
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sum
 	$(ORFS) do-finish
-	$(ORFS) gds
+	$(ORFS) do-gds
 
 # =============================================================================
 # Reports
