@@ -50,6 +50,9 @@ foreach net [$block getNets] {
   }
 }
 
+# The incremental route needs the routing resources of the global-route
+# stage. Without them run5's round sent 36 nets over 1 mm round the SRAMs.
+source [file join [file dirname [info script]] pre_global_route.tcl]
 remove_fillers
 global_route -start_incremental
 

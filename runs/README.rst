@@ -45,6 +45,18 @@ taps and SRAMs over the core.
 |         | signoff|              |         |          |          |           | antenna   |                   |
 |         | )      |              |         |          |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run5    | d860d4e| sign-off     | met     | 0        | -0.208   | 0         | 0 routing,| 48% final         |
+|         | (route;| before the   | (ss)    |          | (ss)     |           | 183       |                   |
+|         | tree of| repair round |         |          |          |           | antenna   |                   |
+|         | run4)  +--------------+---------+----------+----------+           +-----------+                   |
+|         |        | after the    | -5.077  | -518.2   | met      |           | 0 routing,|                   |
+|         |        | repair round | (ss)    | (ss)     |          |           | 21        |                   |
+|         |        | (7a9b43e)    |         |          |          |           | antenna   |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run run5 routed without overflow or detours and met setup at every corner before the repair round
+on the routed database. The round mended hold, but its reroute detoured 36 nets and lost 5.08 ns
+(record in ``run5.rst``).
 
 Run run4 is the first to reach the GDS and the sign-off verdict. Its routing, DRC, LVS and IR drop
 passed, but global routing had sent about 200 nets round the SRAM rows, which cost 8.6 ns of setup

@@ -7,7 +7,7 @@ per-component gain and offset, and counts every sample into a 192 by 128 wavefor
 reads the planes through a sweep unit that writes each word back decayed. The block is built flat in
 sky130hd at 82.5 MHz as one level, `trac`, in a 4:1 strip.
 
-![Final layout of run4, cells coloured by unit, SRAMs in blue](runs/run4/layout.png)
+![Final layout of run5, cells coloured by unit, SRAMs in blue](runs/run5/layout.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the
 review table in `doc/design_review.rst` and the integration notes in `doc/integration.rst`.
@@ -16,17 +16,19 @@ review table in `doc/design_review.rst` and the integration notes in `doc/integr
 
 The table gives each target of the specification against the latest measured figure, with the run
 that measured it (records in `runs/`). The bench figures are from the RTL of commit `5fbe714`, the
-frozen RTL. Run4's figures are from `make signoff` in a clean checkout at commit `b5e23f0`, read by
-`signoff` on the final database with extracted parasitics. The SRAM has a typical-only Liberty
-view, so every slack that passes through it is an estimate.
+frozen RTL. Run5's figures are from `signoff` on its final database with extracted parasitics: its
+stages through the clock tree are those of run4 (`make signoff` in a clean checkout at `b5e23f0`),
+routing ran at `d860d4e` and the repair round at `7a9b43e`. Run5 is read twice, before and after the
+repair round. The SRAM has a typical-only Liberty view, so every slack that passes through it is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | -8.626 ns, 659 of 17,495 endpoints (nets detoured by global routing) | run4 |
-| Hold at ss, tt and ff | >= 0 | -1.467 ns at ss, 472 endpoints | run4 |
-| Port-register skew, clock slew | 0.5 ns from the mean, 150 ps at tt | 1.304 ns, 1,153 ps | run4 |
-| Slew and capacitance | within Liberty and SDC limits | 4,805 slew and 79 capacitance misses at ss | run4 |
-| Routing, DRC, LVS | clean | router 0, DRC 0, LVS clean; 133 antenna nets | run4 |
+| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | met before the repair round; -5.077 ns after it (327 endpoints in bank 0, rerouted nets) | run5 |
+| Hold at ss, tt and ff | >= 0 | met after the repair round; -0.208 ns at ss before it | run5 |
+| Port-register skew, clock slew | 0.5 ns from the mean, 150 ps at tt | 1.047 ns (one register), 382 ps (90 pins) | run5 |
+| Slew and capacitance | within Liberty and SDC limits | 1,398 slew and 24 capacitance misses at ss | run5 |
+| Routing, DRC, LVS | clean | router 0, DRC 0, LVS clean (run4); router 0, LVS clean (run5); 21 antenna nets | run4, run5 |
 | Static IR drop | 3% per rail, SRAMs at 5 mW | 0.048% (0.86 mV) | run4 |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 | bench |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 | bench |
@@ -46,13 +48,14 @@ tree, with the SRAM clock pins on local buffers.
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit.
 
-Open: the design is not signed off. Run4 (`runs/run4.rst`) is the first full run to the GDS and the
-`signoff` verdict (SIGNOFF FAIL). Its routing, DRC, LVS, IR drop, equivalence, crossings and
-gate-level simulation pass, and so do the scan shift simulation, the four-state simulation and the
-readout latency run on its final netlist. Timing, slew, clock skew and antennas miss, because global
-routing sent about 200 nets round the SRAM rows. Commit `d860d4e` routes with more room on met1 and
-met2 (no overflow and no such detour on run4's tree database) and repairs on the global routes, and
-`flow/eco_route.tcl` adds a repair round on the routed database. Each miss stands in
+Open: the design is not signed off. Run4 (`runs/run4.rst`) was the first `make signoff` from a
+clean checkout to the GDS and a `signoff` verdict. Run5 (`runs/run5.rst`) routed without the detours
+that cost run4 8.6 ns, and met setup at every corner before the repair round on the routed database.
+That round mended hold and most antennas, but its reroute ran without the project's global-route
+settings and detoured 36 nets, so setup misses again by 5.08 ns. The round now sources those
+settings, which has not been run yet. Slew at the `rd_data` ports and clock slew at the typical
+corner also miss. Routing, LVS, IR drop, equivalence, crossings, gate-level simulation, the scan
+shift simulation, the four-state simulation and the latency run pass. Each miss stands in
 `signoff/pending` with its figure. The hand-off views and the ECO revision are open.
 
 The block is one flat level, so no flat-timing script across levels is needed.
