@@ -121,6 +121,16 @@ The table compares the three sign-off readings.
 | Detailed route               | 38 min            | 63 min             | 63 + 35 min        |
 +------------------------------+-------------------+--------------------+--------------------+
 
+The project's clock-tree check passes on the repaired database: every SRAM clock pin lies within
+0.354 ns of the register mean at ss (limit 0.5 ns), and the registers spread over 1.968 ns (3.393 ns
+in run4).
+
+.. code-block:: text
+
+   slow  registers insertion 4.455 min, 5.569 mean, 6.423 max ns, skew 1.968 ns
+   slow  SRAM offset +0.354 ns from the register mean at bank[8].u_bank/u_sram/u_macro/clk1
+   PASS  SRAM clock pins within 0.500 ns of the register mean at every corner
+
 The rd_data output ports lead the slew misses before the round (2.289 ns at rd_data[17]), since
 their load is the SDC's and no repair step buffers them after routing. The clock slew at the
 typical corner misses 150 ps on 90 register clock pins, and the single port register over the skew

@@ -27,6 +27,7 @@ estimate.
 | Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | met before the repair round; -5.077 ns after it (327 endpoints in bank 0, rerouted nets) | run5 |
 | Hold at ss, tt and ff | >= 0 | met after the repair round; -0.208 ns at ss before it | run5 |
 | Port-register skew, clock slew | 0.5 ns from the mean, 150 ps at tt | 1.047 ns (one register), 382 ps (90 pins) | run5 |
+| SRAM clock pins against the registers (own check) | within 0.5 ns of the register mean | +0.354 ns at ss, +0.136 ns at ff | run5 |
 | Slew and capacitance | within Liberty and SDC limits | 1,398 slew and 24 capacitance misses at ss | run5 |
 | Routing, DRC, LVS | clean | router 0, DRC 0, LVS clean (run4); router 0, LVS clean (run5); 21 antenna nets | run4, run5 |
 | Static IR drop | 3% per rail, SRAMs at 5 mW | 0.048% (0.86 mV) | run4 |
@@ -54,7 +55,7 @@ that cost run4 8.6 ns, and met setup at every corner before the repair round on 
 That round mended hold and most antennas, but its reroute ran without the project's global-route
 settings and detoured 36 nets, so setup misses again by 5.08 ns. The round now sources those
 settings, which has not been run yet. Slew at the `rd_data` ports and clock slew at the typical
-corner also miss. Routing, LVS, IR drop, equivalence, crossings, gate-level simulation, the scan
+corner also miss. Routing, LVS, IR drop, equivalence, crossings, gate-level simulation, the own clock-tree check, the scan
 shift simulation, the four-state simulation and the latency run pass. Each miss stands in
 `signoff/pending` with its figure. The hand-off views and the ECO revision are open.
 
