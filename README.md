@@ -29,7 +29,7 @@ estimate.
 | Port-register skew, clock slew | 0.5 ns from the mean, 150 ps at tt | 1.047 ns (one register), 382 ps (90 pins) | run5 |
 | SRAM clock pins against the registers (own check) | within 0.5 ns of the register mean | +0.354 ns at ss, +0.136 ns at ff | run5 |
 | Slew and capacitance | within Liberty and SDC limits | 1,398 slew and 24 capacitance misses at ss | run5 |
-| Routing, DRC, LVS | clean | router 0, DRC 0, LVS clean (run4); router 0, LVS clean (run5); 21 antenna nets | run4, run5 |
+| Routing, DRC, LVS | clean | router 0, DRC 0, LVS clean; 21 antenna nets | run5 |
 | Static IR drop | 3% per rail, SRAMs at 5 mW | 0.048% (0.86 mV) | run4 |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 | bench |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 | bench |
@@ -55,9 +55,10 @@ that cost run4 8.6 ns, and met setup at every corner before the repair round on 
 That round mended hold and most antennas, but its reroute ran without the project's global-route
 settings and detoured 36 nets, so setup misses again by 5.08 ns. The round now sources those
 settings, which has not been run yet. Slew at the `rd_data` ports and clock slew at the typical
-corner also miss. Routing, LVS, IR drop, equivalence, crossings, gate-level simulation, the own clock-tree check, the scan
+corner also miss. Routing, DRC, LVS, IR drop, equivalence, crossings, gate-level simulation, the own clock-tree check, the scan
 shift simulation, the four-state simulation and the latency run pass. Each miss stands in
-`signoff/pending` with its figure. The hand-off views and the ECO revision are open.
+`signoff/pending` with its figure. `runs/signoff.csv` holds run5's main figures, written by
+`make signoff SIGNOFF_ARGS=--record`. The hand-off views and the ECO revision are open.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
