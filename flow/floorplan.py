@@ -15,12 +15,19 @@ import sys
 
 SRAM_MASTER     = "sky130_sram_2kbyte_1rw1r_32x512_8"
 COLUMNS         = 5
-WEST_REGION     = 714.0
-COLUMN_CHANNEL  = 331.2
 OUTER_CHANNEL   = 50.0
-SPINE           = 430.0
 DIE_MARGIN      = 10.0
 KEEP_OUT        = 5.0
+
+# The core holds the cells, taps and SRAMs at 45% in a 4:1 strip. Cells and
+# taps are their placed area in run2 (0.612 and 0.076 mm2), and the SRAMs'
+# area comes from their LEF. A third of the width left beside the SRAMs goes
+# to the west region and the rest to the four column channels.
+UTILIZATION     = 0.45
+ASPECT          = 4.0
+CELL_AREA       = 612000.0
+TAP_AREA        = 76000.0
+WEST_SHARE      = 0.34
 
 # Global routing cells are 6.9 um squares from the die origin. The SRAM's
 # pins reach 1.06 um in from its edges, and a pin that straddles a cell
@@ -31,6 +38,7 @@ GCELL            = 6.9
 TOP_EDGE_OFFSET  = 1.27
 WEST_EDGE_OFFSET = 5.52
 SWEEP_WIDTH     = 400.0
+ECO_SITE_INSET  = 10.0
 GUIDE_INSET     = 20.0
 
 # Kit grids (um)
@@ -75,8 +83,18 @@ def sram_size(lef_path):
     return nm(float(match.group(1))), nm(float(match.group(2)))
 
 
-def channel_width():
-    return snap_near(nm(COLUMN_CHANNEL), nm(SITE_WIDTH))
+def core_size(sram_width, sram_height):
+    """Core width and height in database units before the grid snaps."""
+    area = (CELL_AREA + TAP_AREA) * DBU * DBU + COLUMNS * 2 * sram_width * sram_height
+    area /= UTILIZATION
+    height = snap_up(nm((area / ASPECT) ** 0.5 / DBU), nm(ROW_HEIGHT))
+    return int(area / height), height
+
+
+def channel_width(sram_width, sram_height):
+    width, _ = core_size(sram_width, sram_height)
+    free = width - COLUMNS * sram_width
+    return snap_near(free * (1 - WEST_SHARE) / (COLUMNS - 1), nm(GCELL))
 
 
 def outline(sram_width, sram_height):
@@ -84,13 +102,12 @@ def outline(sram_width, sram_height):
     margin_y = snap_up(nm(DIE_MARGIN), nm(ROW_HEIGHT))
 
     # Column 4 is flush east, so the east core edge sets every west edge
-    core_width = nm(WEST_REGION) + COLUMNS * sram_width + (COLUMNS - 1) * channel_width()
+    core_width, core_height = core_size(sram_width, sram_height)
     east = margin_x + core_width
     east = snap_near(east, nm(GCELL), nm(WEST_EDGE_OFFSET) + sram_width % nm(GCELL))
     while (east - margin_x) % nm(SITE_WIDTH):
         east -= nm(GCELL)
     core_width = east - margin_x
-    core_height = snap_up(2 * nm(OUTER_CHANNEL) + 2 * sram_height + nm(SPINE), nm(ROW_HEIGHT))
     die = (0, 0, core_width + 2 * margin_x, core_height + 2 * margin_y)
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
     return die, core
@@ -107,9 +124,10 @@ def sram_sites(core, sram_width, sram_height):
     offset = nm(TOP_EDGE_OFFSET)
     north_top = snap_near(core_y2 - nm(OUTER_CHANNEL), pitch, offset)
     south_top = snap_near(core_y1 + nm(OUTER_CHANNEL) + sram_height, pitch, offset)
+    channel = channel_width(sram_width, sram_height)
     sites = {}
     for column in range(COLUMNS):
-        x = core_x2 - (COLUMNS - column) * sram_width - (COLUMNS - 1 - column) * channel_width()
+        x = core_x2 - (COLUMNS - column) * sram_width - (COLUMNS - 1 - column) * channel
         sites[2 * column] = (x, north_top - sram_height, "R0")
         sites[2 * column + 1] = (x, south_top - sram_height, "MX")
     return sites
@@ -220,6 +238,16 @@ def place_pins(design, block, die, core, sites, sram_height):
         print(f"pins {group}: {len(names)}")
 
 
+def eco_pin_site(die, core, sram_width, sram_height):
+    """South-edge span kept free for the readout pins of the ECO revision."""
+    channel = channel_width(sram_width, sram_height)
+    sites = sram_sites(core, sram_width, sram_height)
+    column = sites[2 * 2][0]
+    west = column - channel + nm(ECO_SITE_INSET)
+    east = min(column, die[2] // 2) - nm(ECO_SITE_INSET)
+    return west, east
+
+
 # =============================================================================
 # Guides
 # =============================================================================
@@ -289,6 +317,7 @@ def unit_guides(block, core, sites, sram_width, sram_height):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--outline", action="store_true", help="print die and core in um and stop")
+    parser.add_argument("--eco-site", action="store_true", help="print the ECO pin site in um and stop")
     parser.add_argument("--sram-lef", default=None)
     parser.add_argument("--odb", default=None, help="floorplan database, rewritten in place")
     args, _ = parser.parse_known_args()
@@ -298,6 +327,9 @@ def main():
     die, core = outline(sram_width, sram_height)
     if args.outline:
         print(" ".join(f"{value / DBU:.3f}" for value in die + core))
+        return
+    if args.eco_site:
+        print(" ".join(f"{value / DBU:.3f}" for value in eco_pin_site(die, core, sram_width, sram_height)))
         return
 
     import openroad

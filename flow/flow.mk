@@ -24,7 +24,7 @@ FLOW_RTL     := $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 FLOW_VIEWS    = $(FLOW_WORK)/views/layer_rc.tcl
 FLOW_STAMPS   = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 
-.PHONY: views synth floorplan place cts route final flow-cells flow-timing flow-check flow-early FORCE
+.PHONY: macro-views synth floorplan place cts route final flow-cells flow-timing flow-check flow-early FORCE
 
 # =============================================================================
 # Stage inputs
@@ -35,7 +35,7 @@ FLOW_STAMPS   = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 # sum file is rewritten only when a digest in it differs.
 FLOW_INPUTS_synth     = $(FLOW_DESIGN) $(FLOW_RTL) flow/config.mk flow/trac_func.sdc flow/macro_views.py
 FLOW_INPUTS_floorplan = flow/config.mk flow/trac_func.sdc flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl
-FLOW_INPUTS_place     = flow/release_guides.tcl flow/scan_stitch.tcl flow/padding.tcl flow/connect_supplies.tcl
+FLOW_INPUTS_place     = flow/release_guides.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/padding.tcl flow/connect_supplies.tcl
 FLOW_INPUTS_cts       = flow/cts.mk flow/pre_cts.tcl flow/sram_clock.tcl flow/post_cts.tcl
 FLOW_INPUTS_route     = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
 FLOW_INPUTS_eco       = flow/eco_extract.tcl flow/eco_route.tcl
@@ -50,7 +50,7 @@ $(FLOW_STAMPS)/%.sum: FORCE
 # Run-time views
 # =============================================================================
 
-views: $(FLOW_VIEWS)
+macro-views: $(FLOW_VIEWS)
 
 $(FLOW_VIEWS): flow/macro_views.py
 	python3 flow/macro_views.py --pdk $(PDK_ROOT)/sky130A --out $(FLOW_WORK)/views

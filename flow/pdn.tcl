@@ -22,10 +22,15 @@ set_voltage_domain -name CORE -power VPWR -ground VGND
 # =============================================================================
 
 # Rails on met1, met4 straps over the cells, and met5 straps along the whole
-# strip, which also serve as the block pins
+# strip, which also serve as the block pins. Each met4 strap drops a via
+# stack onto every rail, which blocks met2 and met3 tracks beside it where
+# the hit bus and the readout gather cross the spine. The kit's 27 um pitch
+# dropped 0.05% of the supply. Four times that pitch leaves a quarter of the
+# stacks, and the rail drop, which grows with the square of the strap
+# distance, stays under 1%, the block's share of the 3% limit.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 108.56 -offset 54.28
 add_pdn_stripe -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}

@@ -38,6 +38,11 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # drives at the slow corner. This design limit holds those pins instead.
 set_max_transition 0.75 [current_design]
 
+# Clock-path slew at the slow corner. The specification limits clock pins to
+# 150 ps at the typical corner, and an edge of 0.22 ns at ss is about 0.14 ns
+# there (about 0.64 of it on the leaves of the tree).
+set_max_transition -clock_path 0.22 [all_clocks]
+
 # =============================================================================
 # Test controls
 # =============================================================================

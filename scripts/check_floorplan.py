@@ -9,18 +9,20 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow"))
+import floorplan  # noqa: E402
+
 SRAM_MASTER     = "sky130_sram_2kbyte_1rw1r_32x512_8"
 CELL_PREFIX     = "sky130_fd_sc_hd__"
 BANKS           = 10
 UTILIZATION     = 45.0
-UTILIZATION_TOL = 3.0
+UTILIZATION_TOL = 1.0
 KEEP_OUT        = 5.0
 SRAM_SPACING    = 60.0
 TOP_EDGE_PITCH  = 6.9
 TOP_EDGE_OFFSET = 1.27
 WEST_EDGE_OFFSET = 5.52
 GRID            = 0.005
-ECO_PIN_SITE    = (2400.0, 2720.0)
 WEST_END        = 700.0
 CLOCK_WINDOW    = 0.1
 ROUTING_LAYERS  = ("met1", "met4")
@@ -196,6 +198,14 @@ def main():
     # Pins
     # =========================================================================
 
+    # The ECO revision moves the readout to this span of the south edge
+    sram = srams[0].getMaster() if 0 in srams else None
+    site = None
+    if sram is not None:
+        outline = lambda box: (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        site = floorplan.eco_pin_site(outline(die), outline(core), sram.getWidth(), sram.getHeight())
+        check(site[1] - site[0] > 0, f"ECO pin site {um(site[0]):.2f} to {um(site[1]):.2f} um on the south edge")
+
     ports = list(block.getBTerms())
     west_end = core.xMin() + WEST_END * dbu
     misplaced = []
@@ -219,7 +229,7 @@ def main():
             misplaced.append(f"{name} east of the west region")
         elif name == "core_clk" and abs(box.xMin() - die.xMax() / 2) > CLOCK_WINDOW * die.dx():
             misplaced.append(f"{name} away from the middle of the north edge")
-        elif edge == "south" and ECO_PIN_SITE[0] * dbu <= box.xMin() <= ECO_PIN_SITE[1] * dbu:
+        elif edge == "south" and site and site[0] <= box.xMax() and box.xMin() <= site[1]:
             misplaced.append(f"{name} in the ECO site")
         elif not layers <= {"met1", "met2", "met3", "met4"}:
             misplaced.append(f"{name} on {sorted(layers)}")

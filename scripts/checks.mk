@@ -37,7 +37,7 @@ check-latency-final:
 # =============================================================================
 
 check-utilization:
-	python3 scripts/check_utilization.py --odb $(CHECKS_RESULTS)/3_place.odb \
+	python3 scripts/check_utilization.py --odb $(CHECKS_RESULTS)/3_place.odb --final $(CHECKS_RESULTS)/6_final.odb \
 	  --build $(CHECKS_BUILD)/utilization
 
 # The extracted SPEF beside the database is read where it exists

@@ -81,3 +81,15 @@ min    = 148.5
 [[goal]]
 figure = "bench_fifo_overflows"
 max    = 0
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# 4:1 strip at 45% utilization, from the placed cell, tap and SRAM area of
+# the frozen RTL (3.533 mm2): core about 5,604 x 1,401 um, die about
+# 5,624 x 1,421 um
+[[goal]]
+figure = "die_area_um2"
+min    = 7900000
+max    = 8080000
