@@ -238,14 +238,14 @@ def place_pins(design, block, die, core, sites, sram_height):
         print(f"pins {group}: {len(names)}")
 
 
-def eco_pin_site(die, core, sram_width, sram_height):
+def eco_site(die, channel_west, channel_east):
     """South-edge span kept free for the readout pins of the ECO revision."""
-    channel = channel_width(sram_width, sram_height)
+    return channel_west + nm(ECO_SITE_INSET), min(channel_east, die[2] // 2) - nm(ECO_SITE_INSET)
+
+
+def eco_pin_site(die, core, sram_width, sram_height):
     sites = sram_sites(core, sram_width, sram_height)
-    column = sites[2 * 2][0]
-    west = column - channel + nm(ECO_SITE_INSET)
-    east = min(column, die[2] // 2) - nm(ECO_SITE_INSET)
-    return west, east
+    return eco_site(die, sites[2 * 1][0] + sram_width, sites[2 * 2][0])
 
 
 # =============================================================================

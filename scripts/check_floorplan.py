@@ -199,11 +199,10 @@ def main():
     # =========================================================================
 
     # The ECO revision moves the readout to this span of the south edge
-    sram = srams[0].getMaster() if 0 in srams else None
     site = None
-    if sram is not None:
-        outline = lambda box: (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-        site = floorplan.eco_pin_site(outline(die), outline(core), sram.getWidth(), sram.getHeight())
+    if 2 in srams and 4 in srams:
+        outline = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
+        site = floorplan.eco_site(outline, srams[2].getBBox().xMax(), srams[4].getBBox().xMin())
         check(site[1] - site[0] > 0, f"ECO pin site {um(site[0]):.2f} to {um(site[1]):.2f} um on the south edge")
 
     ports = list(block.getBTerms())
