@@ -9,6 +9,10 @@
 # inside the block, where repair splits it. The chain heads are stitched
 # after port buffering, so an input without a buffer gets one here.
 
+# The chains were stitched since the last estimate, and the resizer stops on
+# parasitics that no longer match the netlist (EST-0104)
+estimate_parasitics -placement
+
 set block       [ord::get_db_block]
 set core        [$block getCoreArea]
 set row_height  [[lindex [$block getRows] 0] getSite]
