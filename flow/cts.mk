@@ -7,6 +7,13 @@
 # Clock tree
 # =============================================================================
 
+# Leaves of at most 12 registers within 40 um, and clock gates gathered by
+# fours within 150 um, in place of the builder's 1,386 um, which left leaves
+# over the clock-path slew limit
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 150
+
 export PRE_CTS_TCL            = $(TRAC_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TRAC_FLOW)/post_cts.tcl

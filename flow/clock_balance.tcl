@@ -1,0 +1,180 @@
+# -----------------------------------------------------------------------------
+# clock_balance.tcl
+# Leaf arrivals of the core clock brought together
+# -----------------------------------------------------------------------------
+
+# The tree builder treats the 109 clock gates as sinks of a tree of their
+# own, whose depth runs from 5 to 9 buffers, so gated registers arrived from
+# 4.7 to 6.7 ns at ss while the others spread over 1.2 ns. Every leaf net
+# (the registers and SRAM pins on one buffer or gate output) is delayed here
+# by clock buffers ahead of its driver, until its mean arrival at the slow
+# corner comes within one step of a common target. Only leaves that arrive
+# early are delayed, so the target is set near the late end.
+
+# Delay cells and their delay at ss with one buffer input as the load
+set balance_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.76
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.43
+  sky130_fd_sc_hd__clkbuf_2        0.14
+}
+set balance_rounds 4
+set balance_window 0.07
+set balance_share  0.97
+
+set block [ord::get_db_block]
+
+# =============================================================================
+# Root buffer at the clock pin
+# =============================================================================
+
+# The port's driver would otherwise drive the wire from the north edge to the
+# tree's root buffer in the middle of the strip (0.75 ns of slew at ss)
+set port_net [[$block findBTerm core_clk] getNet]
+set pin      [[$block findBTerm core_clk] getBBox]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$port_net getName]] \
+  -location [list [expr {[$pin xMin] / 1000.0}] [expr {[$pin yMin] / 1000.0 - 10.0}]] \
+  -buffer_name clock_root -net_name clock_root_net
+
+# =============================================================================
+# Leaf nets of the core clock
+# =============================================================================
+
+proc balance_is_stage {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf)} $master] || [regexp {__s?dlclkp} $master]}
+}
+
+proc balance_leaves {block} {
+  set leaves {}
+  set nets [list [[$block findBTerm core_clk] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      set sinks {}
+      set driver ""
+      set stages 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+          continue
+        }
+        if {[balance_is_stage $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+              incr stages
+            }
+          }
+        } else {
+          lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      }
+      if {[llength $sinks] && $driver ne ""} {
+        lappend leaves [list $driver $sinks [expr {$stages > 0}]]
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc balance_mean {pins} {
+  set total 0.0
+  set count 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  expr {$count ? $total / $count : ""}
+}
+
+# =============================================================================
+# Sinks split off mixed nets
+# =============================================================================
+
+# A net that drives sinks beside further tree buffers would delay the whole
+# subtree below it, so its sinks get a buffer of their own first
+set split 0
+foreach leaf [balance_leaves $block] {
+  lassign $leaf driver sinks mixed
+  if {!$mixed} continue
+  set x 0
+  set y 0
+  set pins {}
+  foreach name $sinks {
+    set pin [get_pins $name]
+    lappend pins $pin
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    set x [expr {$x + [$box xMin]}]
+    set y [expr {$y + [$box yMin]}]
+  }
+  set count [llength $sinks]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
+    -location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]] \
+    -buffer_name clock_split -net_name clock_split_net
+  incr split
+}
+puts "clock_balance: sinks of $split mixed nets split off"
+
+# =============================================================================
+# Delay the early leaves
+# =============================================================================
+
+set added 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set leaves [balance_leaves $block]
+  set means {}
+  foreach leaf $leaves {
+    lassign $leaf driver sinks mixed
+    set mean [balance_mean $sinks]
+    if {$mean ne ""} {
+      lappend means [list $driver $mean [llength $sinks]]
+    }
+  }
+  # The target leaves the latest 3% of the sinks above it
+  set sorted [lsort -real -index 1 $means]
+  set latest [lindex $sorted end 1]
+  set total 0
+  foreach item $sorted {
+    incr total [lindex $item 2]
+  }
+  set count 0
+  foreach item $sorted {
+    incr count [lindex $item 2]
+    set target [lindex $item 1]
+    if {$count >= $balance_share * $total} break
+  }
+  puts [format "clock_balance: round %d, %d leaves, mean arrival %.3f to %.3f ns, target %.3f ns" \
+    $round [llength $means] [lindex $sorted 0 1] $latest $target]
+
+  set inserted 0
+  foreach item $means {
+    lassign $item driver mean
+    if {$mean >= $target - $balance_window} continue
+    set input [expr {[regexp {dlclkp} [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set load [get_pins [$driver getName]/$input]
+    lassign [$driver getLocation] x y
+    set gap [expr {$target - $mean}]
+    foreach {cell delay} $balance_cells {
+      while {$gap > $delay - $balance_window} {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name clock_balance -net_name clock_balance_net]
+        set load [get_pins [get_full_name $buffer]/A]
+        set gap [expr {$gap - $delay}]
+        incr added
+      }
+    }
+    incr inserted
+  }
+  if {!$inserted} break
+}
+puts "clock_balance: $added clock buffers added"
