@@ -137,3 +137,35 @@ Francolin-TRAC Specification, section Verification.
 The modify step of the bank was first estimated at about 10 ns of the 12.12 ns cycle at ss. It was
 not a fault, but the forwarding selects are now decoded a cycle early from registered addresses, and
 placed timing of the loop is reported with the trial netlist.
+
+======================
+Implementation review
+======================
+
+The closure plan for the base revision and the plan of the ECO revision were reviewed against the
+floorplan, the clock tree and the sign-off limits. The cases found and the checks or runs that cover
+them are listed below.
+
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| ID  | Failing case                                 | Severity | Fix                                          | Covered by                         |
++=====+==============================================+==========+==============================================+====================================+
+| I1  | A clock tree sized for 150 ps at the typical | High     | Both SDCs limit the clock path to 0.22 ns,   | The clock-tree check at ss, tt and |
+|     | corner reaches about 235 ps at ss, and the   |          | which the tree must meet at ss, and the      | ff in both modes on the final      |
+|     | ECO freezes the tree, so a miss found there  |          | clock-tree check holds every pin of the tree | database, and the clocks check of  |
+|     | can no longer be mended.                     |          | to it at every corner.                       | ``signoff``                        |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| I2  | The power grid's cost is not its met4 straps | Medium   | The met4 pitch is four times the kit's, so a | Global routing of the base (use by |
+|     | but the via stacks each strap drops to the   |          | quarter of the stacks remain, and the drop   | layer, overflow, detours) and the  |
+|     | rails, which block met2 and met3 tracks in   |          | is checked by ``signoff``.                   | ``signoff`` IR-drop check          |
+|     | the spine where some 260 long nets cross.    |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| I3  | The ECO's incremental reroute can change     | High     | The ECO leaves every clock net's wires in    | The ECO's own clock-wire check,    |
+|     | clock wires, which the sign-off's frozen     |          | place, and an own check compares them and    | which fails on a rerouted clock    |
+|     | check does not compare.                      |          | every register's clock arrival at ss with    | net                                |
+|     |                                              |          | the base.                                    |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| I4  | The ECO pin site was fixed in um on the old  | Medium   | The site is derived from the placed SRAMs of | The floorplan check on every       |
+|     | outline, so it no longer lies below the      |          | columns 1 and 2 and the die's midline, in    | placed base database, and the      |
+|     | channel between columns 1 and 2 once the     |          | the floorplan script, the floorplan check    | ECO's pin placement                |
+|     | outline grows.                               |          | and the ECO alike.                           |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+

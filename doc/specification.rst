@@ -375,34 +375,37 @@ Outline
 -------
 
 The outline is a 4:1 strip at 45% utilization, counting cells, taps and SRAMs over the core. The
-SRAM is 683.1 by 416.5 um, 0.2845 mm² each and 2.845 mm² for ten. With about 0.5 mm² of standard
-cells after repair, the core needs (0.5 + 2.845) / 0.45 = 7.43 mm², and a 4:1 aspect gives a height
-of 1,363 um and a width of 5,452 um. The core is set at 5,450 by 1,365 um (7.44 mm²) and is fixed
-from the measured area at RTL freeze. The standard cells occupy about 11% of the area that the SRAMs
-leave free, so the width comes from the macros and not from routing.
+SRAM is 683.1 by 416.5 um, 0.2845 mm² each and 2.845 mm² for ten. The frozen RTL placed 0.612 mm² of
+standard cells and 0.076 mm² of taps (run2), so the core needs (0.612 + 0.076 + 2.845) / 0.45 =
+7.851 mm². A 4:1 aspect gives a height of 1,401 um, which rounds up to 516 rows (1,403.52 um), and a
+width of 5,593.9 um, which the SRAM grid below trims to 5,591.3 um. The core is 7.848 mm², and with a
+margin of about 10 um on each side the die is 5,611.54 by 1,425.28 um (8.00 mm²). The outline is
+computed by the floorplan script from these areas, so a change of the placed area is made there and
+nowhere else.
 
 SRAM rows and channels
 ----------------------
 
 Five SRAMs stand in a north row (orientation R0) and five in a south row (orientation MX), so the
-bottom edge of every macro, with all of port 0, faces a central logic spine. The bands from south to
-north are listed below.
+bottom edge of every macro, with all of port 0, faces a central logic spine. Each row stands about
+50 um from the core edge, and the spine takes the rest of the height. The bands from south to north
+are listed below.
 
 +----------------+-------------+------------------------------------------------------------------------+
 | Band           | Height (um) | Content                                                                |
 +================+=============+========================================================================+
-| South channel  | 50          | Port 1 read-data registers and address of the south macros, ECO        |
+| South channel  | 50.0        | Port 1 read-data registers and address of the south macros, ECO        |
 |                |             | readout pins                                                           |
 +----------------+-------------+------------------------------------------------------------------------+
 | South row (MX) | 416.5       | Odd banks 1, 3, 5, 7 and 9                                             |
 +----------------+-------------+------------------------------------------------------------------------+
-| Spine          | 432         | Bank logic, hit bus, freeze path, sweep unit                           |
+| Spine          | 473.6       | Bank logic, hit bus, freeze path, sweep unit                           |
 +----------------+-------------+------------------------------------------------------------------------+
 | North row (R0) | 416.5       | Even banks 0, 2, 4, 6 and 8                                            |
 +----------------+-------------+------------------------------------------------------------------------+
-| North channel  | 50          | Port 1 read-data registers and address of the north macros             |
+| North channel  | 46.9        | Port 1 read-data registers and address of the north macros             |
 +----------------+-------------+------------------------------------------------------------------------+
-| Total          | 1,365       |                                                                        |
+| Total          | 1,403.5     |                                                                        |
 +----------------+-------------+------------------------------------------------------------------------+
 
 The pins of the macro, on all four edges in the R0 view of its LEF (met3 and met4), are listed
@@ -429,45 +432,46 @@ Columns
 -------
 
 Columns 0 to 2 hold the waveform banks of segments 0 to 2, even bank north and odd bank south, and
-columns 3 and 4 hold the vectorscope banks. Column 4 is flush with the east core edge, the channels
-between columns are 331.2 um, and the west region takes the rest. The positions, in core coordinates
-from the west edge, are listed below.
+columns 3 and 4 hold the vectorscope banks. Column 4 is flush with the east core edge. Of the
+2,175.8 um that the SRAMs leave free across the strip, 34% goes to the west region and the rest to
+the four channels between columns, 358.8 um each. The positions, in core coordinates from the west
+edge, are listed below.
 
 +-------------+------------+-----------+------------------------------------------------------------------------+
 | Region      | x from     | x to (um) | Content                                                                |
 |             | (um)       |           |                                                                        |
 +=============+============+===========+========================================================================+
-| West region | 0          | 713.0     | Input register and FIFO, conversion, coordinate, router launch,        |
+| West region | 0          | 740.6     | Input register and FIFO, conversion, coordinate, router launch,        |
 |             |            |           | register file, control port                                            |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Column 0    | 713.0      | 1,396.1   | Banks 0 and 1 (segment 0)                                              |
+| Column 0    | 740.6      | 1,423.7   | Banks 0 and 1 (segment 0)                                              |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Channel     | 1,396.1    | 1,727.3   | Read address, bank logic                                               |
+| Channel     | 1,423.7    | 1,782.5   | Read address, bank logic                                               |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Column 1    | 1,727.3    | 2,410.4   | Banks 2 and 3 (segment 1)                                              |
+| Column 1    | 1,782.5    | 2,465.6   | Banks 2 and 3 (segment 1)                                              |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Channel     | 2,410.4    | 2,741.6   | ECO readout pins below it on the south edge                            |
+| Channel     | 2,465.6    | 2,824.4   | ECO readout pins below it on the south edge                            |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Column 2    | 2,741.6    | 3,424.7   | Banks 4 and 5 (segment 2)                                              |
+| Column 2    | 2,824.4    | 3,507.5   | Banks 4 and 5 (segment 2)                                              |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Channel     | 3,424.7    | 3,755.9   | Read address, bank logic                                               |
+| Channel     | 3,507.5    | 3,866.3   | Read address, bank logic                                               |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Column 3    | 3,755.9    | 4,439.0   | Banks 6 and 7 (vectorscope, u below 64)                                |
+| Column 3    | 3,866.3    | 4,549.4   | Banks 6 and 7 (vectorscope, u below 64)                                |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Channel     | 4,439.0    | 4,770.2   | Read address, bank logic                                               |
+| Channel     | 4,549.4    | 4,908.2   | Read address, bank logic                                               |
 +-------------+------------+-----------+------------------------------------------------------------------------+
-| Column 4    | 4,770.2    | 5,453.3   | Banks 8 and 9 (vectorscope, u from 64)                                 |
+| Column 4    | 4,908.2    | 5,591.3   | Banks 8 and 9 (vectorscope, u from 64)                                 |
 +-------------+------------+-----------+------------------------------------------------------------------------+
 
-The width adds up as 713.0 + 5 x 683.1 + 4 x 331.2 = 5,453.3 um. Global routing divides the die into
+The width adds up as 740.6 + 5 x 683.1 + 4 x 358.8 = 5,591.3 um. Global routing divides the die into
 squares of 6.9 um from its origin. The SRAM's pins reach 1.06 um in from its edges, and a pin that
 straddles a square's boundary is counted in the square inside the macro, which has no routing
-capacity. The SRAM is 99 squares wide and 416.54 um (60 squares and 2.54 um) tall, and the column
-pitch of 1,014.3 um is 147 squares. Every SRAM therefore cuts 1.27 um into the squares along its top
-and bottom edges and 1.38 um into those along its west edge, so that no pin straddles a boundary. The
-channel width and the west region were chosen to allow this. Each bank's logic is guided to
-its macro. The sweep unit sits in the spine at the middle of the strip (x about 2,725 um), so no
-readout wire is much longer than half the strip.
+capacity. The SRAM is 99 squares wide and 416.54 um (60 squares and 2.54 um) tall, and the channel
+is 52 squares, so the column pitch of 1,041.9 um is 151 squares. Every SRAM therefore cuts 1.27 um
+into the squares along its top and bottom edges and 1.38 um into those along its west edge, so that
+no pin straddles a boundary. The east core edge is trimmed to that grid, which sets the width above.
+Each bank's logic is guided to its macro. The sweep unit sits in the spine at the middle of the strip
+(x about 2,796 um from the west core edge), so no readout wire is much longer than half the strip.
 
 Pins
 ----
@@ -480,20 +484,23 @@ spans are given in the Francolin-TRAC Integration Notes.
 +============================+==============================================================+
 | Pixel input                | North edge, west end (over the west region)                  |
 +----------------------------+--------------------------------------------------------------+
-| ``core_clk``               | North edge, middle (x about 2,725 um)                        |
+| ``core_clk``               | North edge, middle (x about 2,806 um)                        |
 +----------------------------+--------------------------------------------------------------+
 | Register port,             | West edge                                                    |
 | ``ctl_clk``, resets        |                                                              |
 +----------------------------+--------------------------------------------------------------+
 | Scan                       | West edge                                                    |
 +----------------------------+--------------------------------------------------------------+
-| Readout request and data   | East edge, or south edge at x about 2,400 to 2,720 um in the |
+| Readout request and data   | East edge, or south edge at x about 2,486 to 2,796 um in the |
 |                            | ECO revision                                                 |
 +----------------------------+--------------------------------------------------------------+
 
-The ECO pin site lies below the channel between columns 1 and 2, in the west half of the strip. The
-base revision places no pin on the south edge and keeps the site open, so the ECO moves no other
-pin. Signals route on met1 to met4, and the power grid uses met4 and met5.
+The ECO pin site lies below the channel between columns 1 and 2, in the west half of the strip: it
+spans that channel 10 um in from the SRAMs' edges and ends 10 um west of the die's midline, so no
+readout pin lies under a south SRAM, whose top-edge routing squares have no vertical capacity. The
+x figures above are die coordinates. The base revision places no pin on the south edge and keeps
+the site open, which the floorplan check holds, so the ECO moves no other pin. Signals route on met1
+to met4, and the power grid uses met4 and met5.
 
 ==============================
 Power, clock and scan plans
@@ -505,19 +512,50 @@ Power
 The supply nets are VPWR and VGND, and the SRAMs' vccd1 and vssd1 are joined to them. The grid has
 met1 rails along the standard-cell rows, met4 straps over the standard cells, and met5 straps across
 the whole strip that land on the met4 power rings at both ends of every SRAM. The block's power pins
-are the met5 straps. The static drop must stay within 3% of 1.60 V, 48 mV, on each rail, with each
-SRAM taken at 5 mW (50 mW and about 31 mA for ten) and the standard cells at the activity of the
-workload run.
+are the met5 straps, 1.6 um wide at a pitch of 27.2 um. The static drop must stay within 3% of
+1.60 V, 48 mV, on each rail, with each SRAM taken at 5 mW (50 mW and about 31 mA for ten) and the
+standard cells at the activity of the workload run.
+
+The chip grid's drop adds to the block's, so the block keeps 1% of the 3% and leaves the rest to the
+top. Each met4 strap drops a via stack to every rail it crosses, and each stack blocks met2 and met3
+tracks beside it, where the hit bus and the readout gather cross the spine. The kit's default of
+1.6 um straps at 27.14 um dropped 0.048% (run4), so the met4 pitch is set four times wider, at
+108.56 um. The rail drop grows with the square of the strap distance, so it stays under 1%, and a
+quarter of the stacks remain.
 
 Clock
 -----
 
-``core_clk`` enters at the middle of the north edge. Its tree reaches about 9,000 registers and the
-20 SRAM clock pins (``clk0`` on the left edge and ``clk1`` on the top edge of each macro), and the
-SRAM pins are balanced against the registers. The farthest sinks lie about 4.1 mm from the root
-(2,725 um along the strip and 1,365 um across it). Clock gates are sky130_fd_sc_hd__sdlclkp cells
-behind ``trac_clock_gate``, with the test enable on ``scan_en``. ``ctl_clk`` enters on the west edge
-and reaches only the control port's front end.
+``core_clk`` enters at the middle of the north edge. Its tree reaches about 8,400 registers and the
+20 SRAM clock pins (``clk0`` on the left edge and ``clk1`` on the top edge of each macro). The
+farthest sinks lie about 4.2 mm from the root (2,806 um along the strip and 1,404 um across it).
+Clock gates are sky130_fd_sc_hd__sdlclkp cells behind ``trac_clock_gate``, with the test enable on
+``scan_en``. ``ctl_clk`` enters on the west edge and reaches only the control port's front end.
+
+The tree is built in three steps. The tree builder clusters at most 12 registers within 40 um on a
+leaf buffer and gathers the 109 clock gates by fours within 150 um. A root buffer then sits at the
+``core_clk`` pin, and every SRAM clock pin gets a buffer of its own beside it, fed from the tree's
+nearest leaf feed. Last, every leaf net (the registers or SRAM pin on one buffer or gate output)
+that arrives early at ss is delayed by clock delay cells ahead of its driver, toward a target that
+leaves the latest 3% of the sinks above it. Without that step the gates' own tree, 5 to 9 buffers
+deep, spread the registers' arrival over 2 ns at ss.
+
+Both SDCs limit the clock path to 0.22 ns of transition. The sign-off limits clock pins to 150 ps at
+the typical corner, and a leaf edge of 0.22 ns at ss is about 0.14 ns there. The tree's targets are
+listed below. They are held at every corner and mode on the final database by the project's clock
+tree check.
+
++-----------------------------------------+---------------------------------------+
+| Item                                    | Target                                |
++=========================================+=======================================+
+| Register skew within ``core_clk``, ss   | At most 0.5 ns                        |
++-----------------------------------------+---------------------------------------+
+| SRAM clock pins                         | Within 0.5 ns of the register mean    |
++-----------------------------------------+---------------------------------------+
+| Transition at every pin of the tree     | Within the SDC's clock-path limit     |
++-----------------------------------------+---------------------------------------+
+| Insertion delay, ss                     | About 4 ns planned, reported          |
++-----------------------------------------+---------------------------------------+
 
 Scan
 ----

@@ -21,6 +21,10 @@ set balance_rounds 4
 set balance_window 0.07
 set balance_share  0.97
 
+# The SRAM clock pins were hung on the tree since the last estimate, and the
+# resizer stops on parasitics that no longer match the netlist (EST-0104)
+estimate_parasitics -placement
+
 set block [ord::get_db_block]
 
 # =============================================================================

@@ -63,6 +63,7 @@ if {[llength $leaves] == 0} {
 
 set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set away   [ord::microns_to_dbu 8.0]
+set repeat [ord::microns_to_dbu 250.0]
 set index  0
 foreach pin [sram_clock_pins $block $sram] {
   if {[$pin getNet] ne "NULL"} {
@@ -90,10 +91,27 @@ foreach pin [sram_clock_pins $block $sram] {
     }
   }
 
+  # Repeaters every 250 um on the way from the leaf, whose feed would
+  # otherwise reach up to 640 um to a top-edge pin
+  set feed $best
+  lassign [lsearch -inline -index 0 $leaves $best] - lx ly
+  set repeats [expr {int($best_distance / $repeat)}]
+  for {set step 1} {$step <= $repeats} {incr step} {
+    set fraction [expr {double($step) / ($repeats + 1)}]
+    set repeater [odb::dbInst_create $block $master sram_clock_repeater_${index}_$step]
+    set next     [odb::dbNet_create $block sram_clock_feed_${index}_$step]
+    $next setSigType CLOCK
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm X] connect $next
+    $repeater setLocation [expr {int($lx + ($bx - $lx) * $fraction)}] [expr {int($ly + ($by - $ly) * $fraction)}]
+    $repeater setPlacementStatus PLACED
+    set feed $next
+  }
+
   set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
   set net    [odb::dbNet_create $block sram_clock_net_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm X] connect $net
   $pin connect $net
   $buffer setLocation $bx $by

@@ -16,19 +16,24 @@ import time
 ROOT        = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS     = os.path.join(ROOT, "build/flow/results/sky130hd/trac/base")
 VIEWS       = os.path.join(ROOT, "build/flow/views")
-SDC         = os.path.join(ROOT, "flow/trac_func.sdc")
+MODES       = {"func": os.path.join(ROOT, "flow/trac_func.sdc"), "shift": os.path.join(ROOT, "flow/trac_shift.sdc")}
 CELL_LIBS   = "sky130A/libs.ref/sky130_fd_sc_hd/lib"
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SRAM_LIB    = f"{SRAM_MASTER}_TT_1p8V_25C.lib"
 SRAM_PINS   = 20
 CLOCK       = "core_clk"
 LIMIT       = 0.5              # SRAM clock pin from the register mean, ns
+SKEW        = 0.5              # register skew at the slow corner, ns
+PLANNED     = 4.0              # planned insertion delay at the slow corner, ns
 
-# The flow's corners
+# Sign-off corners, with the flow's layer resistance where no SPEF is given.
+# The flow has no typical layer view, so an estimate there uses the slow one.
 CORNERS = {
-    "slow": "sky130_fd_sc_hd__ss_100C_1v60.lib",
-    "fast": "sky130_fd_sc_hd__ff_n40C_1v95.lib",
+    "ss_100C_1v60": ("sky130_fd_sc_hd__ss_100C_1v60.lib", "slow"),
+    "tt_025C_1v80": ("sky130_fd_sc_hd__tt_025C_1v80.lib", "slow"),
+    "ff_n40C_1v95": ("sky130_fd_sc_hd__ff_n40C_1v95.lib", "fast"),
 }
+SLOW = "ss_100C_1v60"
 
 # Each corner runs in its own session, so that a pin's arrival and slew are
 # that corner's. The walk starts at the clock port and passes buffers,
@@ -136,11 +141,19 @@ def clock_path_limit(sdc):
     return min(limits) if limits else None
 
 
-def layer_rc(path, corner):
+def layer_rc(path, corner, view):
     """Wire and layer resistance of one corner from the flow's view."""
-    lines = [line for line in open(path) if re.search(rf"-corner\s+{corner}\b", line)]
+    lines = [line for line in open(path) if re.search(rf"-corner\s+{view}\b", line)]
     if not any(line.startswith("set_wire_rc") for line in lines):
-        fail(f"{path} sets no wire resistance for the {corner} corner")
+        fail(f"{path} sets no wire resistance for the {view} corner")
+    lines = [re.sub(rf"-corner\s+{view}\b", f"-corner {corner}", line) for line in lines]
+    # The estimate gives the tree's nets the signal wire, so signal wires take
+    # the clock layers here, since only clock nets are measured
+    clock = next((line for line in lines if line.startswith("set_wire_rc") and "-clock" in line), None)
+    if clock is None:
+        fail(f"{path} sets no clock wire resistance for the {view} corner")
+    lines = [clock.replace("-clock", "-signal") if line.startswith("set_wire_rc") and "-signal" in line else line
+             for line in lines]
     return "".join(lines) + "estimate_parasitics -placement\n"
 
 
@@ -176,8 +189,7 @@ def spread(values):
 def main():
     parser = argparse.ArgumentParser(description="Core clock insertion delay, skew and slew")
     parser.add_argument("--odb", default=os.path.join(RESULTS, "6_final.odb"), help="database after the clock tree")
-    parser.add_argument("--spef", help="extracted parasitics (default: beside the database, where present)")
-    parser.add_argument("--sdc", default=SDC)
+    parser.add_argument("--spef-dir", help="extracted parasitics, one CORNER.spef for each corner")
     parser.add_argument("--views", default=VIEWS, help="the flow's SRAM Liberty and layer resistance")
     parser.add_argument("--limit", type=float, default=LIMIT, help="SRAM offset from the register mean, ns")
     parser.add_argument("--build", default=os.path.join(ROOT, "build/checks/clock_tree"))
@@ -190,17 +202,16 @@ def main():
         fail("PDK_ROOT is not set")
     if shutil.which("openroad") is None:
         fail("openroad is not installed")
-    spef = args.spef
-    if spef is None and os.path.isfile(os.path.splitext(args.odb)[0] + ".spef"):
-        spef = os.path.splitext(args.odb)[0] + ".spef"
     sram_lib = os.path.join(args.views, SRAM_LIB)
     rc_view = os.path.join(args.views, "layer_rc.tcl")
-    needed = [args.odb, args.sdc, sram_lib] + [os.path.join(pdk_root, CELL_LIBS, lib) for lib in CORNERS.values()]
-    needed.append(spef if spef else rc_view)
+    spefs = {corner: os.path.join(args.spef_dir, f"{corner}.spef") if args.spef_dir else None for corner in CORNERS}
+    needed = [args.odb, sram_lib] + list(MODES.values())
+    needed += [os.path.join(pdk_root, CELL_LIBS, lib) for lib, _ in CORNERS.values()]
+    needed += [spef for spef in spefs.values() if spef] or [rc_view]
     for path in needed:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
-    limit = clock_path_limit(args.sdc)
+    limits = {mode: clock_path_limit(sdc) for mode, sdc in MODES.items()}
     os.makedirs(args.build, exist_ok=True)
 
     # =========================================================================
@@ -208,50 +219,55 @@ def main():
     # =========================================================================
 
     sessions = {}
-    for corner, cell_lib in CORNERS.items():
-        parasitics = f"read_spef {os.path.abspath(spef)}\n" if spef else layer_rc(rc_view, corner)
-        script = os.path.join(args.build, f"{corner}.tcl")
-        with open(script, "w") as out:
-            out.write(MEASURE.format(corner=corner, cell_lib=os.path.join(pdk_root, CELL_LIBS, cell_lib),
-                                     sram_lib=os.path.abspath(sram_lib), odb=os.path.abspath(args.odb),
-                                     sdc=os.path.abspath(args.sdc), parasitics=parasitics, clock=CLOCK,
-                                     sram=SRAM_MASTER))
-        log = open(os.path.join(args.build, f"{corner}.log"), "w")
-        sessions[corner] = (subprocess.Popen(["openroad", "-no_splash", "-exit", script], stdout=log,
-                                             stderr=subprocess.STDOUT, cwd=ROOT), log)
-    for corner, (process, log) in sessions.items():
+    for mode, sdc in MODES.items():
+        for corner, (cell_lib, view) in CORNERS.items():
+            spef = spefs[corner]
+            parasitics = f"read_spef {os.path.abspath(spef)}\n" if spef else layer_rc(rc_view, corner, view)
+            stem = f"{mode}_{corner}"
+            script = os.path.join(args.build, f"{stem}.tcl")
+            with open(script, "w") as out:
+                out.write(MEASURE.format(corner=corner, cell_lib=os.path.join(pdk_root, CELL_LIBS, cell_lib),
+                                         sram_lib=os.path.abspath(sram_lib), odb=os.path.abspath(args.odb),
+                                         sdc=os.path.abspath(sdc), parasitics=parasitics, clock=CLOCK,
+                                         sram=SRAM_MASTER))
+            log = open(os.path.join(args.build, f"{stem}.log"), "w")
+            sessions[stem] = (subprocess.Popen(["openroad", "-no_splash", "-exit", script], stdout=log,
+                                               stderr=subprocess.STDOUT, cwd=ROOT), log)
+    for stem, (process, log) in sessions.items():
         try:
             process.wait(timeout=args.timeout)
         except subprocess.TimeoutExpired:
             process.kill()
-            fail(f"the {corner} session ran over {args.timeout} s")
+            fail(f"the {stem} session ran over {args.timeout} s")
         log.close()
         if process.returncode != 0:
-            fail(f"the {corner} session exited with {process.returncode} (log {args.build}/{corner}.log)")
+            fail(f"the {stem} session exited with {process.returncode} (log {args.build}/{stem}.log)")
 
     # =========================================================================
     # Figures
     # =========================================================================
 
     print(f"database             {args.odb}")
-    print(f"parasitics           {spef if spef else 'estimated from placement, ' + rc_view}")
+    print(f"parasitics           {args.spef_dir if args.spef_dir else 'estimated from placement, ' + rc_view}")
     failures = []
-    for corner in CORNERS:
-        log = open(os.path.join(args.build, f"{corner}.log")).read()
-        period, macros, stages, gates, sinks, slews = read_corner(log, corner)
+    for stem in sessions:
+        mode, corner = stem.split("_", 1)
+        limit = limits[mode]
+        log = open(os.path.join(args.build, f"{stem}.log")).read()
+        period, macros, stages, gates, sinks, slews = read_corner(log, stem)
         registers = list(sinks["register"].values())
         srams = sinks["sram"]
-        label = f"{corner:<21}"
+        label = f"{mode} {corner:<16}"
 
         print(f"{label}{stages} buffers and inverters, {gates} clock gates, {len(registers)} registers, "
               f"{len(srams)} SRAM clock pins, {len(sinks['other'])} other sinks")
         if not stages:
-            failures.append(f"{corner}: {CLOCK} reaches its sinks through no buffer, so the tree is not built")
+            failures.append(f"{stem}: {CLOCK} reaches its sinks through no buffer, so the tree is not built")
         if not registers:
-            failures.append(f"{corner}: {CLOCK} reaches no register")
+            failures.append(f"{stem}: {CLOCK} reaches no register")
             continue
         if len(macros) * 2 != SRAM_PINS or len(srams) != SRAM_PINS:
-            failures.append(f"{corner}: {len(srams)} SRAM clock pins reached in {len(macros)} SRAMs, "
+            failures.append(f"{stem}: {len(srams)} SRAM clock pins reached in {len(macros)} SRAMs, "
                             f"{SRAM_PINS} expected")
         if not srams:
             continue
@@ -259,36 +275,37 @@ def main():
         low, mean, high = spread(registers)
         print(f"{label}registers insertion {low:.3f} min, {mean:.3f} mean, {high:.3f} max ns, "
               f"skew {high - low:.3f} ns")
+        if corner == SLOW:
+            print(f"{label}insertion delay {mean:.3f} ns against {PLANNED:.1f} ns planned (reported only)")
+            if high - low > SKEW:
+                failures.append(f"{stem}: register skew {high - low:.3f} ns, over {SKEW:.3f} ns")
         sram_low, sram_mean, sram_high = spread(list(srams.values()))
         print(f"{label}SRAMs insertion {sram_low:.3f} min, {sram_mean:.3f} mean, {sram_high:.3f} max ns, "
               f"skew {sram_high - sram_low:.3f} ns")
-        every = registers + list(srams.values())
-        print(f"{label}all sinks skew {max(every) - min(every):.3f} ns")
         worst = max(srams, key=lambda name: abs(srams[name] - mean))
         offset = srams[worst] - mean
         print(f"{label}SRAM offset {offset:+.3f} ns from the register mean at {worst}, "
               f"limit {args.limit:.3f} ns ({100 * args.limit / period:.1f}% of {period:.2f} ns)")
         if abs(offset) > args.limit:
-            failures.append(f"{corner}: {worst} is {offset:+.3f} ns from the register mean, over {args.limit:.3f} ns")
+            failures.append(f"{stem}: {worst} is {offset:+.3f} ns from the register mean, over {args.limit:.3f} ns")
 
         slowest = max(slews, key=slews.get)
         if limit is None:
-            print(f"{label}clock slew {slews[slowest]:.3f} ns largest at {slowest}, "
-                  f"no clock-path limit in the SDC")
-        else:
-            over = [name for name, slew in slews.items() if slew > limit]
-            print(f"{label}clock slew {slews[slowest]:.3f} ns largest at {slowest}, {len(over)} of {len(slews)} "
-                  f"pins over the SDC's clock-path limit of {limit:.3f} ns")
-            if over:
-                failures.append(f"{corner}: {len(over)} clock pins over {limit:.3f} ns, {slews[slowest]:.3f} ns "
-                                f"at {slowest}")
+            failures.append(f"{stem}: the SDC sets no clock-path transition limit")
+            continue
+        over = [name for name, slew in slews.items() if slew > limit]
+        print(f"{label}clock slew {slews[slowest]:.3f} ns largest at {slowest}, {len(over)} of {len(slews)} "
+              f"pins over the SDC's clock-path limit of {limit:.3f} ns")
+        if over:
+            failures.append(f"{stem}: {len(over)} clock pins over {limit:.3f} ns, {slews[slowest]:.3f} ns "
+                            f"at {slowest}")
 
     print(f"run time             {time.time() - start:.0f} s")
     for failure in failures:
         print(f"FAIL  {failure}")
     if failures:
         sys.exit(1)
-    print(f"PASS  SRAM clock pins within {args.limit:.3f} ns of the register mean at every corner")
+    print(f"PASS  register skew, SRAM offset and clock slew within their limits at every corner and mode")
 
 
 if __name__ == "__main__":

@@ -10,7 +10,7 @@ CHECKS_VIEWS   ?= $(BUILD)/flow/views
 CHECKS = check-four-state check-four-state-final check-latency check-latency-final \
          check-utilization check-clock-tree
 
-.PHONY: own-checks $(CHECKS)
+.PHONY: own-checks check-clock-tree-cts $(CHECKS)
 
 # =============================================================================
 # Netlist simulations
@@ -40,10 +40,15 @@ check-utilization:
 	python3 scripts/check_utilization.py --odb $(CHECKS_RESULTS)/3_place.odb --final $(CHECKS_RESULTS)/6_final.odb \
 	  --build $(CHECKS_BUILD)/utilization
 
-# The extracted SPEF beside the database is read where it exists
+# The final database is read with the sign-off run's parasitics of each
+# corner, the tree stage's with estimates
 check-clock-tree:
 	python3 scripts/check_clock_tree.py --odb $(CHECKS_RESULTS)/6_final.odb --views $(CHECKS_VIEWS) \
-	  --build $(CHECKS_BUILD)/clock_tree
+	  --spef-dir $(BUILD)/signoff/trac/parasitics --build $(CHECKS_BUILD)/clock_tree
+
+check-clock-tree-cts:
+	python3 scripts/check_clock_tree.py --odb $(CHECKS_RESULTS)/4_cts.odb --views $(CHECKS_VIEWS) \
+	  --build $(CHECKS_BUILD)/clock_tree_cts
 
 # =============================================================================
 # All checks
