@@ -28,18 +28,6 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # =============================================================================
-# Root buffer at the clock pin
-# =============================================================================
-
-# The port's driver would otherwise drive the wire from the north edge to the
-# tree's root buffer in the middle of the strip (0.75 ns of slew at ss)
-set port_net [[$block findBTerm core_clk] getNet]
-set pin      [[$block findBTerm core_clk] getBBox]
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$port_net getName]] \
-  -location [list [expr {[$pin xMin] / 1000.0}] [expr {[$pin yMin] / 1000.0 - 10.0}]] \
-  -buffer_name clock_root -net_name clock_root_net
-
-# =============================================================================
 # Leaf nets of the core clock
 # =============================================================================
 

@@ -8,6 +8,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] sram_clock.tcl]
 read_sdc $::env(TRAC_SDC)
+source [file join [file dirname [info script]] clock_repeat.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 read_sdc $::env(TRAC_SDC)
 estimate_parasitics -placement
