@@ -19,6 +19,7 @@ include tests/cases/cases.mk
 include flow/flow.mk
 -include scripts/scan.mk
 -include scripts/checks.mk
+-include tests/formal/formal.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -37,7 +38,7 @@ function:
 # Function checks, then the flow through placement and its early sign-off.
 # Placement runs on to legal rows, since the floorplan check reads the
 # rails and keep-outs, which only a legal placement shows.
-ci: units cases-check function place check-placed early-placed
+ci: units cases-check function formal place check-placed early-placed
 
 CI_PLACED = $(FLOW_RESULTS)/3_place.odb
 

@@ -879,25 +879,61 @@ Surviving mutants
 
 The testbench catches 27 of the 30 drawn mutants and 19 of the 20 in control logic, above the bars of
 26 and 14. The equivalence check of the ``signoff`` command starts from all-zero registers and left
-the four survivors below undecided. Each was worked through against the RTL, and the last two were
-also simulated with probes on the mutated netlist. Three are held to change no port in any state that
-reset reaches, which rests on that reasoning and not on a proof. The fourth changes a timing that the
-specification leaves free, so no check written from it can catch the mutant.
+the four survivors below undecided. Three of them are proven equivalent by the proofs in
+``tests/formal``, which ``make formal`` runs. The fourth changes a timing
+that the specification leaves free, so no check written from it can catch the mutant.
+
+Each proof is a miter of the original unit against a copy that the make target mutates from the RTL.
+Both copies share their inputs and start from the same power-up state. The reset pin is low at
+power-up and free afterwards, and it reaches the unit through the RTL reset synchronizer. One solver
+step is half a ``core_clk`` period, so a register clocked by the falling edge is modelled as built.
+The copies are compared at every port and at the SRAM pins, and one stream of SRAM read data serves
+both. Assertions that relate every register of the two copies are proven together with the ports by
+k-induction over 12 steps (SymbiYosys, yosys-smtbmc with Yices). The proofs hold in functional mode
+(``scan_mode`` and ``scan_en`` low) and in zero delay.
+
+The proofs assume the facts below about the surroundings of each unit. The facts are proven on the
+top level, where the pixel input, the colour conversion, the register file, the control port and the
+SRAMs are cut to free outputs.
+
++--------------------------------------------------------------------+--------------------------------+
+| Fact on the top level                                              | Assumed by                     |
++====================================================================+================================+
+| While ``clearing`` is high, every bank allows a sweep.             | ``clear_step``                 |
++--------------------------------------------------------------------+--------------------------------+
+| While the core is in reset, the go of every pair is high, no hit   | ``queue_empty``, entry clock   |
+| is valid, the freeze is low, and the sweep address, clear and      |                                |
+| decay hold their reset values.                                     |                                |
++--------------------------------------------------------------------+--------------------------------+
+| Out of reset, the bank inputs change only at a rising edge of      | ``queue_empty``, entry clock   |
+| ``core_clk``.                                                      |                                |
++--------------------------------------------------------------------+--------------------------------+
+| The freeze includes the request of every bank, and a pair sweeps   | ``queue_empty``, entry clock   |
+| only where both banks allow it.                                    |                                |
++--------------------------------------------------------------------+--------------------------------+
+
+The findings for the four mutants are given below.
 
 +--------------------------------------------+-------------------------------------------------------+
 | Mutant                                     | Finding                                               |
 +============================================+=======================================================+
-| ``clear_step`` stuck at 1 in the sweep     | Held equivalent. The clear runs only after a core     |
-| unit's ``clear_done``                      | reset, while the pixel port accepts nothing, so every |
-|                                            | queue is empty and every pair allows a sweep at the   |
-|                                            | last address. Outside the clear, ``clear_done`` only  |
-|                                            | feeds ``clearing``, which is already low.             |
+| ``clear_step`` stuck at 1 in the sweep     | Proven equivalent. No hit is counted while            |
+| unit's ``clear_done``                      | ``clearing`` is high, so during the clear every queue |
+|                                            | is empty and every pair allows a sweep, and           |
+|                                            | ``clear_step`` is 1 wherever ``clear_done`` reads it. |
+|                                            | After the last clear write the request register stays |
+|                                            | empty until ``clearing`` has fallen, and from then on |
+|                                            | ``clear_done`` only feeds ``clearing``, which stays   |
+|                                            | low.                                                  |
 +--------------------------------------------+-------------------------------------------------------+
-| Clock of the gate of queue entry 3 in bank | Held equivalent in zero-delay simulation. The entry   |
-| 4 inverted                                 | loads half a clock early with the same data, and an   |
-|                                            | entry is never read at the edge where it is written:  |
-|                                            | a new entry is not yet valid, and the head that       |
-|                                            | issues takes no write.                                |
+| Clock of the gate of queue entry 3 in bank | Proven equivalent in zero delay. The entry loads at   |
+| 4 inverted                                 | the falling edge what the original loads at the next  |
+|                                            | rising edge, and the early value is never used: a new |
+|                                            | entry is not yet valid, a coalescing write keeps the  |
+|                                            | address, the head that issues takes no write because  |
+|                                            | the occupancy stays at 5 or below, and a sweep        |
+|                                            | ignores the increment it reads. The half-period paths |
+|                                            | from the entry are left to timing.                    |
 +--------------------------------------------+-------------------------------------------------------+
 | First stage of the core-state synchronizer | Timing left free. The done synchronizer leaves reset  |
 | in the register port stuck at 1            | one ``ctl_clk`` edge early, so after a core reset     |
@@ -906,8 +942,29 @@ specification leaves free, so no check written from it can catch the mutant.
 |                                            | acknowledges in the reset runs). The specification    |
 |                                            | bounds that edge only by the two synchronizers.       |
 +--------------------------------------------+-------------------------------------------------------+
-| ``queue_empty`` of bank 7 not reset        | Held equivalent. During a core reset the occupancy is |
-|                                            | zero and no operation is valid, so the register loads |
-|                                            | 1 at the first ``core_clk`` edge of the reset, which  |
-|                                            | the reset synchronizer always gives.                  |
+| ``queue_empty`` of bank 7 not reset        | Proven equivalent. During a core reset the go of      |
+|                                            | every pair is high and the occupancy is zero, so the  |
+|                                            | register loads 1 at the first ``core_clk`` edge of    |
+|                                            | the reset, which the reset synchronizer always gives. |
+|                                            | Without the sweep the occupancy would wrap to 7 and   |
+|                                            | the register would keep a 0.                          |
 +--------------------------------------------+-------------------------------------------------------+
+
+The unit testbenches fail on all three proven mutants, because they drive their unit outside the
+conditions of the block. The bank testbench drives its inputs at the falling edge and holds no sweep
+through the reset, and the sweep testbench withholds the allow during the clear.
+
+The proofs and their run times are listed below. Each script also fails with a counterexample on a
+second mutant that breaks what it proves (``make formal-fail-demo``).
+
++------------------+----------------+-------+--------------------------------------------------+
+| Proof            | Unit           | Time  | Fails on                                         |
++==================+================+=======+==================================================+
+| ``clear_step``   | ``trac_sweep`` | 12 s  | last-address term of ``clear_done`` stuck at 1   |
++------------------+----------------+-------+--------------------------------------------------+
+| entry clock      | ``trac_bank``  | 11 s  | clock of the gate of entry 3 stuck at 0          |
++------------------+----------------+-------+--------------------------------------------------+
+| ``queue_empty``  | ``trac_bank``  | 19 s  | ``occupancy`` not reset                          |
++------------------+----------------+-------+--------------------------------------------------+
+| top-level facts  | ``trac``       | 3 s   | ``sweep_allow`` reset to 0                       |
++------------------+----------------+-------+--------------------------------------------------+
