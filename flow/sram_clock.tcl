@@ -64,6 +64,7 @@ if {[llength $leaves] == 0} {
 set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set away   [ord::microns_to_dbu 8.0]
 set repeat [ord::microns_to_dbu 250.0]
+set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set index  0
 foreach pin [sram_clock_pins $block $sram] {
   if {[$pin getNet] ne "NULL"} {
@@ -98,7 +99,7 @@ foreach pin [sram_clock_pins $block $sram] {
   set repeats [expr {int($best_distance / $repeat)}]
   for {set step 1} {$step <= $repeats} {incr step} {
     set fraction [expr {double($step) / ($repeats + 1)}]
-    set repeater [odb::dbInst_create $block $master sram_clock_repeater_${index}_$step]
+    set repeater [odb::dbInst_create $block $repeater_master sram_clock_repeater_${index}_$step]
     set next     [odb::dbNet_create $block sram_clock_feed_${index}_$step]
     $next setSigType CLOCK
     [$repeater findITerm A] connect $feed
