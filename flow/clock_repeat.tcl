@@ -6,10 +6,11 @@
 # The tree builder ends each branch of its H-tree with one net to about 15
 # cluster buffers, which spans up to 1.2 by 0.5 mm. A clkbuf_16 driving that
 # much wire has 0.6 to 0.8 ns of transition at ss (run5, extracted), over the
-# clock-path limit. Every net of the core clock whose pins span more than a
-# set box (250 um of width and height, or 12 loads) is split here: its loads are halved along the longer side, each
-# half gets a buffer at its centre, and a buffer far from its driver gets
-# repeaters on the way. Leaves that end up later are evened out afterwards.
+# clock-path limit. Every net of the core clock whose pins span more than
+# 250 um (width and height) or 12 loads is split here: its loads are halved
+# along the longer side, each half gets a buffer at its centre, and a buffer
+# far from its driver gets repeaters on the way. Leaves that end up later are
+# evened out afterwards.
 
 set repeat_cell   sky130_fd_sc_hd__clkbuf_16
 set repeat_span   [ord::microns_to_dbu 250.0]
