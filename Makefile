@@ -17,6 +17,7 @@ include tb/units.mk
 include model/model.mk
 include tests/cases/cases.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include scripts/scan.mk
 -include scripts/checks.mk
 -include tests/formal/formal.mk
