@@ -12,21 +12,23 @@
 # far from its driver gets repeaters on the way. Leaves that end up later are
 # evened out afterwards.
 
-set repeat_cell   sky130_fd_sc_hd__clkbuf_16
-set repeat_span   [ord::microns_to_dbu 250.0]
-set repeat_loads  12
-set repeat_margin [ord::microns_to_dbu 8.0]
-
-set block  [ord::get_db_block]
-set master [[ord::get_db] findMaster $repeat_cell]
-set repeat_count 0
+# The flow sources this file inside a procedure, so the settings that the
+# procedures below share are global
+set ::repeat_span   [ord::microns_to_dbu 250.0]
+set ::repeat_loads  12
+set ::repeat_margin [ord::microns_to_dbu 8.0]
+set ::repeat_block  [ord::get_db_block]
+set ::repeat_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::repeat_count  0
+set block $::repeat_block
+set repeat_margin $::repeat_margin
 
 # SRAMs with their keep-out, where no buffer may stand
-set repeat_blocks {}
+set ::repeat_blocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend repeat_blocks [list [expr {[$box xMin] - $repeat_margin}] [expr {[$box yMin] - $repeat_margin}] \
+    lappend ::repeat_blocks [list [expr {[$box xMin] - $repeat_margin}] [expr {[$box yMin] - $repeat_margin}] \
       [expr {[$box xMax] + $repeat_margin}] [expr {[$box yMax] + $repeat_margin}]]
   }
 }
@@ -52,11 +54,10 @@ proc repeat_location {iterm} {
 }
 
 proc repeat_buffer {feed x y} {
-  global block master repeat_count
   lassign [repeat_point $x $y] x y
-  set inst [odb::dbInst_create $block $master clock_repeat_$repeat_count]
-  set net  [odb::dbNet_create $block clock_repeat_net_$repeat_count]
-  incr repeat_count
+  set inst [odb::dbInst_create $::repeat_block $::repeat_master clock_repeat_$::repeat_count]
+  set net  [odb::dbNet_create $::repeat_block clock_repeat_net_$::repeat_count]
+  incr ::repeat_count
   $net setSigType CLOCK
   [$inst findITerm A] connect $feed
   [$inst findITerm X] connect $net
@@ -80,7 +81,8 @@ proc repeat_move {load net} {
 # A net of many loads is halved, each half behind a buffer at its centre.
 # A net of one or two loads gets a repeater halfway to each far load.
 proc repeat_net {net} {
-  global repeat_span repeat_loads
+  set repeat_span  $::repeat_span
+  set repeat_loads $::repeat_loads
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {
@@ -190,5 +192,5 @@ while {[llength $nets]} {
 foreach net $tree {
   repeat_net $net
 }
-puts "clock_repeat: $repeat_count buffers added on [llength $tree] clock nets"
+puts "clock_repeat: $::repeat_count buffers added on [llength $tree] clock nets"
 estimate_parasitics -placement
