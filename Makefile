@@ -7,7 +7,7 @@ SHELL  := /bin/bash
 BUILD  := build
 export TMPDIR := /tmp
 
-.PHONY: all test ci units model flow signoff clean bench function
+.PHONY: all test ci ci-function ci-flow units model flow signoff clean bench function
 
 all: test
 
@@ -36,10 +36,23 @@ function:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Function checks, then the flow through placement and its early sign-off.
+# Function checks beside the flow through placement and its early sign-off.
 # Placement runs on to legal rows, since the floorplan check reads the
-# rails and keep-outs, which only a legal placement shows.
-ci: units cases-check function formal place check-placed early-placed
+# rails and keep-outs, which only a legal placement shows. Each side runs
+# its steps in order.
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+
+ci-function:
+	$(MAKE) --no-print-directory units
+	$(MAKE) --no-print-directory cases-check
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory formal
+
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-placed
+	$(MAKE) --no-print-directory early-placed
 
 CI_PLACED = $(FLOW_RESULTS)/3_place.odb
 

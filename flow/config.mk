@@ -95,6 +95,7 @@ export PLACE_DENSITY         = 0.35
 # (GPL-0307) in two of four runs of the same netlist and settings
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(TRAC_FLOW)/release_guides.tcl
+export PRE_RESIZE_TCL        = $(TRAC_FLOW)/fanout_tree.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TRAC_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TRAC_FLOW)/connect_supplies.tcl
 
