@@ -38,11 +38,12 @@ proc balance_is_stage {inst} {
 
 proc balance_leaves {block} {
   set leaves {}
-  set nets [list [[$block findBTerm core_clk] getNet]]
+  set nets [list [list [[$block findBTerm core_clk] getNet] ""]]
   set seen {}
   while {[llength $nets]} {
     set next {}
-    foreach net $nets {
+    foreach item $nets {
+      lassign $item net gate
       if {[dict exists $seen [$net getName]]} continue
       dict set seen [$net getName] 1
       set sinks {}
@@ -55,9 +56,10 @@ proc balance_leaves {block} {
           continue
         }
         if {[balance_is_stage $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
+          set below [expr {[regexp {dlclkp} [[$inst getMaster] getName]] ? $inst : $gate}]
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
+              lappend next [list [$output getNet] $below]
               incr stages
             }
           }
@@ -66,12 +68,27 @@ proc balance_leaves {block} {
         }
       }
       if {[llength $sinks] && $driver ne ""} {
-        lappend leaves [list $driver $sinks [expr {$stages > 0}]]
+        lappend leaves [list $driver $sinks [expr {$stages > 0}] $gate]
       }
     }
     set nets $next
   }
   return $leaves
+}
+
+proc balance_chain {load x y gap cells window} {
+  set added 0
+  foreach {cell delay} $cells {
+    while {$gap > $delay - $window} {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clock_balance -net_name clock_balance_net]
+      set load [get_pins [get_full_name $buffer]/A]
+      set gap [expr {$gap - $delay}]
+      incr added
+    }
+  }
+  return $added
 }
 
 proc balance_mean {pins} {
@@ -125,10 +142,10 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   set leaves [balance_leaves $block]
   set means {}
   foreach leaf $leaves {
-    lassign $leaf driver sinks mixed
+    lassign $leaf driver sinks mixed gate
     set mean [balance_mean $sinks]
     if {$mean ne ""} {
-      lappend means [list $driver $mean [llength $sinks]]
+      lappend means [list $driver $mean [llength $sinks] $gate]
     }
   }
   # The target leaves the latest 3% of the sinks above it
@@ -147,24 +164,35 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   puts [format "clock_balance: round %d, %d leaves, mean arrival %.3f to %.3f ns, target %.3f ns" \
     $round [llength $means] [lindex $sorted 0 1] $latest $target]
 
-  set inserted 0
+  # Leaves behind a clock gate take the delay that all of them need ahead of
+  # the gate, so that the gate's clock moves with its registers. Delay below
+  # a gate alone left the gate's clock 6 ns ahead of the registers that
+  # drive its enable, which failed the gating check by 1.6 ns.
+  set gaps {}
   foreach item $means {
-    lassign $item driver mean
-    if {$mean >= $target - $balance_window} continue
-    set input [expr {[regexp {dlclkp} [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set load [get_pins [$driver getName]/$input]
-    lassign [$driver getLocation] x y
-    set gap [expr {$target - $mean}]
-    foreach {cell delay} $balance_cells {
-      while {$gap > $delay - $balance_window} {
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
-          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-          -buffer_name clock_balance -net_name clock_balance_net]
-        set load [get_pins [get_full_name $buffer]/A]
-        set gap [expr {$gap - $delay}]
-        incr added
+    lassign $item driver mean count gate
+    if {$gate ne ""} {
+      set gap [expr {$target - $mean}]
+      if {![dict exists $gaps $gate] || $gap < [dict get $gaps $gate]} {
+        dict set gaps $gate $gap
       }
     }
+  }
+  set inserted 0
+  dict for {gate gap} $gaps {
+    if {$gap < [lindex $balance_cells end] - $balance_window} continue
+    lassign [$gate getLocation] x y
+    incr added [balance_chain [get_pins [$gate getName]/CLK] $x $y $gap $balance_cells $balance_window]
+    incr inserted
+  }
+  foreach item $means {
+    lassign $item driver mean count gate
+    if {$mean >= $target - $balance_window} continue
+    if {$gate ne "" && [dict get $gaps $gate] >= [lindex $balance_cells end] - $balance_window} continue
+    set input [expr {[regexp {dlclkp} [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    lassign [$driver getLocation] x y
+    incr added [balance_chain [get_pins [$driver getName]/$input] $x $y [expr {$target - $mean}] \
+      $balance_cells $balance_window]
     incr inserted
   }
   if {!$inserted} break
