@@ -17,7 +17,7 @@ set balance_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.43
   sky130_fd_sc_hd__clkbuf_2        0.14
 }
-set balance_rounds 4
+set balance_rounds 6
 set balance_window 0.07
 set balance_share  0.97
 
@@ -187,12 +187,14 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   }
   foreach item $means {
     lassign $item driver mean count gate
-    if {$mean >= $target - $balance_window} continue
-    if {$gate ne "" && [dict get $gaps $gate] >= [lindex $balance_cells end] - $balance_window} continue
+    set gap [expr {$target - $mean}]
+    if {$gate ne "" && [dict get $gaps $gate] >= [lindex $balance_cells end] - $balance_window} {
+      set gap [expr {$gap - [dict get $gaps $gate]}]
+    }
+    if {$gap < [lindex $balance_cells end] - $balance_window} continue
     set input [expr {[regexp {dlclkp} [[$driver getMaster] getName]] ? "CLK" : "A"}]
     lassign [$driver getLocation] x y
-    incr added [balance_chain [get_pins [$driver getName]/$input] $x $y [expr {$target - $mean}] \
-      $balance_cells $balance_window]
+    incr added [balance_chain [get_pins [$driver getName]/$input] $x $y $gap $balance_cells $balance_window]
     incr inserted
   }
   if {!$inserted} break
