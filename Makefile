@@ -18,6 +18,7 @@ include model/model.mk
 include tests/cases/cases.mk
 include flow/flow.mk
 include flow/handoff.mk
+include eco/eco.mk
 -include scripts/scan.mk
 -include scripts/checks.mk
 -include tests/formal/formal.mk
@@ -63,7 +64,8 @@ check-placed:
 early-placed:
 	signoff run signoff/trac.toml --early $(CI_PLACED) --out $(BUILD)/signoff/early
 
-# The whole sign-off: the flow to GDS, the command, then the project's own checks.
+# The whole sign-off: the flow to GDS, the command, then the project's own checks,
+# for the base and then the ECO revision.
 # Both sets always run, and the target fails if either does. SIGNOFF_ARGS=--record
 # writes runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
@@ -72,6 +74,7 @@ signoff: final
 	status=0; \
 	signoff run signoff/trac.toml --out $(BUILD)/signoff/trac $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 clean:

@@ -1,0 +1,310 @@
+# -----------------------------------------------------------------------------
+# eco_readout.tcl
+# Readout pins moved south, rebuffered and rerouted
+# -----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_base.odb 5_eco_base.sdc
+set eco_dir [file dirname [file normalize [info script]]]
+source [file join $eco_dir eco_nets.tcl]
+
+# The readout budgets count from the registers' mean clock arrival, so the
+# ECO's constraints are read over the base's with the tree marked as built
+set ::clock_tree_built 1
+read_sdc $::env(TRAC_SDC)
+read_spef -corner slow $::env(RESULTS_DIR)/5_eco_base_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_eco_base_fast.spef
+
+set block      [ord::get_db_block]
+set readout    [readout_ports $block]
+set clock_nets [clock_network $block {core_clk ctl_clk}]
+puts "eco_readout: [llength $readout] readout ports, [dict size $clock_nets] clock nets"
+readout_slack "base"
+
+# =============================================================================
+# State before the ECO
+# =============================================================================
+
+source [file join $eco_dir .. flow pre_global_route.tcl]
+remove_fillers
+
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# Antenna violations of the base, which the ECO leaves as they are
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_base.log
+set base_antenna_nets [antenna_report_nets $::env(REPORTS_DIR)/5_eco_antennas_base.log]
+
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+set die [$block getDieArea]
+set west_sram [bank_sram $block 2]
+set east_sram [bank_sram $block 4]
+set names {}
+foreach bterm $readout {
+  lappend names [$bterm getName]
+}
+set commands [exec python3 [file join $eco_dir eco_pins.py] \
+  --die [$die xMin] [$die yMin] [$die xMax] [$die yMax] \
+  --channel [[$west_sram getBBox] xMax] [[$east_sram getBBox] xMin] {*}$names]
+foreach command [split $commands \n] {
+  if {[string match "#*" $command]} {
+    puts "eco_readout: [string range $command 2 end]"
+  } elseif {$command ne ""} {
+    eval $command
+  }
+}
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# Each port keeps the buffer next to it, which moves to the new pin. The
+# buffers between it and the logic served the old east pins, so they go,
+# with the diodes on their nets.
+set heads {}
+set surplus {}
+set diodes [dict create]
+foreach bterm $readout {
+  lassign [port_chain $bterm] head chain nets
+  if {$head eq "NULL"} {
+    set head [insert_port_buffer $bterm]
+  }
+  lappend heads $head
+  lappend surplus {*}$chain
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[is_diode [$iterm getInst]]} {
+        dict set diodes [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+}
+foreach inst [dict values $diodes] {
+  odb::dbInst_destroy $inst
+}
+set surplus_names {}
+foreach inst $surplus {
+  lappend surplus_names [$inst getName]
+}
+# remove_buffers strips every buffer of the design when a name matches
+# nothing, so the names are looked up first
+if {[llength [get_cells -quiet $surplus_names]] != [llength $surplus_names]} {
+  error "eco_readout: chain buffers not found"
+}
+if {[llength $surplus_names]} {
+  remove_buffers {*}$surplus_names
+}
+foreach name $surplus_names {
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco_readout: buffer $name was not removed"
+  }
+}
+puts "eco_readout: [llength $heads] port buffers kept, [llength $surplus_names] chain buffers and [dict size $diodes] diodes removed"
+
+foreach head $heads {
+  place_at_pin $block $head
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Repair sees only the readout nets and the cells on them. Other nets and
+# cells are held by dont_touch. Registers on the readout nets must keep
+# their size, since a new master would move the clock pin under its wire,
+# so their cell families are barred as well.
+set eco_nets [dict create]
+foreach head $heads {
+  foreach iterm [$head getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set eco_nets [$net getName] $net
+    }
+  }
+}
+set eco_insts [dict create]
+foreach net [dict values $eco_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    dict set eco_insts [$inst getName] $inst
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      set family [regsub {_[0-9]+$} [[$inst getMaster] getName] ""]
+      set_dont_use [get_lib_cells -quiet */${family}_*]
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $eco_insts [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+puts "eco_readout: [dict size $eco_nets] readout nets and [dict size $eco_insts] cells open to repair"
+
+# The port nets and the new long nets have no extracted parasitics, so every
+# net is estimated from placement from here on
+estimate_parasitics -placement
+readout_slack "moved"
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing_helper -setup
+repair_timing_helper -hold
+readout_slack "repaired"
+
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+
+# =============================================================================
+# Legalization
+# =============================================================================
+
+# Cells that kept master and place are locked, so that only new, moved and
+# resized cells are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [dict get $before_insts $name] master location
+  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# =============================================================================
+# Global routing
+# =============================================================================
+
+set added 0
+set moved 0
+set resized 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name]} {
+    lassign [dict get $before_insts $name] master location
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+    }
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach bterm $readout {
+  dict set touched [[$bterm getNet] getName] [$bterm getNet]
+}
+
+# Clock nets keep their wires. A clock net here would mean that repair
+# reached the tree.
+foreach name [dict keys $touched] {
+  if {[dict exists $clock_nets $name]} {
+    error "eco_readout: clock net $name was changed"
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_readout: $added cells added, $moved moved, $resized resized, [dict size $diodes] diodes and [llength $surplus_names] buffers removed"
+puts "eco_readout: [dict size $touched] nets rerouted"
+
+# Existing wires are kept, and the new guides serve the nets without wires.
+# The incremental mode of the repair round stopped on the moved pins
+# (GRT-0703), since its routes of the port nets end at the east edge.
+foreach net [dict values $touched] {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
+global_route -congestion_iterations 30 -verbose
+
+# =============================================================================
+# Detailed routing
+# =============================================================================
+
+# Clock nets are routed as ordinary nets here, so the router may rip and
+# rebuild those next to the readout nets. Held as special nets (with their
+# shapes as special wires), they left nine shorts at readout register pins
+# that 64 iterations did not clear, and the router then stopped as it wrote
+# the database (DRT-0300 on the clock pins, or out of memory). The
+# clock-wire check names every clock net that differs from the base.
+set route_args [list -droute_end_iter 64 -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt]
+detailed_route {*}$route_args
+
+# Antennas of the nets that the ECO routed are reported, not repaired.
+# repair_antennas works on every net of the design, the clock nets and the
+# base's own violators among them, and with those held as special nets it
+# stopped with a crash (signal 11).
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+set new_antenna_nets {}
+foreach name [antenna_report_nets $::env(REPORTS_DIR)/5_eco_antennas.log] {
+  if {[lsearch -exact $base_antenna_nets $name] < 0} {
+    lappend new_antenna_nets $name
+  }
+}
+puts "eco_readout: [llength $new_antenna_nets] antenna nets that the base does not have: $new_antenna_nets"
+
+# =============================================================================
+# Fill and database
+# =============================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+readout_slack "routed, estimated"
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
