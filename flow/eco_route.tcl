@@ -139,6 +139,9 @@ if {$antenna_nets > 0} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
+# The tie-cell padding of the routing resources ends here, as in the flow's
+# own fill stage, or the placement check fails on it (DPL-0033)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
