@@ -53,6 +53,22 @@ taps and SRAMs over the core.
 |         |        | repair round | (ss)    | (ss)     |          |           | 21        |                   |
 |         |        | (7a9b43e)    |         |          |          |           | antenna   |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run6    | 5eddcaf| detailed     | met     | 0        | -0.10    | 0         | 0 routing | 45.13% placed,    |
+|         | (place;| route; repair| (flow's | (flow's  | (flow's  |           |           | 8.00 mm2 die      |
+|         | tree,  | round rerun  | view)   | view)    | view)    |           |           |                   |
+|         | route  | at 9e44413   |         |          |          |           |           |                   |
+|         | 10e9230|              |         |          |          |           |           |                   |
+|         | )      |              |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run8    | d1be59a| clock tree   | -0.21   | -0.23    | +0.05    | 0         | n/a       | 45.19% placed     |
+|         | (clean | (detailed    | (after  | (after   | (after   |           |           |                   |
+|         | make   | route        | tree)   | tree)    | tree)    |           |           |                   |
+|         | signoff| running)     |         |          |          |           |           |                   |
+|         | )      |              |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run run6 is the first on the 45% outline (record in ``run6.rst``). Run run8 is a clean run with the
+clock tree's net splitting and balancing, recorded in ``run8.rst`` once it ends.
 
 Run run5 routed without overflow or detours and met setup at every corner before the repair round
 on the routed database. The round mended hold, but its reroute detoured 36 nets and lost 5.08 ns

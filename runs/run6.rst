@@ -1,0 +1,103 @@
+..
+   -----------------------------------------------------------------------------
+   run6.rst
+   The 45% outline, port buffers and the wider strap pitch
+   -----------------------------------------------------------------------------
+
+################################################################
+Run run6: the 45% outline, port buffers and the wider strap pitch
+################################################################
+
+Run run6 was a ``make signoff`` in a clean checkout with an empty build folder, started at
+``7c83d1d``. It stopped twice on the resizer's parasitics state (EST-0104), once in the port
+buffering and once in the clock-tree stage, and each fix was pulled into the checkout before the
+stage ran again. Synthesis, the floorplan and placement are therefore those of ``5eddcaf``, and the
+tree and routing those of ``10e9230``. Its
+tree has the tighter clustering and the leaf balancing but not the net splitting of later commits.
+The repair round stopped at its last placement check (DPL-0033, tie-cell padding) and was run again
+with that fix (``9e44413``).
+
+Floorplan and placement
+=======================
+
+The outline is derived from the placed area at 45% (die 5,611.5 by 1,425.3 um, 8.00 mm²). The
+utilization check passes on run6's placement and fails on run4's, on the old outline:
+
+.. code-block:: text
+
+   run4   utilization 47.46% (cells, taps and SRAMs over the core)
+          FAIL  utilization 47.46% outside 44% to 46%
+   run6   utilization 45.13% (cells, taps and SRAMs over the core)
+          PASS  utilization 45.13% within 1 points of 45%
+
+Every port but the two clocks now has a buffer beside its pin, the readout outputs included (run4:
+75 port buffers over 100 um from their pins, up to 2,029 um). Placement met setup with 0.97 ns to
+spare at ss (estimated). The early sign-off and the floorplan check passed on the placed database.
+The resizer's repair took 18 of the 25 placement minutes, which the fanout trees of ``6455042`` later
+cut.
+
+Clock tree
+==========
+
+The tree builder's gates tree, 5 to 9 buffers deep, spread the registers over 2 ns at ss. With
+balancing the estimate at the tree stage gave:
+
+.. code-block:: text
+
+   func ss_100C_1v60    registers insertion 5.997 min, 6.109 mean, 6.307 max ns, skew 0.310 ns
+   func ss_100C_1v60    SRAM offset +0.093 ns from the register mean
+   func ss_100C_1v60    clock slew 0.734 ns largest at clkbuf_leaf_16_core_clk/A, 870 of 18473 pins
+                        over the SDC's clock-path limit of 0.220 ns
+
+The pins over the limit lie on the builder's last H-tree nets, one clkbuf_16 to about 15 cluster
+buffers over up to 1.2 by 0.5 mm. Run5's extracted parasitics confirmed them (831 of 10,060 tree pins
+over 0.22 ns at ss, up to 0.66 ns on those nets), so the estimate is not the cause. Three settings of
+the tree builder were tried on run4's placement and none reached those nets: sink and gate
+clustering alone (894 pins over), a buffer every 100 or 300 um along the H-tree (683 and 850), and a
+characterization slew of 0.15 ns (894). The net splitting of ``7e29f91`` and ``45dc18a`` took them to 85, then 29.
+
+Routing
+=======
+
+Global routing ended without overflow in 13 minutes, and detailed routing in 60 minutes with no
+violation. Before the repair round setup was met at every endpoint (worst +0.45 ns in the flow's own
+two-corner session) and hold missed by 0.10 ns.
+
+.. code-block:: text
+
+   Total          4002616        648410           16.20%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 5790721 um
+   [INFO DRT-0199]   Number of violations = 0.
+   eco_route: routed        wns max 0.00   worst slack max 0.45   worst slack min -0.10
+
+Long nets still run on met1. On run6's tree database 92 nets had over 500 um of met1 in their global
+routes at the adjustments in use (0.25, 0.20, 0.05, 0.05). Raising met1's adjustment to 0.60 gave
+234 such nets and 204 overflowed tracks, and on run5's tree database 0.50 gave 307 and 275. The
+horizontal demand in the spine exceeds met3, so met1 is left as it is and antennas are mended with
+diodes.
+
+Figures
+=======
+
+The figures before and after the changes of this run are listed below.
+
++-----------------------------------+------------------------+-------------------------------+
+| Item                              | run5 (old outline)     | run6                          |
++===================================+========================+===============================+
+| Die                               | 7.59 mm²               | 8.00 mm²                      |
++-----------------------------------+------------------------+-------------------------------+
+| Placed utilization                | 47.46% (run4)          | 45.13%                        |
++-----------------------------------+------------------------+-------------------------------+
+| Port buffers over 100 um from pin | 75                     | 0                             |
++-----------------------------------+------------------------+-------------------------------+
+| Register skew at ss, tree stage   | 1.96 ns (estimated)    | 0.31 ns (estimated)           |
++-----------------------------------+------------------------+-------------------------------+
+| Global route overflow             | 0                      | 0                             |
++-----------------------------------+------------------------+-------------------------------+
+| Detailed route                    | 63 min, 0 violations   | 60 min, 0 violations          |
++-----------------------------------+------------------------+-------------------------------+
+| Setup after routing, flow's view  | met                    | met (+0.45 ns worst)          |
++-----------------------------------+------------------------+-------------------------------+
+
+What was not run: the repair round, the final stage and ``signoff`` on this run, at the time of
+this record.

@@ -9,63 +9,66 @@ sky130hd at 82.5 MHz as one level, `trac`, in a 4:1 strip.
 
 ![Final layout of run5, cells coloured by unit, SRAMs in blue](runs/run5/layout.png)
 
-The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the
-review table in `doc/design_review.rst` and the integration notes in `doc/integration.rst`.
+The picture is run5's, on the old outline. The specification is in `doc/specification.rst`, the
+ports and registers in `doc/interface.rst`, the review table in `doc/design_review.rst` and the
+integration notes in `doc/integration.rst`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure, with the run
 that measured it (records in `runs/`). The bench figures are from the RTL of commit `5fbe714`, the
-frozen RTL. Run5's figures are from `signoff` on its final database with extracted parasitics: its
-stages through the clock tree are those of run4 (`make signoff` in a clean checkout at `b5e23f0`),
-routing ran at `d860d4e` and the repair round at `7a9b43e`. Run5 is read twice, before and after the
-repair round. The SRAM has a typical-only Liberty view, so every slack that passes through it is an
-estimate.
+frozen RTL. Run6 is a `make signoff` from a clean checkout on the 45% outline: its placement is that
+of `5eddcaf` and its tree and routing those of `10e9230`. Run8 is a `make signoff` from a clean
+checkout at `d1be59a`, whose repair round takes the fix of `9e44413`. Figures before routing are
+estimates from placement parasitics. The SRAM has a typical-only Liberty view, so every slack that
+passes through it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | met before the repair round; -5.077 ns after it (327 endpoints in bank 0, rerouted nets) | run5 |
-| Hold at ss, tt and ff | >= 0 | met after the repair round; -0.208 ns at ss before it | run5 |
-| Port-register skew, clock slew | 0.5 ns from the mean, 150 ps at tt | 1.047 ns (one register), 382 ps (90 pins) | run5 |
-| SRAM clock pins against the registers (own check) | within 0.5 ns of the register mean | +0.354 ns at ss, +0.136 ns at ff | run5 |
-| Slew and capacitance | within Liberty and SDC limits | 1,398 slew and 24 capacitance misses at ss | run5 |
-| Routing, DRC, LVS | clean | router 0, DRC 0, LVS clean; 21 antenna nets | run5 |
-| Static IR drop | 3% per rail, SRAMs at 5 mW | 0.048% (0.86 mV) | run4 |
+| Outline | 7.90 to 8.08 mm² (4:1 strip) | 5,611.5 x 1,425.3 um, 8.00 mm² | run6, run8 |
+| Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.13% placed | run6 |
+| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | met after routing (+0.45 ns worst, flow's view) | run6 |
+| Hold at ss, tt and ff | >= 0 | -0.10 ns after routing, before the repair round (flow's view) | run6 |
+| Register skew at ss (own check) | at most 0.5 ns | 0.31 ns with 870 tree pins over the slew limit (run6); 1.25 ns with 14 (run8); estimated at the tree stage | run6, run8 |
+| SRAM clock pins (own check) | within 0.5 ns of the register mean | -0.10 ns at ss, estimated at the tree stage | run8 |
+| Clock-path transition | 0.22 ns at ss (SDC), 150 ps at tt (sign-off) | 14 tree pins over 0.22 ns at ss, none at tt, estimated | run8 |
+| Insertion delay at ss | about 4 ns planned | 9.55 ns, estimated | run8 |
+| Routing, DRC, LVS | clean | router 0 violations (run6); DRC and LVS clean on run5 | run6, run5 |
+| Static IR drop | 3% per rail, block keeps 1% | 0.048% on the kit's strap pitch (run4); the wider pitch is not yet measured | run4 |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 | bench |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 | bench |
 | Readout latency, uncontended | <= 6 cycles | 5 (RTL, synthesized and final netlists) | bench, own check |
-| Utilization (cells, taps and SRAMs over core) | 45% | 47.46% placed, 48.25% final | run4 |
-| Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties); 79,963 placed | run4 |
-| ECO revision | signed off | not started | |
+| Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties); 72,475 placed | run4, run6 |
+| ECO revision | signed off, at most 2,000 cells added or moved | 189 added or moved, frozen check 7 of 7, readout input setup +0.109 ns at ss, clock-wire check fails (six leaf nets rerouted) | trial on run5's database |
+| CI (`make test`) | about 20 minutes | 20 min 45 s in a clean clone | `ff0b28b` |
 
 ## Status
 
 Closed: the RTL of every unit at full size with the ten SRAMs (`QUEUE_DEPTH` 7), the unit benches,
-the top-level testbench (eleven runs on RTL, with coverage and mutants passing in `signoff`), the
-bank pipeline and readout message models (`make model`), the constraints of both modes, scan
-stitching with its shift simulation, placement within the trial bar, and the flow through the clock
-tree, with the SRAM clock pins on local buffers.
+the top-level testbench (eleven runs on RTL, with coverage and mutants passing in `signoff`), formal
+proofs of the three mutants that the testbench cannot catch (`make formal`), the bank pipeline and
+readout message models (`make model`), the constraints of both modes, scan stitching with its shift
+simulation, the 45% outline with the ECO pin site held open, port buffers at every pin, the
+placement, the clock tree's clustering, net splitting and leaf balancing, routing without overflow
+and with no detailed-route violation, the hand-off view target (`make views`), and the ECO stage and
+its sign-off configuration.
 
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit.
 
-Open: the design is not signed off. Run4 (`runs/run4.rst`) was the first `make signoff` from a
-clean checkout to the GDS and a `signoff` verdict. Run5 (`runs/run5.rst`) routed without the detours
-that cost run4 8.6 ns, and met setup at every corner before the repair round on the routed database.
-That round mended hold and most antennas, but its reroute ran without the project's global-route
-settings and detoured 36 nets, so setup misses again by 5.08 ns. The round now sources those
-settings, which has not been run yet. Slew at the `rd_data` ports and clock slew at the typical
-corner also miss. Routing, DRC, LVS, IR drop, equivalence, crossings, gate-level simulation, the own clock-tree check, the scan
-shift simulation, the four-state simulation and the latency run pass. Each miss stands in
-`signoff/pending` with its figure. `runs/signoff.csv` holds run5's main figures, written by
-`make signoff SIGNOFF_ARGS=--record`. The hand-off views and the ECO revision are open.
+Open: the design is not signed off. No `make signoff` on the 45% outline has reached `signoff` at
+the time of this text: run6's repair round and run8's routing are running. Each known miss stands in
+`signoff/pending` with its figure. The clock tree meets its slew limit only since the net splitting,
+at an insertion delay of about 9.5 ns at ss against the 4 ns planned, and run8's balancing had not
+converged (1.25 ns of skew at ss, estimated). The ECO stage reroutes six leaf clock nets, which its
+own check fails. `runs/signoff.csv` still holds run5's figures.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
 ## Tools
 
 The project needs the installed tools of a sky130 implementation machine: OpenROAD-flow-scripts
-(`$FLOW_HOME`), OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout, Python 3, the
+(`$FLOW_HOME`), OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3, the
 sky130A PDK with its SRAM macros (`$PDK_ROOT`), Murphi via the Debian package rumur (for
 `make model` only), and the `signoff` command, which is the project's sign-off. Only SIGNOFF PASS
 from `signoff` counts as signed off.
@@ -74,11 +77,13 @@ from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration set: unit benches, generated-case check, `signoff` function checks, flow through global placement, floorplan check, early sign-off |
+| `make test` | the continuous-integration set: unit benches, generated-case check, `signoff` function checks and the formal proofs, beside the flow through placement, floorplan check and early sign-off |
 | `make units` | unit testbenches |
 | `make bench` | the top-level testbench through `signoff` |
 | `make model` | Murphi models of the bank pipeline and readout messages |
 | `make final` | the flow to GDS (several hours) |
-| `make signoff` | rebuild from a clean checkout, then `signoff` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make formal` | the formal proofs of the mutants that survive the testbench |
+| `make signoff` | rebuild from a clean checkout, then `signoff` and the project's own checks for the base, then the ECO revision (`make signoff-eco`) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make views` | hand-off views of the base from its final database (`VIEWS_REVISION=trac_eco` and its results for the ECO revision) |
 
 The test command is `make test`.
