@@ -25,12 +25,14 @@ listed below.
 +===============+========================================================================+
 | Library       | sky130hd                                                               |
 +---------------+------------------------------------------------------------------------+
-| Core          | 5,450 by 1,365 um, a 4:1 strip at 45% utilization                      |
+| Core          | 5,591.3 by 1,403.5 um, a 4:1 strip at 45% utilization                  |
++---------------+------------------------------------------------------------------------+
+| Die           | 5,611.54 by 1,425.28 um (8.00 mm²)                                     |
 +---------------+------------------------------------------------------------------------+
 | Macros        | Ten sky130_sram_2kbyte_1rw1r_32x512_8, five in a north row (R0) and    |
 |               | five in a south row (MX)                                               |
 +---------------+------------------------------------------------------------------------+
-| Cells         | About 36,000                                                           |
+| Cells         | 72,475 placed, before the clock tree (run6)                            |
 +---------------+------------------------------------------------------------------------+
 | Clocks        | ``core_clk`` at 82.5 MHz, ``ctl_clk`` at 25 MHz, asynchronous to each  |
 |               | other                                                                  |
@@ -42,22 +44,24 @@ listed below.
 | Supplies      | VPWR and VGND (the SRAM supplies are joined to them inside)            |
 +---------------+------------------------------------------------------------------------+
 
-The block uses met1 to met5 over its whole area, so the top routes no signal across it. The
+The block routes signals on met1 to met4 over its whole area and uses met5 only for its supply
+straps, so the top routes no signal across it below met5. Between the met5 straps the top may route
+on met5, where the LEF abstract leaves it open. The
 floorplan and its derivation are given in the Francolin-TRAC Specification, section Floorplan.
 
 ============
 Pins by side
 ============
 
-Pins stand next to the logic that registers them. The pins of each side are listed below, with x
-measured from the west core edge.
+Pins stand next to the logic that registers them, each with a buffer beside it inside the block.
+The pins of each side are listed below, with x measured from the die's west edge.
 
 +-------------+--------------------------------------------------------------+------+------------------------------+
 | Side        | Ports                                                        | Pins | Position                     |
 +=============+==============================================================+======+==============================+
-| North       | ``pix_valid``, ``pix_data[43:0]``                            | 45   | West end, over x 0 to 714 um |
+| North       | ``pix_valid``, ``pix_data[43:0]``                            | 45   | West end, over x 40 to 290 um|
 +-------------+--------------------------------------------------------------+------+------------------------------+
-| North       | ``core_clk``                                                 | 1    | Middle, x about 2,725 um     |
+| North       | ``core_clk``                                                 | 1    | Middle, x about 2,806 um     |
 +-------------+--------------------------------------------------------------+------+------------------------------+
 | West        | ``ctl_req``, ``ctl_ack``, ``ctl_write``, ``ctl_addr[7:0]``,  | 75   | Along the edge               |
 |             | ``ctl_wdata[31:0]``, ``ctl_rdata[31:0]``                     |      |                              |
@@ -71,12 +75,13 @@ measured from the west core edge.
 |             | ``rd_req_index[10:0]``, ``rd_valid``, ``rd_ready``,          |      |                              |
 |             | ``rd_data[63:0]``                                            |      |                              |
 +-------------+--------------------------------------------------------------+------+------------------------------+
-| South (ECO) | The same 80 readout ports                                    | 80   | x about 2,400 to 2,720 um    |
+| South (ECO) | The same 80 readout ports                                    | 80   | x 2,485.7 to 2,795.8 um      |
 +-------------+--------------------------------------------------------------+------+------------------------------+
 
-The block has 222 signal pins. The 96 pins of the west edge share 1,365 um, and the 45 pixel pins
-about 700 um, so neither side is crowded. On the ECO site the 80 readout pins take 320 um, a pitch
-of 4 um. The base revision places no pin on the south edge.
+The block has 222 signal pins, on met2 along the north and south edges and on met3 along the east
+and west edges. The 96 pins of the west edge share 1,425 um, and the 45 pixel pins about 250 um. On
+the ECO site, below the channel between SRAM columns 1 and 2 and west of the die's midline, the 80
+readout pins share 310 um. The base revision places no pin on the south edge.
 
 ===================
 Clocks and resets
@@ -103,6 +108,23 @@ Both resets are synchronized inside the block, so the top may drive them from an
 ``scan_mode`` is 1 the synchronizers are bypassed and the tester times the release of the resets.
 The clock trees are inside the block, and the Liberty model carries their insertion delay. In scan
 shift both clocks run at 40 ns.
+
+The ``core_clk`` tree's insertion delay and register skew at each corner, estimated from placement
+parasitics at the clock-tree stage of run8, are listed below. The top balances its own clocks
+against the mean insertion delay.
+
++---------------+----------------------+--------------------+-------------------------+
+| Corner        | Mean insertion (ns)  | Register skew (ns) | SRAM pins from the mean |
++===============+======================+====================+=========================+
+| ss_100C_1v60  | 9.55                 | 1.25               | -0.10 ns                |
++---------------+----------------------+--------------------+-------------------------+
+| tt_025C_1v80  | 5.44                 | 0.74               | -0.08 ns                |
++---------------+----------------------+--------------------+-------------------------+
+| ff_n40C_1v95  | 3.61                 | 0.49               | -0.05 ns                |
++---------------+----------------------+--------------------+-------------------------+
+
+The figures after routing, from extracted parasitics, replace these once a run of the 45% outline
+has been signed off.
 
 ==============
 Timing budgets
@@ -137,32 +159,38 @@ port handshake, through synchronizers, so the top needs no timing between ``core
 Power
 =====
 
-The block's power pins are its met5 straps for VPWR and VGND, which run across the whole strip. The
-static drop inside the block stays within 3% of 1.60 V, 48 mV, on each rail, measured from those
-pins with each SRAM taken at 5 mW and the standard cells at the workload's activity. The top's drop
-to those pins adds to the block's and must be budgeted at the top.
+The block's power pins are its met5 straps for VPWR and VGND, 1.6 um wide at a pitch of 27.2 um,
+which run across the whole strip. Inside the block met4 straps stand 108.56 um apart over the
+standard cells. The sign-off limit on static drop is 3% of 1.60 V, 48 mV, on each rail, with each
+SRAM taken at 5 mW and the standard cells at the workload's activity. The top's drop to the met5
+pins adds to the block's, so the block keeps 1% of the 3% and leaves 2% to the top's grid. The drop
+measured on the kit's 27 um strap pitch was 0.048% (run4). The drop on the wider pitch is measured by
+``signoff`` on the runs of the 45% outline.
 
 ===============
 Hand-off views
 ===============
 
-The views listed below are delivered for each revision, built by the Makefile from a clean checkout
-and the installed tools. The targets that write them are not written yet, because no routed
-database exists so far, and no view has been built.
+The views listed below are delivered for each revision by ``make views``, from the revision's final
+database. Each Liberty view is written in a session of its own with only its corner loaded, and the
+target reads every LEF and Liberty view back into a fresh session and compares its setup, hold and
+clock-to-output figures with the block's own timing at that corner. The target was run on run5's
+database, where every figure agreed within 0.01 ps. It has not been run on a database of the 45%
+outline.
 
 +---------+--------------+------------------------------------------------------------------------+
 | View    | Format       | Contents                                                               |
 +=========+==============+========================================================================+
 | GDS     | GDSII        | Routed layout of the block, with the SRAM macros                       |
 +---------+--------------+------------------------------------------------------------------------+
-| LEF     | LEF abstract | Outline, pins, obstructions and the met5 power pins                    |
+| LEF     | LEF abstract | Outline, pins, li1 to met4 obstructions and the met5 power pins        |
 +---------+--------------+------------------------------------------------------------------------+
-| Liberty | .lib         | Timing model of the ports at ss_100C_1v60 and ff_n40C_1v95, functional |
-|         |              | mode                                                                   |
+| Liberty | .lib         | Timing model of the ports at ss_100C_1v60, tt_025C_1v80 and            |
+|         |              | ff_n40C_1v95, functional mode                                          |
 +---------+--------------+------------------------------------------------------------------------+
 | Netlist | Verilog      | Final gate netlist with the scan chains stitched                       |
 +---------+--------------+------------------------------------------------------------------------+
-| SPEF    | SPEF         | Extracted parasitics of the routed block, for flat timing at the top   |
+| SPEF    | SPEF         | Extracted parasitics at each corner (OpenRCX max, nom and min rules)   |
 +---------+--------------+------------------------------------------------------------------------+
 | SDC     | SDC          | Block constraints by mode (functional and scan shift), arranged by     |
 |         |              | clock and interface                                                    |
@@ -176,7 +204,7 @@ ECO revision
 ============
 
 The ECO revision moves every ``rd_`` port to the south edge, in the west half below the channel
-between SRAM columns 1 and 2 (x about 2,400 to 2,720 um), and tightens their budgets to 6.06 ns in
+between SRAM columns 1 and 2 (x 2,485.7 to 2,795.8 um), and tightens their budgets to 6.06 ns in
 and 6.67 ns out. The budgets inside the block become 12.12 - 6.06 - 0.36 = 5.70 ns for the inputs
 and 12.12 - 6.67 - 0.36 = 5.09 ns for the outputs, which the shorter route of about 0.8 mm to the
 sweep unit allows. The items below are frozen.
