@@ -17,6 +17,8 @@ tree has the tighter clustering and the leaf balancing but not the net splitting
 The repair round stopped at its last placement check (DPL-0033, tie-cell padding) and was run again
 with that fix (``9e44413``).
 
+.. image:: run6/layout.png
+
 Floorplan and placement
 =======================
 

@@ -7,9 +7,9 @@ per-component gain and offset, and counts every sample into a 192 by 128 wavefor
 reads the planes through a sweep unit that writes each word back decayed. The block is built flat in
 sky130hd at 82.5 MHz as one level, `trac`, in a 4:1 strip.
 
-![Final layout of run5, cells coloured by unit, SRAMs in blue](runs/run5/layout.png)
+![Final layout of run6 on the 45% outline, cells coloured by unit, SRAMs in blue](runs/run6/layout.png)
 
-The picture is run5's, on the old outline. The specification is in `doc/specification.rst`, the
+The picture is run6's final database. The specification is in `doc/specification.rst`, the
 ports and registers in `doc/interface.rst`, the review table in `doc/design_review.rst` and the
 integration notes in `doc/integration.rst`.
 
