@@ -78,6 +78,33 @@ routes at the adjustments in use (0.25, 0.20, 0.05, 0.05). Raising met1's adjust
 horizontal demand in the spine exceeds met3, so met1 is left as it is and antennas are mended with
 diodes.
 
+Repair round and sign-off
+=========================
+
+The repair round inserted 242 buffers and 218 hold buffers, rerouted 5,392 nets and repaired
+antennas once, leaving 6 antenna nets. ``signoff`` then ran on the final database. Its groups as
+they ended, before DRC and LVS, which had not finished when this record was written:
+
+.. code-block:: text
+
+   PASS  equiv, grid, crossings, placement, gatesim, macros, parasitics, corners, power, ir,
+         constrained, sdc, exceptions, routing (and lock, design, size, structure, bench,
+         coverage, mutants, rtl)
+   OPEN  antenna      0 of 1 items passed      6 nets
+   OPEN  electrical   9 of 19 items passed     833 slew and 6 capacitance misses at ss
+   OPEN  slack        44 of 45 items passed    setup -0.577 ns at ss (27 endpoints, -3.78 ns)
+   OPEN  clocks       14 of 16 items passed    73 register clock pins over 150 ps at tt
+
+The worst setup path is a clock-gating check in bank 0 (``entry[3].u_gate``, from
+``operation_address[1]``), and the next ones end in the conversion unit's product registers. Hold is
+met at every corner and mode (+0.249 ns at ss, +0.102 ns at tt, +0.015 ns at ff). The static drop
+is 0.10% on VPWR and 0.04% on VGND, on the met4 pitch of 108.56 um, against the block's share of 1%.
+The register clock pins arrive from 5.54 to 6.30 ns at ss (0.76 ns, extracted). The slew misses lie
+on data nets the round's repair left (the FIFO's write data at 1.55 ns, SRAM address pins at up to
+2.07 ns, bank nets at up to 3.45 ns): the round's repair read wire-load parasitics for them
+(EST-0027), not the extraction. The clock-pin misses lie on the router's and banks' gated leaves,
+which the net splitting of ``7e29f91`` addresses (run8).
+
 Figures
 =======
 
@@ -92,14 +119,26 @@ The figures before and after the changes of this run are listed below.
 +-----------------------------------+------------------------+-------------------------------+
 | Port buffers over 100 um from pin | 75                     | 0                             |
 +-----------------------------------+------------------------+-------------------------------+
-| Register skew at ss, tree stage   | 1.96 ns (estimated)    | 0.31 ns (estimated)           |
+| Register skew at ss               | 1.96 ns (tree stage)   | 0.31 ns (tree stage), 0.76 ns |
+|                                   |                        | (final, extracted)            |
 +-----------------------------------+------------------------+-------------------------------+
 | Global route overflow             | 0                      | 0                             |
 +-----------------------------------+------------------------+-------------------------------+
 | Detailed route                    | 63 min, 0 violations   | 60 min, 0 violations          |
 +-----------------------------------+------------------------+-------------------------------+
-| Setup after routing, flow's view  | met                    | met (+0.45 ns worst)          |
+| Setup at ss after the round       | -5.077 ns (327)        | -0.577 ns (27)                |
++-----------------------------------+------------------------+-------------------------------+
+| Hold after the round              | met                    | met                           |
++-----------------------------------+------------------------+-------------------------------+
+| Slew misses at ss                 | 1,398                  | 833                           |
++-----------------------------------+------------------------+-------------------------------+
+| Clock pins over 150 ps at tt      | 90 (382 ps)            | 73 (556 ps)                   |
++-----------------------------------+------------------------+-------------------------------+
+| Antenna nets                      | 21                     | 6                             |
++-----------------------------------+------------------------+-------------------------------+
+| Static IR drop                    | 0.048% (run4)          | 0.10%                         |
 +-----------------------------------+------------------------+-------------------------------+
 
-What was not run: the repair round, the final stage and ``signoff`` on this run, at the time of
-this record.
+What was not run or not seen: DRC and LVS of this run had not ended when this record was written,
+nor the scan shift simulation and the own checks, which run after ``signoff``. The port-register
+skew item of the clocks check was not read from the run's report, which is written at its end.

@@ -27,14 +27,16 @@ passes through it is an estimate.
 |---|---|---|---|
 | Outline | 7.90 to 8.08 mm² (4:1 strip) | 5,611.5 x 1,425.3 um, 8.00 mm² | run6, run8 |
 | Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.13% placed | run6 |
-| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | met after routing (+0.45 ns worst, flow's view) | run6 |
-| Hold at ss, tt and ff | >= 0 | -0.10 ns after routing, before the repair round (flow's view) | run6 |
-| Register skew at ss (own check) | at most 0.5 ns | 0.31 ns with 870 tree pins over the slew limit (run6); 1.25 ns with 14 (run8); estimated at the tree stage | run6, run8 |
+| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | -0.577 ns (27 endpoints, worst a clock-gating check in bank 0) | run6, `signoff` |
+| Hold at ss, tt and ff | >= 0 | met (+0.249, +0.102, +0.015 ns) | run6, `signoff` |
+| Register skew at ss (own check) | at most 0.5 ns | 0.76 ns final, extracted (run6); 1.25 ns at the tree stage with the net splitting, estimated (run8) | run6, run8 |
 | SRAM clock pins (own check) | within 0.5 ns of the register mean | -0.10 ns at ss, estimated at the tree stage | run8 |
-| Clock-path transition | 0.22 ns at ss (SDC), 150 ps at tt (sign-off) | 14 tree pins over 0.22 ns at ss, none at tt, estimated | run8 |
+| Clock-path transition | 0.22 ns at ss (SDC), 150 ps at tt (sign-off) | 73 register clock pins over 150 ps at tt, final (run6); 14 tree pins over 0.22 ns at ss and none over at tt, estimated at the tree stage (run8) | run6, run8 |
+| Slew, capacitance | within Liberty and SDC limits | 833 slew and 6 capacitance misses at ss | run6, `signoff` |
+| Antennas | none | 6 nets | run6, `signoff` |
 | Insertion delay at ss | about 4 ns planned | 9.55 ns, estimated | run8 |
-| Routing, DRC, LVS | clean | router 0 violations (run6); DRC and LVS clean on run5 | run6, run5 |
-| Static IR drop | 3% per rail, block keeps 1% | 0.048% on the kit's strap pitch (run4); the wider pitch is not yet measured | run4 |
+| Routing, DRC, LVS | clean | router 0 violations and `signoff` routing passed (run6); DRC and LVS clean on run5, not yet read on run6 | run6, run5 |
+| Static IR drop | 3% per rail, block keeps 1% | 0.10% (VPWR), 0.04% (VGND) on the 108.56 um met4 pitch | run6, `signoff` |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 | bench |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 | bench |
 | Readout latency, uncontended | <= 6 cycles | 5 (RTL, synthesized and final netlists) | bench, own check |
@@ -56,9 +58,11 @@ its sign-off configuration.
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit.
 
-Open: the design is not signed off. No `make signoff` on the 45% outline has reached `signoff` at
-the time of this text: run6's repair round and run8's routing are running. Each known miss stands in
-`signoff/pending` with its figure. The clock tree meets its slew limit only since the net splitting,
+Open: the design is not signed off. Run6's `signoff` (tree without the net splitting) passed every
+group it had finished when this text was written except slack (setup -0.577 ns at ss), clocks (73
+clock pins over 150 ps at tt), electrical (833 slew misses, left by the repair round's repair, which
+read wire-load parasitics) and antenna (6 nets); its DRC and LVS had not ended. Run8, with the net
+splitting, was in its repair round. Each known miss stands in `signoff/pending` with its figure. The clock tree meets its slew limit only since the net splitting,
 at an insertion delay of about 9.5 ns at ss against the 4 ns planned, and run8's balancing had not
 converged (1.25 ns of skew at ss, estimated). The ECO stage reroutes six leaf clock nets, which its
 own check fails. `runs/signoff.csv` still holds run5's figures.
