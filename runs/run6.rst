@@ -82,14 +82,16 @@ Repair round and sign-off
 =========================
 
 The repair round inserted 242 buffers and 218 hold buffers, rerouted 5,392 nets and repaired
-antennas once, leaving 6 antenna nets. ``signoff`` then ran on the final database. Its groups as
-they ended, before DRC and LVS, which had not finished when this record was written:
+antennas once, leaving 6 antenna nets. ``signoff`` then ran on the final database, with the verdict
+SIGNOFF FAIL: 25 checks passed, DRC (2,179 s) and LVS among them, the record check failed because
+``runs/signoff.csv`` still holds run5's figures, and four groups are open:
 
 .. code-block:: text
 
    PASS  equiv, grid, crossings, placement, gatesim, macros, parasitics, corners, power, ir,
-         constrained, sdc, exceptions, routing (and lock, design, size, structure, bench,
-         coverage, mutants, rtl)
+         constrained, sdc, exceptions, routing, lvs, drc, goals (and lock, design, size,
+         structure, bench, coverage, mutants, rtl)
+   FAIL  record       14 of 20 items passed
    OPEN  antenna      0 of 1 items passed      6 nets
    OPEN  electrical   9 of 19 items passed     833 slew and 6 capacitance misses at ss
    OPEN  slack        44 of 45 items passed    setup -0.577 ns at ss (27 endpoints, -3.78 ns)
@@ -139,6 +141,24 @@ The figures before and after the changes of this run are listed below.
 | Static IR drop                    | 0.048% (run4)          | 0.10%                         |
 +-----------------------------------+------------------------+-------------------------------+
 
-What was not run or not seen: DRC and LVS of this run had not ended when this record was written,
-nor the scan shift simulation and the own checks, which run after ``signoff``. The port-register
-skew item of the clocks check was not read from the run's report, which is written at its end.
+ECO revision on run6
+====================
+
+The ECO stage (``make eco`` at ``6008f83``, after a first stop on the same tie-cell padding check)
+ran on run6's final database. It moved the 80 readout pins to the south-edge site, kept the 80 port
+buffers beside them, removed 373 buffers and 303 diodes of the east-edge chains, and added 28 cells,
+moved 80 and resized 64, against the limit of 2,000. It rerouted 188 nets and left two antenna nets
+that the base does not have. The readout slacks it reported with the ECO budgets (routed, extracted
+in the stage's own session) are listed below.
+
++--------+----------------+----------------+---------------+---------------+
+| Corner | Setup, inputs  | Setup, outputs | Hold, inputs  | Hold, outputs |
++========+================+================+===============+===============+
+| ss     | +0.162 ns      | +3.212 ns      | +0.738 ns     | +1.095 ns     |
++--------+----------------+----------------+---------------+---------------+
+| ff     | +3.908 ns      | +4.401 ns      | +0.158 ns     | +0.375 ns     |
++--------+----------------+----------------+---------------+---------------+
+
+What was not run or not seen: the scan shift simulation and the own checks of run6, which run after
+``signoff``, had not ended when this record was written, and the port-register skew item of the
+clocks check was not read. ``signoff`` was not run on the ECO revision of run6.

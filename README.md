@@ -35,14 +35,14 @@ passes through it is an estimate.
 | Slew, capacitance | within Liberty and SDC limits | 833 slew and 6 capacitance misses at ss | run6, `signoff` |
 | Antennas | none | 6 nets | run6, `signoff` |
 | Insertion delay at ss | about 4 ns planned | 9.55 ns, estimated | run8 |
-| Routing, DRC, LVS | clean | router 0 violations and `signoff` routing passed (run6); DRC and LVS clean on run5, not yet read on run6 | run6, run5 |
+| Routing, DRC, LVS | clean | routing, DRC and LVS pass | run6, `signoff` |
 | Static IR drop | 3% per rail, block keeps 1% | 0.10% (VPWR), 0.04% (VGND) on the 108.56 um met4 pitch | run6, `signoff` |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 | bench |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 | bench |
 | Readout latency, uncontended | <= 6 cycles | 5 (RTL, synthesized and final netlists) | bench, own check |
 | Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties); 72,475 placed | run4, run6 |
-| ECO revision | signed off, at most 2,000 cells added or moved | 189 added or moved, frozen check 7 of 7, readout input setup +0.109 ns at ss, clock-wire check fails (six leaf nets rerouted) | trial on run5's database |
-| CI (`make test`) | about 20 minutes | 20 min 45 s in a clean clone | `ff0b28b` |
+| ECO revision | signed off, at most 2,000 cells added or moved | 28 added and 80 moved (64 resized), readout setup +0.162 ns in and +3.212 ns out at ss, hold +0.158 ns in at ff, from the stage's own timing; not yet through `signoff` | ECO stage on run6 |
+| CI (`make test`) | about 20 minutes | 18 min 18 s in a clean clone | `6abdb16` |
 
 ## Status
 
@@ -58,14 +58,15 @@ its sign-off configuration.
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit.
 
-Open: the design is not signed off. Run6's `signoff` (tree without the net splitting) passed every
-group it had finished when this text was written except slack (setup -0.577 ns at ss), clocks (73
+Open: the design is not signed off. Run6's `signoff` (tree without the net splitting) gave SIGNOFF
+FAIL with 25 checks passed, DRC and LVS among them, the record check failed (`runs/signoff.csv`
+holds run5's figures), and open items in slack (setup -0.577 ns at ss), clocks (73
 clock pins over 150 ps at tt), electrical (833 slew misses, left by the repair round's repair, which
-read wire-load parasitics) and antenna (6 nets); its DRC and LVS had not ended. Run8, with the net
+read wire-load parasitics) and antenna (6 nets). Run8, with the net
 splitting, was in its repair round. Each known miss stands in `signoff/pending` with its figure. The clock tree meets its slew limit only since the net splitting,
 at an insertion delay of about 9.5 ns at ss against the 4 ns planned, and run8's balancing had not
 converged (1.25 ns of skew at ss, estimated). The ECO stage reroutes six leaf clock nets, which its
-own check fails. `runs/signoff.csv` still holds run5's figures.
+own check fails. `runs/signoff.csv` still holds run5's figures. The figures in this README come from runs at the commits named above; the current commit adds the fanout trees of `6455042` to placement and the balancing changes of `13f89d4` to the tree, which no full run has used yet.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
