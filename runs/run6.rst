@@ -159,6 +159,11 @@ in the stage's own session) are listed below.
 | ff     | +3.908 ns      | +4.401 ns      | +0.158 ns     | +0.375 ns     |
 +--------+----------------+----------------+---------------+---------------+
 
+The ECO's own checks found the SRAM places and both grids unchanged, and failed on the clock:
+one leaf clock net was rerouted (``clknet_leaf_287_core_clk_regs``, 7 of 63 shapes), and 5,349
+register clock arrivals moved by over 1 ps at ss, up to 130 ps, mostly from the coupling of the
+removed buffer chains beside the tree.
+
 What was not run or not seen: the scan shift simulation and the own checks of run6, which run after
 ``signoff``, had not ended when this record was written, and the port-register skew item of the
 clocks check was not read. ``signoff`` was not run on the ECO revision of run6.
