@@ -5,6 +5,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
+
+# Each stage script of the flow bars these cells itself. Without the list a
+# trial of this round sized a buffer to a probe cell, whose output pin lies
+# on met5 (GRT-0029).
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -21,6 +26,11 @@ proc report_state {label} {
 # Routed parasitics
 # =============================================================================
 
+# Nets that the round creates or changes take the placement estimate, the
+# rest keep their extracted values. With the extraction alone they took wire
+# loads (EST-0027), and in run6 86 of the 105 drivers left over the slew
+# limit were the round's own buffers.
+estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 report_state "routed"
 
@@ -56,11 +66,13 @@ source [file join [file dirname [info script]] pre_global_route.tcl]
 remove_fillers
 global_route -start_incremental
 
-# New buffers get estimated wires among extracted ones (EST-0027). The
-# margins cover that step and the longer detailed routes of new nets.
+# The margins cover the longer detailed routes of new nets. Hold buffers can
+# drive a whole fanout, so the design rules are repaired again after them.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing_helper -setup
 repair_timing_helper -hold
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+report_state "repaired"
 
 # Cells that kept master and place are locked, so that only new and resized
 # cells move in legalization
@@ -127,15 +139,21 @@ set route_args [list -droute_end_iter 64 -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 detailed_route {*}$route_args
 
+# Rerouted long nets can break antenna rules again, and each repair's
+# reroute can break others, so repair and route repeat up to three times.
 # A repair that stops in the router's incremental pass leaves the
 # violations for sign-off to count, and the round goes on
-set antenna_nets [check_antennas]
-if {$antenna_nets > 0} {
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set antenna_nets [check_antennas]
+  puts "eco_route: antenna pass $pass, $antenna_nets nets"
+  if {$antenna_nets == 0} {
+    break
+  }
   if {[catch {repair_antennas -ratio_margin 10 -allow_congestion} message]} {
     puts "eco_route: antenna repair stopped: $message"
-  } else {
-    detailed_route {*}$route_args
+    break
   }
+  detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
