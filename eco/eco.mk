@@ -8,6 +8,7 @@ ECO_BASE_REPORTS ?= $(BUILD)/flow/reports/sky130hd/trac/base
 ECO_RESULTS       = $(FLOW_WORK)/results/sky130hd/trac/eco
 ECO_SDC           = $(CURDIR)/eco/trac_eco_func.sdc
 ECO_SCRIPTS       = eco/eco_readout.tcl eco/eco_nets.tcl eco/eco_pins.py eco/trac_eco_func.sdc \
+                    eco/eco_wires.tcl eco/eco_held_route.tcl eco/eco_def.py eco/eco_splice.tcl \
                     flow/trac_func.sdc flow/floorplan.py flow/pre_global_route.tcl flow/padding.tcl
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -35,8 +36,13 @@ $(ECO_RESULTS)/5_eco_base.odb: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc
 $(ECO_RESULTS)/5_eco_base_%.spef: $(ECO_RESULTS)/5_eco_base.odb eco/eco_extract.tcl
 	ECO_CORNER=$* $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract_$*
 
+# Edits and global routing, detailed routing with the clock nets held, and
+# the routed wires spliced into the edited database
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_base_slow.spef $(ECO_RESULTS)/5_eco_base_fast.spef $(ECO_SCRIPTS)
+	rm -f $@ $(ECO_RESULTS)/5_eco_grt.odb $(ECO_RESULTS)/5_eco_wires.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_readout.tcl RUN_LOG_NAME_STEM=5_eco_readout
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_held_route.tcl RUN_LOG_NAME_STEM=5_eco_held_route
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_splice.tcl RUN_LOG_NAME_STEM=5_eco_splice
 	test -s $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb

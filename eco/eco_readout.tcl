@@ -5,8 +5,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_base.odb 5_eco_base.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 set eco_dir [file dirname [file normalize [info script]]]
 source [file join $eco_dir eco_nets.tcl]
+source [file join $eco_dir eco_wires.tcl]
 
 # The readout budgets count from the registers' mean clock arrival, so the
 # ECO's constraints are read over the base's with the tree marked as built
@@ -34,7 +36,6 @@ foreach inst [$block getInsts] {
 }
 # Antenna violations of the base, which the ECO leaves as they are
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_base.log
-set base_antenna_nets [antenna_report_nets $::env(REPORTS_DIR)/5_eco_antennas_base.log]
 
 set before_nets [dict create]
 foreach net [$block getNets] {
@@ -275,40 +276,17 @@ foreach net [dict values $touched] {
 global_route -congestion_iterations 30 -verbose
 
 # =============================================================================
-# Detailed routing
+# Hand-off to the held route
 # =============================================================================
 
-# Clock nets are routed as ordinary nets here, so the router may rip and
-# rebuild those next to the readout nets. Held as special nets (with their
-# shapes as special wires), they left nine shorts at readout register pins
-# that 64 iterations did not clear, and the router then stopped as it wrote
-# the database (DRT-0300 on the clock pins, or out of memory). The
-# clock-wire check names every clock net that differs from the base.
-set route_args [list -droute_end_iter 64 -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt]
-detailed_route {*}$route_args
-
-# Antennas of the nets that the ECO routed are reported, not repaired.
-# repair_antennas works on every net of the design, the clock nets and the
-# base's own violators among them, and with those held as special nets it
-# stopped with a crash (signal 11).
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-set new_antenna_nets {}
-foreach name [antenna_report_nets $::env(REPORTS_DIR)/5_eco_antennas.log] {
-  if {[lsearch -exact $base_antenna_nets $name] < 0} {
-    lappend new_antenna_nets $name
-  }
-}
-puts "eco_readout: [llength $new_antenna_nets] antenna nets that the base does not have: $new_antenna_nets"
-
-# =============================================================================
-# Fill and database
-# =============================================================================
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-readout_slack "routed, estimated"
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+# Detailed routing runs in a session of its own on a DEF of this design, in
+# which the clock nets are held, and its wires are then spliced into this
+# database. Fillers stay out until then.
+set file [open $::env(RESULTS_DIR)/5_eco_grt_nets.txt w]
+puts $file [join [dict keys $touched] \n]
+close $file
+set guided [write_net_guides $block $clock_nets $::env(RESULTS_DIR)/5_eco_grt.guide]
+puts "eco_readout: guides of $guided nets written"
+write_def $::env(RESULTS_DIR)/5_eco_grt.def
+write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco_grt.sdc
