@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_4_named.odb 5_4_named.sdc
 
 # Each stage script of the flow bars these cells itself. Without the list a
 # trial of this round sized a buffer to a probe cell, whose output pin lies

@@ -38,7 +38,7 @@ FLOW_INPUTS_floorplan = flow/config.mk flow/trac_func.sdc flow/floorplan.py flow
 FLOW_INPUTS_place     = flow/release_guides.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/fanout_tree.tcl flow/padding.tcl flow/connect_supplies.tcl
 FLOW_INPUTS_cts       = flow/cts.mk flow/pre_cts.tcl flow/sram_clock.tcl flow/clock_repeat.tcl flow/clock_balance.tcl flow/post_cts.tcl
 FLOW_INPUTS_route     = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
-FLOW_INPUTS_eco       = flow/eco_extract.tcl flow/eco_route.tcl
+FLOW_INPUTS_eco       = flow/net_names.tcl flow/eco_extract.tcl flow/eco_route.tcl
 FLOW_INPUTS_final     =
 
 $(FLOW_STAMPS)/%.sum: FORCE
@@ -92,6 +92,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 # The repair round reads the flow's routed and filled database and writes
 # the one that the final stage reads
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sum
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/net_names.tcl RUN_LOG_NAME_STEM=5_4_net_names
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 
