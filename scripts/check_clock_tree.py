@@ -7,11 +7,11 @@
 import argparse
 import os
 import re
-import shutil
 import statistics
-import subprocess
-import sys
 import time
+
+from openroad_sessions import fail, finish, run_sessions
+from openroad_sessions import pdk_root as openroad_pdk_root
 
 ROOT        = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULTS     = os.path.join(ROOT, "build/flow/results/sky130hd/trac/base")
@@ -121,11 +121,6 @@ puts "end"
 """
 
 
-def fail(message):
-    print(f"FAIL  {message}")
-    sys.exit(1)
-
-
 def clock_path_limit(sdc):
     """Smallest clock-path transition limit that the SDC sets, or None."""
     limits = []
@@ -197,11 +192,7 @@ def main():
     args = parser.parse_args()
 
     start = time.time()
-    pdk_root = os.environ.get("PDK_ROOT")
-    if not pdk_root:
-        fail("PDK_ROOT is not set")
-    if shutil.which("openroad") is None:
-        fail("openroad is not installed")
+    pdk_root = openroad_pdk_root()
     sram_lib = os.path.join(args.views, SRAM_LIB)
     rc_view = os.path.join(args.views, "layer_rc.tcl")
     spefs = {corner: os.path.join(args.spef_dir, f"{corner}.spef") if args.spef_dir else None for corner in CORNERS}
@@ -218,7 +209,7 @@ def main():
     # One session for each corner
     # =========================================================================
 
-    sessions = {}
+    scripts = {}
     for mode, sdc in MODES.items():
         for corner, (cell_lib, view) in CORNERS.items():
             spef = spefs[corner]
@@ -230,18 +221,8 @@ def main():
                                          sram_lib=os.path.abspath(sram_lib), odb=os.path.abspath(args.odb),
                                          sdc=os.path.abspath(sdc), parasitics=parasitics, clock=CLOCK,
                                          sram=SRAM_MASTER))
-            log = open(os.path.join(args.build, f"{stem}.log"), "w")
-            sessions[stem] = (subprocess.Popen(["openroad", "-no_splash", "-exit", script], stdout=log,
-                                               stderr=subprocess.STDOUT, cwd=ROOT), log)
-    for stem, (process, log) in sessions.items():
-        try:
-            process.wait(timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            fail(f"the {stem} session ran over {args.timeout} s")
-        log.close()
-        if process.returncode != 0:
-            fail(f"the {stem} session exited with {process.returncode} (log {args.build}/{stem}.log)")
+            scripts[stem] = script
+    logs = run_sessions(scripts, args.build, args.timeout)
 
     # =========================================================================
     # Figures
@@ -250,11 +231,10 @@ def main():
     print(f"database             {args.odb}")
     print(f"parasitics           {args.spef_dir if args.spef_dir else 'estimated from placement, ' + rc_view}")
     failures = []
-    for stem in sessions:
+    for stem in logs:
         mode, corner = stem.split("_", 1)
         limit = limits[mode]
-        log = open(os.path.join(args.build, f"{stem}.log")).read()
-        period, macros, stages, gates, sinks, slews = read_corner(log, stem)
+        period, macros, stages, gates, sinks, slews = read_corner(logs[stem], stem)
         registers = list(sinks["register"].values())
         srams = sinks["sram"]
         label = f"{mode} {corner:<16}"
@@ -300,12 +280,7 @@ def main():
             failures.append(f"{stem}: {len(over)} clock pins over {limit:.3f} ns, {slews[slowest]:.3f} ns "
                             f"at {slowest}")
 
-    print(f"run time             {time.time() - start:.0f} s")
-    for failure in failures:
-        print(f"FAIL  {failure}")
-    if failures:
-        sys.exit(1)
-    print(f"PASS  register skew, SRAM offset and clock slew within their limits at every corner and mode")
+    finish(start, failures, "register skew, SRAM offset and clock slew within their limits at every corner and mode")
 
 
 if __name__ == "__main__":

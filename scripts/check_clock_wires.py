@@ -7,10 +7,10 @@
 import argparse
 import collections
 import os
-import shutil
-import subprocess
-import sys
 import time
+
+from openroad_sessions import fail, finish, run_sessions
+from openroad_sessions import pdk_root as openroad_pdk_root
 
 ROOT        = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BASE        = os.path.join(ROOT, "build/flow/results/sky130hd/trac/base/6_final.odb")
@@ -114,11 +114,6 @@ puts "end"
 """
 
 
-def fail(message):
-    print(f"FAIL  {message}")
-    sys.exit(1)
-
-
 def read_session(log, label):
     """Clock nets with their shapes, and sink arrivals in ns."""
     if not log.rstrip().endswith("end"):
@@ -153,11 +148,7 @@ def main():
     args = parser.parse_args()
 
     start = time.time()
-    pdk_root = os.environ.get("PDK_ROOT")
-    if not pdk_root:
-        fail("PDK_ROOT is not set")
-    if shutil.which("openroad") is None:
-        fail("openroad is not installed")
+    pdk_root = openroad_pdk_root()
     databases = {"base": args.base, "revision": args.odb}
     sram_lib = os.path.join(args.views, SRAM_LIB)
     cell_lib = os.path.join(pdk_root, CELL_LIB)
@@ -172,7 +163,7 @@ def main():
     # One session for each database
     # =========================================================================
 
-    sessions = {}
+    scripts = {}
     for label, odb in databases.items():
         script = os.path.join(args.build, f"{label}.tcl")
         with open(script, "w") as out:
@@ -180,21 +171,11 @@ def main():
                                      odb=os.path.abspath(odb), sdc=os.path.abspath(args.sdc),
                                      rules=rules, spef=os.path.abspath(os.path.join(args.build, f"{label}.spef")),
                                      clocks=" ".join(CLOCKS)))
-        log = open(os.path.join(args.build, f"{label}.log"), "w")
-        sessions[label] = (subprocess.Popen(["openroad", "-no_splash", "-exit", script], stdout=log,
-                                            stderr=subprocess.STDOUT, cwd=ROOT), log)
-    for label, (process, log) in sessions.items():
-        try:
-            process.wait(timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            fail(f"the {label} session ran over {args.timeout} s")
-        log.close()
-        if process.returncode != 0:
-            fail(f"the {label} session exited with {process.returncode} (log {args.build}/{label}.log)")
+        scripts[label] = script
+    logs = run_sessions(scripts, args.build, args.timeout)
 
-    base_nets, base_arrivals = read_session(open(os.path.join(args.build, "base.log")).read(), "base")
-    nets, arrivals = read_session(open(os.path.join(args.build, "revision.log")).read(), "revision")
+    base_nets, base_arrivals = read_session(logs["base"], "base")
+    nets, arrivals = read_session(logs["revision"], "revision")
 
     # =========================================================================
     # Wires
@@ -247,12 +228,7 @@ def main():
             failures.append(f"{len(over)} clock sinks moved by over {args.tolerance:.3f} ps at ss, "
                             f"{shifts[worst]:.3f} ps at {worst}")
 
-    print(f"run time             {time.time() - start:.0f} s")
-    for failure in failures:
-        print(f"FAIL  {failure}")
-    if failures:
-        sys.exit(1)
-    print(f"PASS  {len(base_nets)} clock nets keep their wires and {len(shifts)} sinks their arrival at ss")
+    finish(start, failures, f"{len(base_nets)} clock nets keep their wires and {len(shifts)} sinks their arrival at ss")
 
 
 if __name__ == "__main__":
