@@ -8,7 +8,7 @@ ECO_BASE_REPORTS ?= $(BUILD)/flow/reports/sky130hd/trac/base
 ECO_RESULTS       = $(FLOW_WORK)/results/sky130hd/trac/eco
 ECO_SDC           = $(CURDIR)/eco/trac_eco_func.sdc
 ECO_SCRIPTS       = eco/eco_readout.tcl eco/eco_nets.tcl eco/eco_pins.py eco/trac_eco_func.sdc \
-                    eco/eco_wires.tcl eco/eco_held_route.tcl eco/eco_def.py eco/eco_splice.tcl \
+                    eco/eco_wires.tcl eco/eco_held_route.tcl eco/eco_def.py eco/eco_splice.tcl flow/edits.tcl \
                     flow/trac_func.sdc flow/floorplan.py flow/pre_global_route.tcl flow/padding.tcl
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

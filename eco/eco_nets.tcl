@@ -17,17 +17,6 @@ proc is_diode {inst} {
   string match *__diode_* [[$inst getMaster] getName]
 }
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 # Inputs on the net, antenna diodes aside
 proc net_sinks {net} {
   set sinks {}

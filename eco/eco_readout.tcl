@@ -30,19 +30,11 @@ readout_slack "base"
 source [file join $eco_dir .. flow pre_global_route.tcl]
 remove_fillers
 
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+source [file join $eco_dir .. flow edits.tcl]
+set snapshot [edit_snapshot $block]
+
 # Antenna violations of the base, which the ECO leaves as they are
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_base.log
-
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before_nets [$net getName] [net_pins $net]
-  }
-}
 
 # =============================================================================
 # Pins
@@ -181,24 +173,7 @@ foreach inst $held_insts {
 # Legalization
 # =============================================================================
 
-# Cells that kept master and place are locked, so that only new, moved and
-# resized cells are legalized
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_insts $name] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  lassign [dict get $before_insts $name] master location
-  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+edit_legalize $block $snapshot
 
 # The base's tie cells stand beside fill without their padding, which the
 # placement check would otherwise count against them (DPL-0033 on run6)
@@ -212,39 +187,12 @@ check_placement -verbose
 set added 0
 set moved 0
 set resized 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name]} {
-    lassign [dict get $before_insts $name] master location
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
-      continue
-    }
-    if {[[$inst getMaster] getName] ne $master} {
-      incr resized
-    }
-    if {[$inst getLocation] ne $location} {
-      incr moved
-    }
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+foreach {inst changes} [edit_cells $block $snapshot] {
+  foreach change $changes {
+    incr $change
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
+set touched [edit_nets $block $snapshot]
 foreach bterm $readout {
   dict set touched [[$bterm getNet] getName] [$bterm getNet]
 }

@@ -39,26 +39,8 @@ report_state "routed"
 # =============================================================================
 
 # Masters, places and pins before the repair, to find what it touched
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before_nets [$net getName] [net_pins $net]
-  }
-}
+source [file join [file dirname [info script]] edits.tcl]
+set snapshot [edit_snapshot $block]
 
 # The incremental route needs the routing resources of the global-route
 # stage. Without them run5's round sent 36 nets over 1 mm round the SRAMs.
@@ -74,53 +56,12 @@ repair_timing_helper -hold
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 report_state "repaired"
 
-# Cells that kept master and place are locked, so that only new and resized
-# cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_insts $name] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  lassign [dict get $before_insts $name] master location
-  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+edit_legalize $block $snapshot
 check_placement -verbose
 
 # Wires of every net whose pins changed or moved are removed, and the
 # router's incremental pass gives them new guides
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name]} {
-    lassign [dict get $before_insts $name] master location
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
+set touched [edit_nets $block $snapshot]
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
