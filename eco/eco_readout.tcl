@@ -170,6 +170,47 @@ foreach inst $held_insts {
 }
 
 # =============================================================================
+# Antenna diodes
+# =============================================================================
+
+# The antenna repair cannot be held to the readout nets (in the held-route
+# session it crashed). On run6 two readout register outputs of 330 and 390 um
+# broke the met3 side-area rule at their small scan and logic inputs, so
+# every sink of a changed net that spans over 200 um gets a diode beside it
+# before routing.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes_added 0
+foreach net [dict values [edit_nets $block $snapshot]] {
+  if {[dict exists $clock_nets [$net getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} continue
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  if {$span <= 200.0} continue
+  foreach iterm [net_sinks $net] {
+    set sink [$iterm getInst]
+    set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes_added]
+    lassign [$sink getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    incr diodes_added
+  }
+}
+puts "eco_readout: $diodes_added antenna diodes placed on readout nets over 200 um"
+
+# =============================================================================
 # Legalization
 # =============================================================================
 
