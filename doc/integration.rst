@@ -109,22 +109,22 @@ Both resets are synchronized inside the block, so the top may drive them from an
 The clock trees are inside the block, and the Liberty model carries their insertion delay. In scan
 shift both clocks run at 40 ns.
 
-The ``core_clk`` tree's insertion delay and register skew at each corner, estimated from placement
-parasitics at the clock-tree stage of run8, are listed below. The top balances its own clocks
+The ``core_clk`` tree's insertion delay and register skew at each corner, from run9's final
+database with sign-off's extracted parasitics, are listed below. The top balances its own clocks
 against the mean insertion delay.
 
 +---------------+----------------------+--------------------+-------------------------+
 | Corner        | Mean insertion (ns)  | Register skew (ns) | SRAM pins from the mean |
 +===============+======================+====================+=========================+
-| ss_100C_1v60  | 9.55                 | 1.25               | -0.10 ns                |
+| ss_100C_1v60  | 9.71                 | 1.19               | -0.24 ns                |
 +---------------+----------------------+--------------------+-------------------------+
-| tt_025C_1v80  | 5.44                 | 0.74               | -0.08 ns                |
+| tt_025C_1v80  | 5.46                 | 0.68               | +0.15 ns                |
 +---------------+----------------------+--------------------+-------------------------+
-| ff_n40C_1v95  | 3.61                 | 0.49               | -0.05 ns                |
+| ff_n40C_1v95  | 3.65                 | 0.43               | +0.12 ns                |
 +---------------+----------------------+--------------------+-------------------------+
 
-The figures after routing, from extracted parasitics, replace these once a run of the 45% outline
-has been signed off.
+The skew at ss is over the 0.5 ns that the specification sets, so these figures describe run9's
+tree, not a signed-off one.
 
 ==============
 Timing budgets

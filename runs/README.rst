@@ -60,15 +60,26 @@ taps and SRAMs over the core.
 |         | 10e9230|              |         |          |          |           |           |                   |
 |         | )      |              |         |          |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
-| run8    | d1be59a| clock tree   | -0.21   | -0.23    | +0.05    | 0         | n/a       | 45.19% placed     |
-|         | (clean | (detailed    | (after  | (after   | (after   |           |           |                   |
-|         | make   | route        | tree)   | tree)    | tree)    |           |           |                   |
-|         | signoff| running)     |         |          |          |           |           |                   |
+| run8    | d1be59a| detailed     | +0.22   | 0        | -0.10    | 0         | 0 routing | 45.19% placed     |
+|         | (clean | route;       | (flow's | (flow's  | (flow's  |           |           |                   |
+|         | make   | stopped in   | view)   | view)    | view)    |           |           |                   |
+|         | signoff| the repair   |         |          |          |           |           |                   |
+|         | )      | round        |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run9    | 30c2862| sign-off     | +0.013  | 0        | +0.019   | 0         | 0 (DRC    | 45.19% placed,    |
+|         | (clean | (SIGNOFF     | (sign-  | (sign-   | (sign-   |           | and LVS   | 8.00 mm2 die      |
+|         | make   | FAIL on      | off)    | off)     | off)     |           | pass)     |                   |
+|         | signoff| electrical)  |         |          |          |           |           |                   |
+|         | ; round|              |         |          |          |           |           |                   |
+|         | 2d41424|              |         |          |          |           |           |                   |
 |         | )      |              |         |          |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
 
-Run run6 is the first on the 45% outline (record in ``run6.rst``). Run run8 is a clean run with the
-clock tree's net splitting and balancing, recorded in ``run8.rst`` once it ends.
+Run run9 is the first full run with the net splitting, the six-round balancing and the fanout
+trees. Its sign-off meets setup, hold, the clock checks and the antenna rules, and leaves 390 slew
+misses at ss on detoured nets (record in ``run9.rst``). Run run6 is the first on the 45% outline
+(record in ``run6.rst``). Run run8 was stopped in its repair round, and
+its tree-stage figures are compared in ``run9.rst``.
 
 Run run5 routed without overflow or detours and met setup at every corner before the repair round
 on the routed database. The round mended hold, but its reroute detoured 36 nets and lost 5.08 ns

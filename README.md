@@ -7,9 +7,9 @@ per-component gain and offset, and counts every sample into a 192 by 128 wavefor
 reads the planes through a sweep unit that writes each word back decayed. The block is built flat in
 sky130hd at 82.5 MHz as one level, `trac`, in a 4:1 strip.
 
-![Final layout of run6 on the 45% outline, cells coloured by unit, SRAMs in blue](runs/run6/layout.png)
+![Final layout of run9 on the 45% outline, cells coloured by unit, SRAMs in blue](runs/run9/layout.png)
 
-The picture is run6's final database. The specification is in `doc/specification.rst`, the
+The picture is run9's final database. The specification is in `doc/specification.rst`, the
 ports and registers in `doc/interface.rst`, the review table in `doc/design_review.rst` and the
 integration notes in `doc/integration.rst`.
 
@@ -17,31 +17,33 @@ integration notes in `doc/integration.rst`.
 
 The table gives each target of the specification against the latest measured figure, with the run
 that measured it (records in `runs/`). The bench figures are from the RTL of commit `5fbe714`, the
-frozen RTL. Run6 is a `make signoff` from a clean checkout on the 45% outline: its placement is that
-of `5eddcaf` and its tree and routing those of `10e9230`. Run8 is a `make signoff` from a clean
-checkout at `d1be59a`, whose repair round takes the fix of `9e44413`. Figures before routing are
-estimates from placement parasitics. The SRAM has a typical-only Liberty view, so every slack that
-passes through it is an estimate.
+frozen RTL. Run9 is a `make signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build
+folder, started at `30c2862`: synthesis, placement, the clock tree and routing are those of that
+commit, the repair round that of `2d41424`, and the ECO stage and the project's own checks those of
+`06c9812`. The SRAM has a typical-only Liberty view, so every slack that passes through it is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Outline | 7.90 to 8.08 mm² (4:1 strip) | 5,611.5 x 1,425.3 um, 8.00 mm² | run6, run8 |
-| Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.13% placed | run6 |
-| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | -0.577 ns (27 endpoints, worst a clock-gating check in bank 0) | run6, `signoff` |
-| Hold at ss, tt and ff | >= 0 | met (+0.249, +0.102, +0.015 ns) | run6, `signoff` |
-| Register skew at ss (own check) | at most 0.5 ns | 0.76 ns final, extracted (run6); 1.25 ns at the tree stage with the net splitting, estimated (run8) | run6, run8 |
-| SRAM clock pins (own check) | within 0.5 ns of the register mean | -0.10 ns at ss, estimated at the tree stage | run8 |
-| Clock-path transition | 0.22 ns at ss (SDC), 150 ps at tt (sign-off) | 73 register clock pins over 150 ps at tt, final (run6); 14 tree pins over 0.22 ns at ss and none over at tt, estimated at the tree stage (run8) | run6, run8 |
-| Slew, capacitance | within Liberty and SDC limits | 833 slew and 6 capacitance misses at ss | run6, `signoff` |
-| Antennas | none | 6 nets | run6, `signoff` |
-| Insertion delay at ss | about 4 ns planned | 9.55 ns, estimated | run8 |
-| Routing, DRC, LVS | clean | routing, DRC and LVS pass | run6, `signoff` |
-| Static IR drop | 3% per rail, block keeps 1% | 0.10% (VPWR), 0.04% (VGND) on the 108.56 um met4 pitch | run6, `signoff` |
+| Outline | 7.90 to 8.08 mm² (4:1 strip) | 5,611.5 x 1,425.3 um, 8.00 mm² | run9 |
+| Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.19% placed, 47.59% final | run9 |
+| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | +0.013 ns | run9, `signoff` |
+| Hold at ss, tt and ff | >= 0 | +0.171, +0.080, +0.019 ns | run9, `signoff` |
+| Clock checks of the sign-off (clock-pin slew at tt, port registers) | 150 ps, 300 ps of the mean | pass | run9, `signoff` |
+| Register skew at ss (own check) | at most 0.5 ns | 1.19 ns, extracted (0.61 ns estimated at the tree stage) | run9 |
+| SRAM clock pins (own check) | within 0.5 ns of the register mean | -0.24 ns at ss | run9 |
+| Clock-path transition (own check) | 0.22 ns at ss and tt (SDC) | 34 tree pins over at ss and 11 at tt, worst 0.459 ns | run9 |
+| Slew, capacitance | within Liberty and SDC limits | 390 slew misses at ss (47 at tt, 11 at ff) and 5 capacitance misses at ss | run9, `signoff` |
+| Antennas | none | none | run9, `signoff` |
+| Insertion delay at ss | about 4 ns planned | 9.71 ns | run9 |
+| Routing, DRC, LVS | clean | routing, DRC and LVS pass | run9, `signoff` |
+| Static IR drop | 3% per rail, block keeps 1% | 0.05% on each rail | run9, `signoff` |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 | bench |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 | bench |
 | Readout latency, uncontended | <= 6 cycles | 5 (RTL, synthesized and final netlists) | bench, own check |
-| Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties); 72,475 placed | run4, run6 |
-| ECO revision | signed off, at most 2,000 cells added or moved | 28 added and 80 moved (64 resized), readout setup +0.162 ns in and +3.212 ns out at ss, hold +0.158 ns in at ff, from the stage's own timing; not yet through `signoff` | ECO stage on run6 |
+| Scan shift | every chain shifts in order | 8 chains, 8,463 registers | run9, own check |
+| Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties) | run9 |
+| ECO revision | signed off, at most 2,000 cells added or moved | 288 added (260 of them antenna diodes) and 80 moved, 64 resized; every clock net keeps its wires, but 5,349 register arrivals move by up to 130 ps at ss from the coupling of the deleted readout nets; not yet through `signoff` | ECO stage on run6 at `06c9812` |
 | CI (`make test`) | about 20 minutes | 18 min 18 s in a clean clone | `6abdb16` |
 
 ## Status
@@ -51,22 +53,21 @@ the top-level testbench (eleven runs on RTL, with coverage and mutants passing i
 proofs of the three mutants that the testbench cannot catch (`make formal`), the bank pipeline and
 readout message models (`make model`), the constraints of both modes, scan stitching with its shift
 simulation, the 45% outline with the ECO pin site held open, port buffers at every pin, the
-placement, the clock tree's clustering, net splitting and leaf balancing, routing without overflow
-and with no detailed-route violation, the hand-off view target (`make views`), and the ECO stage and
-its sign-off configuration.
+placement, routing without overflow and with no detailed-route violation, and in run9's sign-off
+setup, hold, the clock checks, antennas, IR drop, DRC and LVS. The ECO stage routes its nets with
+every clock net held, and the hand-off view target (`make views`) reads its views back.
 
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit.
 
-Open: the design is not signed off. Run6's `signoff` (tree without the net splitting) gave SIGNOFF
-FAIL with 25 checks passed, DRC and LVS among them, the record check failed (`runs/signoff.csv`
-holds run5's figures), and open items in slack (setup -0.577 ns at ss), clocks (73
-clock pins over 150 ps at tt), electrical (833 slew misses, left by the repair round's repair, which
-read wire-load parasitics) and antenna (6 nets). Run8, with the net
-splitting, was in its repair round. Each known miss stands in `signoff/pending` with its figure. The clock tree meets its slew limit only since the net splitting,
-at an insertion delay of about 9.5 ns at ss against the 4 ns planned, and run8's balancing had not
-converged (1.25 ns of skew at ss, estimated). The ECO stage reroutes six leaf clock nets, which its
-own check fails. `runs/signoff.csv` still holds run5's figures. The figures in this README come from runs at the commits named above; the current commit adds the fanout trees of `6455042` to placement and the balancing changes of `13f89d4` to the tree, which no full run has used yet.
+Open: the design is not signed off. Run9's `signoff` gave SIGNOFF FAIL with 25 checks passed. Its
+one open group is electrical (390 slew misses at ss on nets that the router detoured up to 7 times
+their half-perimeter, which the repair round's placement estimates miss). Antenna, slack, clocks
+and record failed only on pending rows of run6's misses, which are now removed. The project's
+clock-tree check fails: register skew 1.19 ns at ss against 0.5 ns, and 34 tree pins over the
+SDC's 0.22 ns, from a trunk of 15 to 18 `clkbuf_16` stages and delay-cell balancing at about 9.7 ns
+of insertion against the 4 ns planned. The ECO revision's own clock-wire check fails on the moved arrivals. Each known miss stands in `signoff/pending` with
+its figure. The figures in this README come from run9 (commits named above).
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
