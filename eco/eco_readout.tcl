@@ -177,7 +177,9 @@ foreach inst $held_insts {
 # session it crashed). On run6 two readout register outputs of 330 and 390 um
 # broke the met3 side-area rule at their small scan and logic inputs, so
 # every sink of a changed net that spans over 200 um gets a diode beside it
-# before routing.
+# before routing. So does the sink of every readout port net, since in run9
+# a hold buffer of the base took the place of the port buffer, and its small
+# input broke the met2 side-area rule on 100 um from the pin.
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diodes_added 0
 foreach net [dict values [edit_nets $block $snapshot]] {
@@ -197,7 +199,7 @@ foreach net [dict values [edit_nets $block $snapshot]] {
   if {[llength $xs] < 2} continue
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-  if {$span <= 200.0} continue
+  if {$span <= 200.0 && ![llength [$net getBTerms]]} continue
   foreach iterm [net_sinks $net] {
     set sink [$iterm getInst]
     set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes_added]
@@ -208,7 +210,7 @@ foreach net [dict values [edit_nets $block $snapshot]] {
     incr diodes_added
   }
 }
-puts "eco_readout: $diodes_added antenna diodes placed on readout nets over 200 um"
+puts "eco_readout: $diodes_added antenna diodes placed on port nets and readout nets over 200 um"
 
 # =============================================================================
 # Legalization
