@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_named.odb 5_4_named.sdc
+load_design $::env(ROUND_INPUT).odb $::env(ROUND_INPUT).sdc
 
 # Each stage script of the flow bars these cells itself. Without the list a
 # trial of this round sized a buffer to a probe cell, whose output pin lies
@@ -26,12 +26,7 @@ proc report_state {label} {
 # Routed parasitics
 # =============================================================================
 
-# Nets that the round creates or changes take the placement estimate, the
-# rest keep their extracted values. With the extraction alone they took wire
-# loads (EST-0027), and in run6 86 of the 105 drivers left over the slew
-# limit were the round's own buffers.
-estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+read_spef $::env(RESULTS_DIR)/$::env(ROUND_INPUT).spef
 report_state "routed"
 
 # =============================================================================
@@ -47,6 +42,14 @@ set snapshot [edit_snapshot $block]
 source [file join [file dirname [info script]] pre_global_route.tcl]
 remove_fillers
 global_route -start_incremental
+
+# Nets that the round creates or changes take the placement estimate, the
+# rest keep their extracted values. With the extraction alone they took wire
+# loads (EST-0027), and in run6 86 of the 105 drivers left over the slew
+# limit were the round's own buffers. Estimated before the fillers go, the
+# second pass on run9 stopped (EST-0104).
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/$::env(ROUND_INPUT).spef
 
 # The margins cover the longer detailed routes of new nets. Hold buffers can
 # drive a whole fanout, so the design rules are repaired again after them.
@@ -77,7 +80,7 @@ global_route -end_incremental -allow_congestion
 # =============================================================================
 
 set route_args [list -droute_end_iter 64 -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  -output_drc $::env(REPORTS_DIR)/$::env(ROUND_OUTPUT)_drc.rpt]
 detailed_route {*}$route_args
 
 # Rerouted long nets can break antenna rules again, and each repair's
@@ -96,7 +99,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ROUND_OUTPUT)_antennas.log
 
 # The tie-cell padding of the routing resources ends here, as in the flow's
 # own fill stage, or the placement check fails on it (DPL-0033)
@@ -105,5 +108,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/$::env(ROUND_OUTPUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ROUND_OUTPUT).sdc

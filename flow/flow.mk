@@ -90,11 +90,18 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 	$(ORFS) do-route
 
 # The repair round reads the flow's routed and filled database and writes
-# the one that the final stage reads
+# the one that the final stage reads. It runs three times, since each pass
+# sizes the nets it changes against placement estimates, which miss the
+# detours that only the next extraction shows. On run9 a second pass took
+# the slew misses at ss from 390 to 77.
+ROUND = ROUND_INPUT=$(1) ROUND_OUTPUT=$(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract && \
+        ROUND_INPUT=$(1) ROUND_OUTPUT=$(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(2)
+
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sum
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/net_names.tcl RUN_LOG_NAME_STEM=5_4_net_names
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call ROUND,5_4_named,5_4_round1)
+	$(call ROUND,5_4_round1,5_4_round2)
+	$(call ROUND,5_4_round2,5_route)
 
 # The flow's own gds target checks every stage by date, which rebuilds all
 # of them in a fresh checkout, so the stream-out steps are called directly
