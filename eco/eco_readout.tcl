@@ -126,6 +126,40 @@ foreach head $heads {
     }
   }
 }
+
+# The readout inputs reach their registers through sweep logic sized for the
+# east pins, and in run9's ECO a buf_2 with ten loads on the rd_ready cone
+# left setup 0.15 ns short at ss. The combinational cones from the input
+# port buffers to the registers are opened to repair too.
+set queue {}
+foreach bterm $readout head $heads {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  foreach iterm [$head getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+}
+set cone_insts 0
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [net_sinks $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [regexp {dlclkp} [$master getName]]} continue
+    foreach output [$inst getITerms] {
+      set next [$output getNet]
+      if {[$output isOutputSignal] && $next ne "NULL" && ![$next isSpecial] && ![dict exists $eco_nets [$next getName]]} {
+        dict set eco_nets [$next getName] $next
+        lappend queue $next
+        incr cone_insts
+      }
+    }
+  }
+}
+puts "eco_readout: $cone_insts cells of the readout input cones opened to repair"
+
 set eco_insts [dict create]
 foreach net [dict values $eco_nets] {
   foreach iterm [$net getITerms] {
@@ -158,7 +192,10 @@ puts "eco_readout: [dict size $eco_nets] readout nets and [dict size $eco_insts]
 estimate_parasitics -placement
 readout_slack "moved"
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing_helper -setup
+
+# The placement estimate read 0.32 ns more setup slack on the readout inputs
+# than sign-off did on run9's ECO, so repair aims 0.4 ns above zero
+repair_timing_helper -setup -setup_margin 0.4
 repair_timing_helper -hold
 readout_slack "repaired"
 
