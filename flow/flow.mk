@@ -93,7 +93,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 # the one that the final stage reads. It runs three times, since each pass
 # sizes the nets it changes against placement estimates, which miss the
 # detours that only the next extraction shows. On run9 a second pass took
-# the slew misses at ss from 390 to 77.
+# the slew misses at ss from 390 to 77, and a third to 41.
 ROUND = ROUND_INPUT=$(1) ROUND_OUTPUT=$(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract && \
         ROUND_INPUT=$(1) ROUND_OUTPUT=$(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(2)
 

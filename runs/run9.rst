@@ -191,3 +191,25 @@ The figures of run6 and run9 are listed below (sign-off at ss unless noted).
 +-----------------------------------+-----------------------------+-----------------------------+
 | Detailed route                    | 60 min, 0 violations        | 51 min, 0 violations        |
 +-----------------------------------+-----------------------------+-----------------------------+
+
+Second pass of the repair round (trial)
+=======================================
+
+The round was run again on run9's final routed database, outside ``make``, with its own
+extraction. The slew and capacitance misses at ss (func mode, extracted with sign-off's rules, in a
+session of the project's own that gives exactly sign-off's counts on run9's final database) fell
+as follows:
+
++----------------------------------+-------------+-------------+----------------+
+| Database                         | Slew misses | Cap misses  | Nets rerouted  |
++==================================+=============+=============+================+
+| run9 after the first pass        | 390         | 5           | 5,452          |
++----------------------------------+-------------+-------------+----------------+
+| second pass                      | 77          | 1           | 761            |
++----------------------------------+-------------+-------------+----------------+
+| third pass                       | 41          | 1           | 111            |
++----------------------------------+-------------+-------------+----------------+
+
+The third pass left 41 slew misses and one capacitance miss, so three passes do not close the
+group on their own. The flow now runs the round three times (``9bba393``). No full run has used
+that yet, and the passes were not through ``signoff``.

@@ -44,7 +44,7 @@ estimate.
 | Scan shift | every chain shifts in order | 8 chains, 8,463 registers | run9, own check |
 | Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties) | run9 |
 | ECO revision | signed off, at most 2,000 cells added or moved | 288 added (260 of them antenna diodes) and 80 moved, 64 resized; every clock net keeps its wires, but 5,349 register arrivals move by up to 130 ps at ss from the coupling of the deleted readout nets; not yet through `signoff` | ECO stage on run6 at `06c9812` |
-| CI (`make test`) | about 20 minutes | 18 min 18 s in a clean clone | `6abdb16` |
+| CI (`make test`) | about 20 minutes | 16 min 20 s in a clean clone with an empty HOME, beside two flow runs | `9bba393` |
 
 ## Status
 
@@ -67,7 +67,9 @@ and record failed only on pending rows of run6's misses, which are now removed. 
 clock-tree check fails: register skew 1.19 ns at ss against 0.5 ns, and 34 tree pins over the
 SDC's 0.22 ns, from a trunk of 15 to 18 `clkbuf_16` stages and delay-cell balancing at about 9.7 ns
 of insertion against the 4 ns planned. The ECO revision's own clock-wire check fails on the moved arrivals. Each known miss stands in `signoff/pending` with
-its figure. The figures in this README come from run9 (commits named above).
+its figure. A second and third pass of the repair round, tried on run9's routed database, took
+the slew misses at ss from 390 to 77 and then 41. The flow now runs three passes, which no full run
+has used yet. The figures in this README come from run9 (commits named above).
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
