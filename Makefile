@@ -74,7 +74,7 @@ signoff: final
 	status=0; \
 	signoff run signoff/trac.toml --out $(BUILD)/signoff/trac $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
 clean:
