@@ -213,3 +213,58 @@ as follows:
 The third pass left 41 slew misses and one capacitance miss, so three passes do not close the
 group on their own. The flow now runs the round three times (``9bba393``). No full run has used
 that yet, and the passes were not through ``signoff``.
+
+ECO revision
+============
+
+The ECO stage of ``df24ef0`` ran on run9's final database (``make signoff-eco`` in the same clone,
+after a first ECO stage at ``06c9812`` left eight ``rd_req_index`` port nets over the met2 antenna
+ratio and was stopped). It moved the 80 readout pins to the south-edge site and routed the changed
+nets with all 10,277 clock nets held:
+
+.. code-block:: text
+
+   eco_readout: 257 antenna diodes placed on port nets and readout nets over 200 um
+   eco_readout: 294 cells added, 81 moved, 65 resized, 247 diodes and 373 buffers removed
+   eco_held_route: 0 routing violations left
+   eco_splice: 222 nets spliced, 199 changed by the ECO and 23 moved by the router
+   eco_splice: 0 antenna nets that the base does not have
+
+``signoff`` on ``trac_eco`` gave SIGNOFF FAIL with 28 checks passed, frozen, goals (375 cells added
+or moved, at most 2,000), antenna, clocks, DRC and LVS among them. Slack failed on the readout
+inputs, electrical stays open with the base's misses, and record ended in an error, since
+``--record`` reached only the base (``make signoff`` passes it to both since ``d72e7fa``).
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.1534 ns (at least 0), rd_ready to u_sweep/rd_data[62]$_DFFE_PP_/D;
+        10 of 17495 endpoints miss, by 0.6552 ns in all
+   SIGNOFF FAIL trac_eco (not signed off): 28 passed; failed: slack, record; open: electrical
+
+The readout slacks are listed below (ns). The stage's own figures use placement estimates for the
+nets it changed. Sign-off's input figures come from its timing of each revision. The output paths
+are not among sign-off's listed worst paths, so only the stage's figures are given for them.
+
++--------------------------------+-----------------------+-------------------------+-----------------+
+| Check                          | Base, ECO budgets     | ECO, stage's own timing | ECO, sign-off   |
+|                                | (stage's own timing)  |                         |                 |
++================================+=======================+=========================+=================+
+| ss setup from ``rd_`` inputs   | -0.244                | +0.167                  | -0.153          |
++--------------------------------+-----------------------+-------------------------+-----------------+
+| ss setup to ``rd_`` outputs    | +1.513                | +3.077                  |                 |
++--------------------------------+-----------------------+-------------------------+-----------------+
+| ss hold from inputs            | +0.654                | +0.427                  | +0.594          |
++--------------------------------+-----------------------+-------------------------+-----------------+
+| ff setup from inputs           | +3.460                | +3.809                  | +3.735          |
++--------------------------------+-----------------------+-------------------------+-----------------+
+| ff hold from inputs            | +0.244                | +0.071                  | +0.113          |
++--------------------------------+-----------------------+-------------------------+-----------------+
+| ff hold to outputs             | +0.891                | +0.357                  |                 |
++--------------------------------+-----------------------+-------------------------+-----------------+
+
+The failing paths pass a ``buf_2`` with ten loads in the sweep unit (0.72 ns), which the stage held.
+``889ae17`` opens the combinational cones of the readout inputs to repair and aims setup repair
+0.4 ns above zero. The project's ECO checks passed the SRAM places, the grid, the scan shift, the
+four-state runs and the latency on the revision, and failed the clock-wire check: every clock net
+keeps its wires, but 3,974 register arrivals move by over 1 ps at ss, up to 110 ps, as on run6 from
+the coupling of the deleted readout buffer nets beside the trunks.
