@@ -63,7 +63,7 @@ $(VIEWS_WORK)/sources.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) $(VIEWS_SRAM_LIB) \
 	  flow/handoff_extract.tcl flow/handoff_abstract.tcl flow/handoff_model.tcl \
-	  flow/handoff_lef.py flow/handoff_liberty.py | cut -c1-64 > $@.new
+	  flow/handoff_lef.py flow/handoff_liberty.py flow/handoff_sdc.py | cut -c1-64 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # =============================================================================
@@ -74,10 +74,10 @@ $(VIEWS_NAME).gds: $(VIEWS_WORK)/sources.sum
 	cp $(VIEWS_GDS) $@
 
 $(VIEWS_NAME)_func.sdc: $(VIEWS_WORK)/sources.sum
-	cp $(VIEWS_FUNC_SDC) $@
+	python3 flow/handoff_sdc.py $(VIEWS_FUNC_SDC) --out $@
 
 $(VIEWS_NAME)_shift.sdc: $(VIEWS_WORK)/sources.sum
-	cp $(VIEWS_SHIFT_SDC) $@
+	python3 flow/handoff_sdc.py $(VIEWS_SHIFT_SDC) --out $@
 
 $(VIEWS_NAME).v $(VIEWS_WORK)/abstract.lef &: $(VIEWS_WORK)/sources.sum
 	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_NETLIST=$(VIEWS_NAME).v VIEWS_LEF=$(VIEWS_WORK)/abstract.lef \
@@ -94,8 +94,8 @@ $(VIEWS_NAME)_%.spef: $(VIEWS_WORK)/sources.sum
 	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_RULES=$(VIEWS_RULES) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) \
 	  VIEWS_SPEF=$@ $(VIEWS_OPENROAD) flow/handoff_extract.tcl 2>&1 | tee $(VIEWS_WORK)/extract_$*.log
 
-$(VIEWS_NAME)_%.lib: $(VIEWS_NAME)_%.spef
-	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_FUNC_SDC) \
+$(VIEWS_NAME)_%.lib: $(VIEWS_NAME)_%.spef $(VIEWS_NAME)_func.sdc
+	set -o pipefail; VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_NAME)_func.sdc \
 	  VIEWS_CELL_LIB=$(VIEWS_CELL_LIB) VIEWS_SRAM_LIB=$(VIEWS_SRAM_LIB) \
 	  VIEWS_LIBRARY=$(VIEWS_REVISION)_$* VIEWS_MODEL=$(VIEWS_WORK)/model_$*.lib \
 	  VIEWS_FIGURES=$(VIEWS_WORK)/figures_$*.tsv VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_func_$*.sdc \

@@ -5,7 +5,6 @@
 # -----------------------------------------------------------------------------
 
 import argparse
-import filecmp
 import hashlib
 import os
 import re
@@ -13,6 +12,9 @@ import shutil
 import subprocess
 import sys
 import time
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow"))
+from handoff_sdc import flatten  # noqa: E402
 
 CELL_LIBS    = "sky130A/libs.ref/sky130_fd_sc_hd/lib"
 TECH_LEF     = "sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef"
@@ -318,8 +320,10 @@ def main():
     # =========================================================================
 
     check(digest(views["gds"]) == digest(args.gds), f"GDS equals {args.gds}")
-    check(filecmp.cmp(views["func"], args.func_sdc, shallow=False), f"functional SDC equals {args.func_sdc}")
-    check(filecmp.cmp(views["shift"], args.shift_sdc, shallow=False), f"shift SDC equals {args.shift_sdc}")
+    check(open(views["func"]).read() == flatten(args.func_sdc) + "\n",
+          f"functional SDC equals {args.func_sdc} with its sourced files inline")
+    check(open(views["shift"]).read() == flatten(args.shift_sdc) + "\n",
+          f"shift SDC equals {args.shift_sdc} with its sourced files inline")
 
     cell, ports = module_ports(views["netlist"])
     ours = instances(views["netlist"])
@@ -350,7 +354,7 @@ def main():
     # =========================================================================
 
     # The driving cell is left out on both sides, as in the views
-    text = open(args.func_sdc).read()
+    text = flatten(args.func_sdc)
     text, count = re.subn(r"^\s*set_driving_cell\s.*$", "", text, flags=re.M)
     if count == 0:
         fail(f"{args.func_sdc} has no set_driving_cell line")
