@@ -164,8 +164,8 @@ which run across the whole strip. Inside the block met4 straps stand 108.56 um a
 standard cells. The sign-off limit on static drop is 3% of 1.60 V, 48 mV, on each rail, with each
 SRAM taken at 5 mW and the standard cells at the workload's activity. The top's drop to the met5
 pins adds to the block's, so the block keeps 1% of the 3% and leaves 2% to the top's grid. The drop
-measured on the kit's 27 um strap pitch was 0.048% (run4). The drop on the wider pitch is measured by
-``signoff`` on the runs of the 45% outline.
+measured by ``signoff`` on run9's final database, on the 108.56 um met4 pitch, was 0.05% on each
+rail.
 
 ===============
 Hand-off views
@@ -174,9 +174,9 @@ Hand-off views
 The views listed below are delivered for each revision by ``make views``, from the revision's final
 database. Each Liberty view is written in a session of its own with only its corner loaded, and the
 target reads every LEF and Liberty view back into a fresh session and compares its setup, hold and
-clock-to-output figures with the block's own timing at that corner. The target was run on run5's
-database, where every figure agreed within 0.01 ps. It has not been run on a database of the 45%
-outline.
+clock-to-output figures with the block's own timing at that corner. On run9's base database and on
+its ECO revision every Liberty figure agreed with the block's timing within 0.01 ps. The SDC views
+carry the base constraints inline, since the ECO's own file reads them from the repository.
 
 +---------+--------------+------------------------------------------------------------------------+
 | View    | Format       | Contents                                                               |
@@ -220,6 +220,21 @@ unchanged. The ECO is a script on the routed base database that moves the pins, 
 re-routes the readout nets. It is signed off by its own configuration, with the same limits as the
 base, a table of the frozen items and its own readout targets. Both revisions are delivered with the
 full set of views.
+
+On run9 the ECO added 37 cells and moved 85 by sign-off's count, 122 of the 2,000, and placed 291
+antenna diodes beside the readout nets, which that count leaves out. The revision's sign-off gave
+SIGNOFF OPEN with only the base's slew and capacitance misses open. The readout slacks from sign-off's timing of the revision are listed below.
+
++------------------+-----------------------+-------------------+
+| Corner           | Setup from inputs     | Hold from inputs  |
++==================+=======================+===================+
+| ss_100C_1v60     | +0.043 ns             | +0.605 ns         |
++------------------+-----------------------+-------------------+
+| ff_n40C_1v95     | +3.800 ns             | +0.118 ns         |
++------------------+-----------------------+-------------------+
+
+The output paths are not among sign-off's listed worst paths. The ECO stage's own timing gives them
++3.08 ns of setup at ss and +0.36 ns of hold at ff.
 
 ==========
 Scan ports

@@ -268,3 +268,29 @@ The failing paths pass a ``buf_2`` with ten loads in the sweep unit (0.72 ns), w
 four-state runs and the latency on the revision, and failed the clock-wire check: every clock net
 keeps its wires, but 3,974 register arrivals move by over 1 ps at ss, up to 110 ps, as on run6 from
 the coupling of the deleted readout buffer nets beside the trunks.
+
+ECO revision with the input cones open
+======================================
+
+The ECO stage of ``889ae17`` ran on the same base database in a build folder of its own
+(``make signoff-eco`` with ``ECO_SIGNOFF_ARGS=--record``):
+
+.. code-block:: text
+
+   eco_readout: 447 cells of the readout input cones opened to repair
+   eco_readout: repaired slow setup-from 0.413 setup-to 3.124 hold-from 0.414 hold-to 1.103
+   eco_readout: 291 antenna diodes placed on port nets and readout nets over 200 um
+   eco_readout: 328 cells added, 85 moved, 73 resized, 247 diodes and 373 buffers removed
+   eco_splice: 231 nets spliced, 213 changed by the ECO and 18 moved by the router
+   eco_splice: 0 antenna nets that the base does not have
+   SIGNOFF OPEN trac_eco (not signed off): 29 passed; open: electrical
+
+Sign-off's readout input slacks on this revision are +0.043 ns of setup and +0.605 ns of hold at
+ss, and +3.800 ns of setup and +0.118 ns of hold at ff. Setup, hold and every other timing check
+pass, with the base's electrical misses still open, and DRC (2,224 s) and LVS pass. Sign-off's
+frozen check counts 37 cells added, 85 moved, 73 resized and 373 removed, with 603 nets rerouted,
+so 122 of the 2,000 allowed. Its count leaves out the 291 antenna diodes that the stage placed. The
+project's ECO checks passed the SRAM places, the grid, the scan shift, the four-state runs and the
+latency, and failed the clock-wire check on 3,970 arrivals moved by up to 111 ps at ss, with every
+clock wire unchanged. ``make views`` built both revisions' views from run9 and its ECO, and the
+read-back check passed with every Liberty figure within 0.01 ps of the block's own timing.

@@ -9,12 +9,12 @@ import hashlib
 import os
 import re
 import shutil
-import subprocess
 import sys
 import time
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow"))
 from handoff_sdc import flatten  # noqa: E402
+from openroad_sessions import run_sessions  # noqa: E402
 
 CELL_LIBS    = "sky130A/libs.ref/sky130_fd_sc_hd/lib"
 TECH_LEF     = "sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef"
@@ -254,25 +254,6 @@ def read_session(log, label):
     return figures
 
 
-def run_sessions(scripts, build, timeout):
-    running = []
-    for label, script in scripts:
-        log = open(os.path.join(build, f"{label}.log"), "w")
-        process = subprocess.Popen(["openroad", "-no_splash", "-threads", "2", "-exit", script], stdout=log,
-                                   stderr=subprocess.STDOUT, cwd=build, env=session_environment())
-        running.append((label, process, log))
-    for label, process, log in running:
-        try:
-            process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            fail(f"the {label} session ran over {timeout} s")
-        log.close()
-        if process.returncode != 0:
-            fail(f"the {label} session exited with {process.returncode} (log {build}/{label}.log)")
-    return {label: open(os.path.join(build, f"{label}.log")).read() for label, _ in scripts}
-
-
 def session_environment():
     environment = dict(os.environ)
     environment.pop("TRAC_SCAN_FREE", None)
@@ -383,7 +364,8 @@ def main():
                     spef=views[f"spef {corner}"], sdc=sdc, measure=measure, tech_lef=os.path.join(pdk_root, TECH_LEF),
                     lef=views["lef"], lib=views[f"lib {corner}"], wrapper=wrapper, cell=cell))
             scripts.append((f"{side}_{corner}", script))
-        results[corner] = run_sessions(scripts, build, args.timeout)
+        results[corner] = run_sessions(dict(scripts), build, args.timeout, threads=2, cwd=build,
+                                       env=session_environment())
 
     # =========================================================================
     # LEF abstract

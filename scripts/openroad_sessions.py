@@ -27,13 +27,14 @@ def pdk_root():
     return root
 
 
-def run_sessions(scripts, build, timeout):
+def run_sessions(scripts, build, timeout, threads=None, cwd=ROOT, env=None):
     """Runs each script in a session of its own, all at once, and returns the logs' text by label."""
+    options = ["-threads", str(threads)] if threads else []
     sessions = {}
     for label, script in scripts.items():
         log = open(os.path.join(build, f"{label}.log"), "w")
-        sessions[label] = (subprocess.Popen(["openroad", "-no_splash", "-exit", script], stdout=log,
-                                            stderr=subprocess.STDOUT, cwd=ROOT), log)
+        sessions[label] = (subprocess.Popen(["openroad", "-no_splash", *options, "-exit", script], stdout=log,
+                                            stderr=subprocess.STDOUT, cwd=cwd, env=env), log)
     logs = {}
     for label, (process, log) in sessions.items():
         try:

@@ -19,8 +19,9 @@ The table gives each target of the specification against the latest measured fig
 that measured it (records in `runs/`). The bench figures are from the RTL of commit `5fbe714`, the
 frozen RTL. Run9 is a `make signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build
 folder, started at `30c2862`: synthesis, placement, the clock tree and routing are those of that
-commit, the repair round that of `2d41424`, and the ECO stage and the project's own checks those of
-`06c9812`. The SRAM has a typical-only Liberty view, so every slack that passes through it is an
+commit, the repair round that of `2d41424`, and the project's own checks those of `df24ef0`. The
+ECO revision on run9's base is the ECO stage of `889ae17`, signed off with `--record` in a build
+folder of its own. The SRAM has a typical-only Liberty view, so every slack that passes through it is an
 estimate.
 
 | Target | Specification | Measured | Run |
@@ -43,7 +44,8 @@ estimate.
 | Readout latency, uncontended | <= 6 cycles | 5 (RTL, synthesized and final netlists) | bench, own check |
 | Scan shift | every chain shifts in order | 8 chains, 8,463 registers | run9, own check |
 | Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties) | run9 |
-| ECO revision | signed off, at most 2,000 cells added or moved | 288 added (260 of them antenna diodes) and 80 moved, 64 resized; every clock net keeps its wires, but 5,349 register arrivals move by up to 130 ps at ss from the coupling of the deleted readout nets; not yet through `signoff` | ECO stage on run6 at `06c9812` |
+| ECO revision | signed off, at most 2,000 cells added or moved | SIGNOFF OPEN, 29 checks passed (frozen, slack, clocks, antenna, DRC, LVS among them), electrical open with the base's misses; 37 cells added and 85 moved by sign-off's count, 122 of 2,000 (the stage also placed 291 antenna diodes, which that count leaves out); readout setup from the inputs +0.043 ns at ss (-0.244 ns on the base with the new budgets, stage's own timing), hold +0.118 ns at ff; every clock wire unchanged, 3,970 register arrivals moved by up to 111 ps at ss by coupling | run9, `signoff` on `trac_eco` |
+| Hand-off views | built and read back for both revisions | Liberty within 0.01 ps of the block's timing at every corner | run9, `make views` |
 | CI (`make test`) | about 20 minutes | 16 min 20 s in a clean clone with an empty HOME, beside two flow runs | `9bba393` |
 
 ## Status
@@ -66,7 +68,10 @@ their half-perimeter, which the repair round's placement estimates miss). Antenn
 and record failed only on pending rows of run6's misses, which are now removed. The project's
 clock-tree check fails: register skew 1.19 ns at ss against 0.5 ns, and 34 tree pins over the
 SDC's 0.22 ns, from a trunk of 15 to 18 `clkbuf_16` stages and delay-cell balancing at about 9.7 ns
-of insertion against the 4 ns planned. The ECO revision's own clock-wire check fails on the moved arrivals. Each known miss stands in `signoff/pending` with
+of insertion against the 4 ns planned. The ECO revision's sign-off gave SIGNOFF OPEN with 29 checks
+passed and electrical open with the base's misses. The ECO revision's own clock-wire check fails on
+arrivals moved by the coupling of deleted readout nets, though every clock wire is unchanged. Each
+known miss stands in `signoff/pending` with
 its figure. A second and third pass of the repair round, tried on run9's routed database, took
 the slew misses at ss from 390 to 77 and then 41. The flow now runs three passes, which no full run
 has used yet. The figures in this README come from run9 (commits named above).
