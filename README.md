@@ -46,7 +46,7 @@ estimate.
 | Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties) | run9 |
 | ECO revision | signed off, at most 2,000 cells added or moved | SIGNOFF OPEN, 29 checks passed (frozen, slack, clocks, antenna, DRC, LVS among them), electrical open with the base's misses; 37 cells added and 85 moved by sign-off's count, 122 of 2,000 (the stage also placed 291 antenna diodes, which that count leaves out); readout setup from the inputs +0.043 ns at ss (-0.244 ns on the base with the new budgets, stage's own timing), hold +0.118 ns at ff; every clock wire unchanged, 3,970 register arrivals moved by up to 111 ps at ss by coupling | run9, `signoff` on `trac_eco` |
 | Hand-off views | built and read back for both revisions | Liberty within 0.01 ps of the block's timing at every corner | run9, `make views` |
-| CI (`make test`) | about 20 minutes | 16 min 20 s in a clean clone with an empty HOME, beside two flow runs | `9bba393` |
+| CI (`make test`) | about 20 minutes | 17 min 45 s in a clean clone with an empty HOME (16 min 20 s at `9bba393` beside two flow runs) | `7e3544f` |
 
 ## Status
 
