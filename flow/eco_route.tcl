@@ -29,6 +29,19 @@ proc report_state {label} {
 read_spef $::env(RESULTS_DIR)/$::env(ROUND_INPUT).spef
 report_state "routed"
 
+# A pass with nothing to repair hands its input on unchanged, antennas
+# excepted, which only the last pass repairs. The last pass writes the
+# database that the final stage reads.
+set round_last [expr {$::env(ROUND_OUTPUT) eq "5_route"}]
+if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
+    && !$round_last} {
+  puts "eco_route: nothing to repair, input passed on"
+  write_db $::env(RESULTS_DIR)/$::env(ROUND_OUTPUT).odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ROUND_OUTPUT).sdc
+  exit
+}
+
 # =============================================================================
 # Repair
 # =============================================================================
@@ -40,6 +53,15 @@ set snapshot [edit_snapshot $block]
 # The incremental route needs the routing resources of the global-route
 # stage. Without them run5's round sent 36 nets over 1 mm round the SRAMs.
 source [file join [file dirname [info script]] pre_global_route.tcl]
+# The incremental route keeps every other net's global route, so the bank
+# spines stand at the capacity that those adjustments leave, and it sent
+# short nets round them (run9's third pass: a 23 um net of bank 6 guided over
+# 277 um). Detailed routing sees the real tracks; with the adjustments at
+# zero here, a first pass on run9's database left 165 nets over twice their
+# half-perimeter against 196, and 360 slew misses at ss against 390.
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_layer_adjustment $layer 0
+}
 remove_fillers
 global_route -start_incremental
 
@@ -86,8 +108,11 @@ detailed_route {*}$route_args
 # Rerouted long nets can break antenna rules again, and each repair's
 # reroute can break others, so repair and route repeat up to three times.
 # A repair that stops in the router's incremental pass leaves the
-# violations for sign-off to count, and the round goes on
-for {set pass 1} {$pass <= 3} {incr pass} {
+# violations for sign-off to count, and the round goes on. Each repair costs
+# a detailed route (25 minutes for run9's 191 nets), so only the last pass
+# repairs, for the nets of every pass.
+set antenna_passes [expr {$round_last ? 3 : 0}]
+for {set pass 1} {$pass <= $antenna_passes} {incr pass} {
   set antenna_nets [check_antennas]
   puts "eco_route: antenna pass $pass, $antenna_nets nets"
   if {$antenna_nets == 0} {
