@@ -62,8 +62,14 @@ proc edit_legalize {block snapshot} {
   foreach {inst change} [edit_cells $block $snapshot] {
     dict set changed [$inst getName] 1
   }
+  # Tie cells stay free: a first pass on run9's database left a neighbour
+  # inside one's padding, the next pass stopped on it (DPL-0011), and only
+  # the legalizer can move it clear
   set locked {}
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      continue
+    }
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
