@@ -87,6 +87,12 @@ check_placement -verbose
 # Wires of every net whose pins changed or moved are removed, and the
 # router's incremental pass gives them new guides
 set touched [edit_nets $block $snapshot]
+source [file join [file dirname [info script]] detours.tcl]
+set detoured [detoured_nets $block 150 40]
+foreach net $detoured {
+  dict set touched [$net getName] $net
+}
+puts "eco_route: [llength $detoured] short nets routed again, their guides over 40 um out of their pins' box"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -96,6 +102,8 @@ foreach net [dict values $touched] {
 puts "eco_route: [dict size $touched] nets rerouted"
 
 global_route -end_incremental -allow_congestion
+set boxed [detour_guides $block [dict values $touched] 150 20.7]
+puts "eco_route: $boxed short nets guided over their pins' box"
 
 # =============================================================================
 # Detailed routing
