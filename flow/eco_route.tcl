@@ -30,9 +30,8 @@ read_spef $::env(RESULTS_DIR)/$::env(ROUND_INPUT).spef
 report_state "routed"
 
 # A pass with nothing to repair hands its input on unchanged, antennas
-# excepted, which only the last pass repairs. The last pass writes the
-# database that the final stage reads.
-set round_last [expr {$::env(ROUND_OUTPUT) eq "5_route"}]
+# excepted, which only the last pass repairs
+set round_last [info exists ::env(ROUND_LAST)]
 if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
     && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
     && !$round_last} {
@@ -75,10 +74,22 @@ read_spef $::env(RESULTS_DIR)/$::env(ROUND_INPUT).spef
 
 # The margins cover the longer detailed routes of new nets. Hold buffers can
 # drive a whole fanout, so the design rules are repaired again after them.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+#
+# After read_spef the resizer builds a net's buffering from its global route,
+# and a net that timing repair changed has none yet: run10's third pass
+# stopped there in the second repair_design (RSZ-0074, a route to 1 of 2
+# pins). A repair that stops so is made again on placement estimates.
+proc round_repair_design {label} {
+  if {[catch {repair_design -slew_margin 20 -cap_margin 20 -verbose} message]} {
+    puts "eco_route: repair_design $label stopped ($message), repeated on placement estimates"
+    estimate_parasitics -placement
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+  }
+}
+round_repair_design "before timing repair"
 repair_timing_helper -setup
 repair_timing_helper -hold
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+round_repair_design "after timing repair"
 report_state "repaired"
 
 edit_legalize $block $snapshot

@@ -38,7 +38,8 @@ FLOW_INPUTS_floorplan = flow/config.mk flow/trac_func.sdc flow/floorplan.py flow
 FLOW_INPUTS_place     = flow/release_guides.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/fanout_tree.tcl flow/padding.tcl flow/connect_supplies.tcl
 FLOW_INPUTS_cts       = flow/cts.mk flow/pre_cts.tcl flow/sram_clock.tcl flow/clock_repeat.tcl flow/clock_balance.tcl flow/post_cts.tcl
 FLOW_INPUTS_route     = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
-FLOW_INPUTS_eco       = flow/net_names.tcl flow/edits.tcl flow/eco_extract.tcl flow/eco_route.tcl
+FLOW_INPUTS_eco       = flow/net_names.tcl flow/edits.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/detours.tcl
+FLOW_INPUTS_electrical = flow/edits.tcl flow/eco_extract.tcl flow/electrical_eco.tcl flow/detours.tcl
 FLOW_INPUTS_final     =
 
 $(FLOW_STAMPS)/%.sum: FORCE
@@ -89,19 +90,31 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sum
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sum
 	$(ORFS) do-route
 
-# The repair round reads the flow's routed and filled database and writes
-# the one that the final stage reads. It runs three times, since each pass
-# sizes the nets it changes against placement estimates, which miss the
-# detours that only the next extraction shows. On run9 a second pass took
-# the slew misses at ss from 390 to 77, and a third to 41.
+# The repair round reads the flow's routed and filled database. It runs
+# three times, since each pass sizes the nets it changes against placement
+# estimates, which miss the detours that only the next extraction shows. On
+# run9 a second pass took the slew misses at ss from 390 to 77, and a third
+# to 41. Only the last pass repairs antennas. Each step extracts its input in
+# a session of its own, then edits and routes it in another.
 ROUND = ROUND_INPUT=$(1) ROUND_OUTPUT=$(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract && \
-        ROUND_INPUT=$(1) ROUND_OUTPUT=$(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(2)
+        ROUND_INPUT=$(1) ROUND_OUTPUT=$(2) $(4) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(3) RUN_LOG_NAME_STEM=$(2)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sum
+$(FLOW_RESULTS)/5_4_named.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sum
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/net_names.tcl RUN_LOG_NAME_STEM=5_4_net_names
-	$(call ROUND,5_4_named,5_4_round1)
-	$(call ROUND,5_4_round1,5_4_round2)
-	$(call ROUND,5_4_round2,5_route)
+
+$(FLOW_RESULTS)/5_4_round1.odb: $(FLOW_RESULTS)/5_4_named.odb
+	$(call ROUND,5_4_named,5_4_round1,eco_route.tcl)
+
+$(FLOW_RESULTS)/5_4_round2.odb: $(FLOW_RESULTS)/5_4_round1.odb
+	$(call ROUND,5_4_round1,5_4_round2,eco_route.tcl)
+
+$(FLOW_RESULTS)/5_4_round3.odb: $(FLOW_RESULTS)/5_4_round2.odb
+	$(call ROUND,5_4_round2,5_4_round3,eco_route.tcl,ROUND_LAST=1)
+
+# Repeaters on the nets that the round leaves over a slew or capacitance
+# limit, and the database that the final stage reads
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_round3.odb $(FLOW_STAMPS)/electrical.sum
+	$(call ROUND,5_4_round3,5_route,electrical_eco.tcl)
 
 # The flow's own gds target checks every stage by date, which rebuilds all
 # of them in a fresh checkout, so the stream-out steps are called directly

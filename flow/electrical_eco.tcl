@@ -1,0 +1,242 @@
+# -----------------------------------------------------------------------------
+# electrical_eco.tcl
+# Slew and capacitance misses left after the repair round, split by repeaters
+# on the routed database
+# -----------------------------------------------------------------------------
+
+# The round sizes and buffers against placement estimates, which draw a net
+# straight across an SRAM. A net between a bank's spine and the outer channel
+# beyond its SRAM (the read port's registers sit there, beside the dout1
+# pins) is routed round the SRAM instead, 1.5 to 2 mm, and a second pass on
+# run9's database left 25 slew pins at ss, 18 of them on two such nets. Each
+# net still over a limit here gets one repeater: for a net round an SRAM, in
+# the column channel beside the SRAM's middle, driving the pins on the far
+# side; for any other, halfway between the driver and its loads, driving all
+# of them.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ROUND_INPUT).odb $::env(ROUND_INPUT).sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] edits.tcl]
+source [file join [file dirname [info script]] detours.tcl]
+
+set repeater_cell sky130_fd_sc_hd__buf_8
+set channel_gap 10.0
+
+proc electrical_state {label} {
+  puts "electrical_eco: $label slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+read_spef $::env(RESULTS_DIR)/$::env(ROUND_INPUT).spef
+electrical_state "routed"
+
+# =============================================================================
+# Nets over a limit
+# =============================================================================
+
+set report $::env(REPORTS_DIR)/$::env(ROUND_OUTPUT)_violators.rpt
+report_check_types -max_slew -max_capacitance -violators > $report
+set nets [dict create]
+set unread 0
+set stream [open $report]
+while {[gets $stream line] >= 0} {
+  if {![string match "*(VIOLATED)*" $line]} {
+    continue
+  }
+  set name [lindex $line 0]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      puts "electrical_eco: no port or net for pin $name"
+      incr unread
+    } else {
+      dict set nets [[$bterm getNet] getName] [$bterm getNet]
+    }
+    continue
+  }
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    puts "electrical_eco: no cell for pin $name"
+    incr unread
+    continue
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "electrical_eco: no net at pin $name"
+    incr unread
+    continue
+  }
+  set net [$iterm getNet]
+  dict set nets [$net getName] $net
+}
+close $stream
+if {$unread > 0} {
+  error "electrical_eco: $unread violating pins not found in the database"
+}
+puts "electrical_eco: [dict size $nets] nets over a limit"
+
+# =============================================================================
+# Repeaters
+# =============================================================================
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams [$inst getBBox]
+  }
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The SRAM that a net goes round: one whose span in x holds a pin beyond its
+# outer edge (north of a north SRAM, south of a south one), while another pin
+# lies on its inner side. Returns the SRAM's box and the side of each pin.
+proc sram_between {srams core net} {
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  foreach box $srams {
+    set north [expr {[$box yMin] > $middle}]
+    set outer {}
+    set inner {}
+    foreach iterm [$net getITerms] {
+      lassign [pin_point $iterm] x y
+      set beyond [expr {$north ? $y > [$box yMax] : $y < [$box yMin]}]
+      if {$beyond && $x >= [$box xMin] && $x <= [$box xMax]} {
+        lappend outer $iterm
+      } else {
+        lappend inner $iterm
+      }
+    }
+    if {[llength $outer] > 0 && [llength $inner] > 0} {
+      return [list $box $outer $inner]
+    }
+  }
+  return {}
+}
+
+set snapshot [edit_snapshot $block]
+source [file join [file dirname [info script]] pre_global_route.tcl]
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_layer_adjustment $layer 0
+}
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/$::env(ROUND_INPUT).spef
+
+set core [$block getCoreArea]
+set gap [expr {round($channel_gap * 1000)}]
+set added 0
+foreach {name net} $nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "electrical_eco: $name has no driving cell, left"
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set between [sram_between $srams $core $net]
+  if {$between ne ""} {
+    lassign $between box outer inner
+    set far [expr {[lsearch -exact $outer $driver] >= 0 ? $inner : $outer}]
+    set far [lsearch -all -inline -not -exact $far $driver]
+    set xs 0
+    foreach iterm $outer {
+      incr xs [lindex [pin_point $iterm] 0]
+    }
+    set x_mean [expr {$xs / [llength $outer]}]
+    if {$x_mean - [$box xMin] < [$box xMax] - $x_mean} {
+      set x [expr {max([$box xMin] - $gap, [$core xMin])}]
+    } else {
+      set x [expr {min([$box xMax] + $gap, [$core xMax])}]
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set kind "round an SRAM"
+  } else {
+    set far $loads
+    lassign [pin_point $driver] dx dy
+    set sx 0
+    set sy 0
+    foreach iterm $loads {
+      lassign [pin_point $iterm] lx ly
+      incr sx $lx
+      incr sy $ly
+    }
+    set x [expr {($dx + $sx / [llength $loads]) / 2}]
+    set y [expr {($dy + $sy / [llength $loads]) / 2}]
+    set kind "halfway"
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set pins {}
+  foreach iterm $far {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  # Without names of its own insert_buffer stopped with a segmentation
+  # fault in the name maker; it appends a number to the names given
+  insert_buffer -buffer_cell $repeater_cell -net [get_nets $name] \
+    -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name electrical_repeater -net_name electrical_repeater_net
+  incr added
+  puts "electrical_eco: $name, repeater $kind at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) for [llength $far] of [llength $loads] loads"
+}
+puts "electrical_eco: $added repeaters"
+electrical_state "repeated (estimates for new nets)"
+
+edit_legalize $block $snapshot
+check_placement -verbose
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+set touched [edit_nets $block $snapshot]
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "electrical_eco: [dict size $touched] nets rerouted"
+global_route -end_incremental -allow_congestion
+puts "electrical_eco: [detour_guides $block [dict values $touched] 150 20.7] short nets guided over their pins' box"
+
+set route_args [list -droute_end_iter 64 -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/$::env(ROUND_OUTPUT)_drc.rpt]
+detailed_route {*}$route_args
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set antenna_nets [check_antennas]
+  puts "electrical_eco: antenna pass $pass, $antenna_nets nets"
+  if {$antenna_nets == 0} {
+    break
+  }
+  if {[catch {repair_antennas -ratio_margin 10 -allow_congestion} message]} {
+    puts "electrical_eco: antenna repair stopped: $message"
+    break
+  }
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ROUND_OUTPUT)_antennas.log
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/$::env(ROUND_OUTPUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ROUND_OUTPUT).sdc
