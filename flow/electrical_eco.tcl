@@ -9,10 +9,10 @@
 # beyond its SRAM (the read port's registers sit there, beside the dout1
 # pins) is routed round the SRAM instead, 1.5 to 2 mm, and a second pass on
 # run9's database left 25 slew pins at ss, 18 of them on two such nets. Each
-# net still over a limit here gets one repeater: for a net round an SRAM, in
+# net still over a limit here gets one repeater for a net round an SRAM, in
 # the column channel beside the SRAM's middle, driving the pins on the far
-# side; for any other, halfway between the driver and its loads, driving all
-# of them.
+# side. Any other net gets a stronger driver of the same family, or, where
+# there is none, a repeater halfway between the driver and its loads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUND_INPUT).odb $::env(ROUND_INPUT).sdc
@@ -20,7 +20,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] edits.tcl]
-source [file join [file dirname [info script]] detours.tcl]
+source [file join [file dirname [info script]] round_route.tcl]
 
 set repeater_cell sky130_fd_sc_hd__buf_8
 set channel_gap 10.0
@@ -122,16 +122,44 @@ proc sram_between {srams core net} {
 }
 
 set snapshot [edit_snapshot $block]
-source [file join [file dirname [info script]] pre_global_route.tcl]
-foreach layer {met1 met2 met3 met4} {
-  set_global_routing_layer_adjustment $layer 0
+round_start
+
+# Two drive steps up in the driver's own family (o21ai_0 to o21ai_2, buf_4
+# to buf_8), or nothing where it has none; cells that the flow bars are
+# skipped. In run10 a repeater halfway behind an o21ai_0 on a 43 um net
+# loaded it with a buf_8 and left its slew at 0.97 ns.
+proc stronger_master {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
+    return ""
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {[regexp "^[string map {. \\.} $stem](\\d+)\$" $name -> other_size] && $other_size > $size
+          && ![dont_use_cell $name]} {
+        lappend sizes $other_size
+      }
+    }
+  }
+  set sizes [lsort -integer -unique $sizes]
+  if {[llength $sizes] == 0} {
+    return ""
+  }
+  return $stem[lindex $sizes [expr {min(1, [llength $sizes] - 1)}]]
 }
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/$::env(ROUND_INPUT).spef
+
+proc dont_use_cell {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 set core [$block getCoreArea]
+set resized 0
 set gap [expr {round($channel_gap * 1000)}]
 set added 0
 foreach {name net} $nets {
@@ -166,6 +194,13 @@ foreach {name net} $nets {
     }
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set kind "round an SRAM"
+  } elseif {[set stronger [stronger_master [[$driver getInst] getMaster]]] ne ""} {
+    set inst [$driver getInst]
+    set weak [[$inst getMaster] getName]
+    replace_cell [get_cells [$inst getName]] [get_lib_cells */$stronger]
+    incr resized
+    puts "electrical_eco: $name, driver [$inst getName] from $weak to $stronger"
+    continue
   } else {
     set far $loads
     lassign [pin_point $driver] dx dy
@@ -195,7 +230,7 @@ foreach {name net} $nets {
   incr added
   puts "electrical_eco: $name, repeater $kind at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) for [llength $far] of [llength $loads] loads"
 }
-puts "electrical_eco: $added repeaters"
+puts "electrical_eco: $added repeaters, $resized drivers resized"
 electrical_state "repeated (estimates for new nets)"
 
 edit_legalize $block $snapshot
@@ -205,38 +240,4 @@ check_placement -verbose
 # Routing
 # =============================================================================
 
-set touched [edit_nets $block $snapshot]
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "electrical_eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -allow_congestion
-puts "electrical_eco: [detour_guides $block [dict values $touched] 150 20.7] short nets guided over their pins' box"
-
-set route_args [list -droute_end_iter 64 -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/$::env(ROUND_OUTPUT)_drc.rpt]
-detailed_route {*}$route_args
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set antenna_nets [check_antennas]
-  puts "electrical_eco: antenna pass $pass, $antenna_nets nets"
-  if {$antenna_nets == 0} {
-    break
-  }
-  if {[catch {repair_antennas -ratio_margin 10 -allow_congestion} message]} {
-    puts "electrical_eco: antenna repair stopped: $message"
-    break
-  }
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/$::env(ROUND_OUTPUT)_antennas.log
-
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/$::env(ROUND_OUTPUT).odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ROUND_OUTPUT).sdc
+round_route $block [edit_nets $block $snapshot] electrical_eco 3

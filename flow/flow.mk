@@ -38,8 +38,8 @@ FLOW_INPUTS_floorplan = flow/config.mk flow/trac_func.sdc flow/floorplan.py flow
 FLOW_INPUTS_place     = flow/release_guides.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/fanout_tree.tcl flow/padding.tcl flow/connect_supplies.tcl
 FLOW_INPUTS_cts       = flow/cts.mk flow/pre_cts.tcl flow/sram_clock.tcl flow/clock_repeat.tcl flow/clock_balance.tcl flow/post_cts.tcl
 FLOW_INPUTS_route     = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
-FLOW_INPUTS_eco       = flow/net_names.tcl flow/edits.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/detours.tcl
-FLOW_INPUTS_electrical = flow/edits.tcl flow/eco_extract.tcl flow/electrical_eco.tcl flow/detours.tcl
+FLOW_INPUTS_eco       = flow/net_names.tcl flow/edits.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/detours.tcl flow/round_route.tcl
+FLOW_INPUTS_electrical = flow/edits.tcl flow/eco_extract.tcl flow/electrical_eco.tcl flow/detours.tcl flow/round_route.tcl
 FLOW_INPUTS_final     =
 
 $(FLOW_STAMPS)/%.sum: FORCE
