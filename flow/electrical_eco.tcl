@@ -197,7 +197,8 @@ foreach {name net} $nets {
   } elseif {[set stronger [stronger_master [[$driver getInst] getMaster]]] ne ""} {
     set inst [$driver getInst]
     set weak [[$inst getMaster] getName]
-    replace_cell [get_cells [$inst getName]] [get_lib_cells */$stronger]
+    # The slow and fast libraries both hold the cell; either names it
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$stronger] 0]
     incr resized
     puts "electrical_eco: $name, driver [$inst getName] from $weak to $stronger"
     continue
