@@ -74,6 +74,26 @@ taps and SRAMs over the core.
 |         | 2d41424|              |         |          |          |           |           |                   |
 |         | )      |              |         |          |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run10   | 06dabec| sign-off     | +0.177  | 0        | +0.029   | 0         | 0 (DRC    | 45.19% placed,    |
+|         | (clean | (SIGNOFF     | (sign-  | (sign-   | (sign-   |           | and LVS   | 47.63% final      |
+|         | make   | OPEN, 2 slew | off)    | off)     | off)     |           | pass)     |                   |
+|         | signoff| pins)        |         |          |          |           |           |                   |
+|         | ; round|              |         |          |          |           |           |                   |
+|         | 0895300|              |         |          |          |           |           |                   |
+|         | )      |              |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run10c  | 63b4b2c| sign-off     | +0.177  | 0        | +0.029   | 0         | 0 (DRC    | 45.19% placed,    |
+|         | (run10 | (SIGNOFF     | (sign-  | (sign-   | (sign-   |           | and LVS   | 47.63% final      |
+|         | after  | PASS)        | off)    | off)     | off)     |           | pass)     |                   |
+|         | the    |              |         |          |          |           |           |                   |
+|         | round) |              |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run run10c is the first SIGNOFF PASS of the base revision ``trac``: run10's build folder after the
+repair round, with the repeater step of ``63b4b2c``. Run run10 repeats run9 up to routing and then
+runs the round with zero layer adjustments in its incremental route, and in its third pass with
+sign-off's extraction rules and guides over the pins' box for short detoured nets; its own repeater step left two slew pins
+behind an ``o21ai_0`` (record in ``run10.rst``, with how each pass's scripts were pulled in).
 
 Run run9 is the first full run with the net splitting, the six-round balancing and the fanout
 trees. Its sign-off meets setup, hold, the clock checks and the antenna rules, and leaves 390 slew

@@ -4,19 +4,19 @@ trac,bench_fifo_overflows,0
 trac,bench_fifo_peak,1
 trac,bench_mpixel_per_s,165
 trac,bench_readout_latency_cycles,5
-trac,cell_area_um2,806759
+trac,cell_area_um2,809634
 trac,core_area_um2,7.8475e+06
 trac,die_area_um2,7.99802e+06
 trac,excepted_endpoints,2242
 trac,exceptions,16
-trac,hold_slack_ns,0.018975
+trac,hold_slack_ns,0.029375
 trac,max_delays_ns,52.12
 trac,period_ns,12.12
-trac,power_mw,187.578
-trac,setup_slack_ns,0.012962
+trac,power_mw,187.564
+trac,setup_slack_ns,0.177195
 trac,synth_cells,66982
 trac,timed_endpoints,36480
-trac,wire_length_um,4.93228e+06
+trac,wire_length_um,4.90437e+06
 trac_eco,bench_cycles,43994
 trac_eco,bench_fifo_overflows,0
 trac_eco,bench_fifo_peak,1

@@ -7,9 +7,9 @@ per-component gain and offset, and counts every sample into a 192 by 128 wavefor
 reads the planes through a sweep unit that writes each word back decayed. The block is built flat in
 sky130hd at 82.5 MHz as one level, `trac`, in a 4:1 strip.
 
-![Final layout of run9 on the 45% outline, cells coloured by unit, SRAMs in blue](runs/run9/layout.png)
+![Final layout of run10c on the 45% outline, cells coloured by unit, SRAMs in blue](runs/run10/layout.png)
 
-The picture is run9's final database. The specification is in `doc/specification.rst`, the
+The picture is run10c's final database. The specification is in `doc/specification.rst`, the
 ports and registers in `doc/interface.rst`, the review table in `doc/design_review.rst` and the
 integration notes in `doc/integration.rst`.
 
@@ -17,36 +17,38 @@ integration notes in `doc/integration.rst`.
 
 The table gives each target of the specification against the latest measured figure, with the run
 that measured it (records in `runs/`). The bench figures are from the RTL of commit `5fbe714`, the
-frozen RTL. Run9 is a `make signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build
-folder, started at `30c2862`: synthesis, placement, the clock tree and routing are those of that
-commit, the repair round that of `2d41424`, and the project's own checks those of `df24ef0`. The
-ECO revision on run9's base is the ECO stage of `889ae17`, signed off with `--record` in a build
-folder of its own. The SRAM has a typical-only Liberty view, so every slack that passes through it is an
-estimate.
+frozen RTL. Run10 is a `make signoff SIGNOFF_ARGS=--record` from a clean clone of `06dabec` with an
+empty build folder: synthesis, placement, the clock tree and routing are those of that commit (they
+repeat run9's exactly), and the repair round's passes ran the scripts of `8fc2d4c`, `3295e2c` and
+`0895300` (the record gives which pass ran which). Run10c is run10's build folder after the round,
+with the repeater step, final stage, `signoff` and own checks of `63b4b2c` (`e22353c`'s pending
+list). The ECO revision's figures are still run9's (ECO stage of `889ae17`). The SRAM has a
+typical-only Liberty view, so every slack that passes through it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Outline | 7.90 to 8.08 mm² (4:1 strip) | 5,611.5 x 1,425.3 um, 8.00 mm² | run9 |
-| Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.19% placed, 47.59% final | run9 |
-| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | +0.013 ns | run9, `signoff` |
-| Hold at ss, tt and ff | >= 0 | +0.171, +0.080, +0.019 ns | run9, `signoff` |
-| Clock checks of the sign-off (clock-pin slew at tt, port registers) | 150 ps, 300 ps of the mean | pass | run9, `signoff` |
-| Register skew at ss (own check) | at most 0.5 ns | 1.19 ns, extracted (0.61 ns estimated at the tree stage) | run9 |
-| SRAM clock pins (own check) | within 0.5 ns of the register mean | -0.24 ns at ss | run9 |
-| Clock-path transition (own check) | 0.22 ns at ss and tt (SDC) | 34 tree pins over at ss and 11 at tt, worst 0.459 ns | run9 |
-| Slew, capacitance | within Liberty and SDC limits | 390 slew misses at ss (47 at tt, 11 at ff) and 5 capacitance misses at ss | run9, `signoff` |
-| Antennas | none | none | run9, `signoff` |
-| Insertion delay at ss | about 4 ns planned | 9.71 ns | run9 |
-| Routing, DRC, LVS | clean | routing, DRC and LVS pass | run9, `signoff` |
-| Static IR drop | 3% per rail, block keeps 1% | 0.05% on each rail | run9, `signoff` |
+| Sign-off of `trac` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run10c, `signoff` |
+| Outline | 7.90 to 8.08 mm² (4:1 strip) | 5,611.5 x 1,425.3 um, 8.00 mm² | run10c |
+| Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.19% placed, 47.63% final | run10c |
+| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | +0.177 ns | run10c, `signoff` |
+| Hold at ss, tt and ff | >= 0 | +0.174, +0.073, +0.029 ns | run10c, `signoff` |
+| Clock checks of the sign-off (clock-pin slew at tt, port registers) | 150 ps, 300 ps of the mean | pass | run10c, `signoff` |
+| Register skew at ss (own check) | at most 0.5 ns | 1.18 ns, extracted (0.61 ns estimated at the tree stage) | run10c |
+| SRAM clock pins (own check) | within 0.5 ns of the register mean | -0.23 ns at ss | run10c |
+| Clock-path transition (own check) | 0.22 ns at ss and tt (SDC) | 34 tree pins over at ss and 11 at tt, worst 0.445 ns | run10c |
+| Slew, capacitance | within Liberty and SDC limits | pass at every corner and mode | run10c, `signoff` |
+| Antennas | none | none | run10c, `signoff` |
+| Insertion delay at ss | about 4 ns planned | 9.71 ns | run10c |
+| Routing, DRC, LVS | clean | routing, DRC (2,055 s) and LVS pass | run10c, `signoff` |
+| Static IR drop | 3% per rail, block keeps 1% | 0.05% on each rail | run10c, `signoff` |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 | bench |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 | bench |
-| Readout latency, uncontended | <= 6 cycles | 5 (RTL, synthesized and final netlists) | bench, own check |
-| Scan shift | every chain shifts in order | 8 chains, 8,463 registers | run9, own check |
-| Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties) | run9 |
-| ECO revision | signed off, at most 2,000 cells added or moved | SIGNOFF OPEN, 29 checks passed (frozen, slack, clocks, antenna, DRC, LVS among them), electrical open with the base's misses; 37 cells added and 85 moved by sign-off's count, 122 of 2,000 (the stage also placed 291 antenna diodes, which that count leaves out); readout setup from the inputs +0.043 ns at ss (-0.244 ns on the base with the new budgets, stage's own timing), hold +0.118 ns at ff; every clock wire unchanged, 3,970 register arrivals moved by up to 111 ps at ss by coupling | run9, `signoff` on `trac_eco` |
-| Hand-off views | built and read back for both revisions | Liberty within 0.01 ps of the block's timing at every corner | run9, `make views` |
-| CI (`make test`) | about 20 minutes | 17 min 45 s in a clean clone with an empty HOME (16 min 20 s at `9bba393` beside two flow runs) | `7e3544f` |
+| Readout latency, uncontended | <= 6 cycles | 5 (RTL, synthesized and final netlists) | bench, own check (run10c) |
+| Scan shift | every chain shifts in order | 8 chains, 8,463 registers | run10c, own check |
+| Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties) | run10c |
+| ECO revision | signed off, at most 2,000 cells added or moved | SIGNOFF OPEN, 29 checks passed (frozen, slack, clocks, antenna, DRC, LVS among them), electrical open with the base's misses of run9; 37 cells added and 85 moved by sign-off's count, 122 of 2,000 (the stage also placed 291 antenna diodes, which that count leaves out); readout setup from the inputs +0.043 ns at ss (-0.244 ns on the base with the new budgets, stage's own timing), hold +0.118 ns at ff; every clock wire unchanged, 3,970 register arrivals moved by up to 111 ps at ss by coupling | run9, `signoff` on `trac_eco` |
+| Hand-off views | built and read back for both revisions | base: Liberty within 0.02 ps of the block's timing at every corner (run10c); ECO revision: within 0.01 ps (run9) | run10c and run9, `make views` |
+| CI (`make test`) | about 20 minutes | 16 min 15 s in a clean clone with an empty HOME, beside run10c's sign-off | `63b4b2c` |
 
 ## Status
 
@@ -55,26 +57,29 @@ the top-level testbench (eleven runs on RTL, with coverage and mutants passing i
 proofs of the three mutants that the testbench cannot catch (`make formal`), the bank pipeline and
 readout message models (`make model`), the constraints of both modes, scan stitching with its shift
 simulation, the 45% outline with the ECO pin site held open, port buffers at every pin, the
-placement, routing without overflow and with no detailed-route violation, and in run9's sign-off
-setup, hold, the clock checks, antennas, IR drop, DRC and LVS. The ECO stage routes its nets with
-every clock net held, and the hand-off view target (`make views`) reads its views back.
+placement, routing without overflow and with no detailed-route violation, and the base revision
+`trac`: run10c's `signoff` gave SIGNOFF PASS with 29 checks passed, and the project's scan shift,
+four-state, latency and utilization checks pass on it. The ECO stage routes its nets with every
+clock net held, and the hand-off view target (`make views`) reads its views back.
 
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit.
 
-Open: the design is not signed off. Run9's `signoff` gave SIGNOFF FAIL with 25 checks passed. Its
-one open group is electrical (390 slew misses at ss on nets that the router detoured up to 7 times
-their half-perimeter, which the repair round's placement estimates miss). Antenna, slack, clocks
-and record failed only on pending rows of run6's misses, which are now removed. The project's
-clock-tree check fails: register skew 1.19 ns at ss against 0.5 ns, and 34 tree pins over the
-SDC's 0.22 ns, from a trunk of 15 to 18 `clkbuf_16` stages and delay-cell balancing at about 9.7 ns
-of insertion against the 4 ns planned. The ECO revision's sign-off gave SIGNOFF OPEN with 29 checks
-passed and electrical open with the base's misses. The ECO revision's own clock-wire check fails on
-arrivals moved by the coupling of deleted readout nets, though every clock wire is unchanged. Each
-known miss stands in `signoff/pending` with
-its figure. A second and third pass of the repair round, tried on run9's routed database, took
-the slew misses at ss from 390 to 77 and then 41. The flow now runs three passes, which no full run
-has used yet. The figures in this README come from run9 (commits named above).
+Open:
+- The project's clock-tree check fails on run10c: register skew 1.18 ns at ss against 0.5 ns, and
+  34 tree pins over the SDC's 0.22 ns, from a trunk of 15 to 18 `clkbuf_16` stages and delay-cell
+  balancing at about 9.7 ns of insertion against the 4 ns planned. The latest registers are the
+  input FIFO's gated entries and bank 0's outer-channel registers, whose trunk nets run round the
+  SRAM (run10 record). Sign-off's own clock checks pass.
+- The ECO revision has not been signed off on run10c's base yet; its last figures are run9's
+  (SIGNOFF OPEN, electrical open with run9's base misses). Its own clock-wire check fails on
+  arrivals moved by the coupling of deleted readout nets, though every clock wire is unchanged.
+- Run10 and run10c are not one `make signoff` from a clean checkout at a single commit: the repair
+  round's scripts changed while they ran, and make was resumed twice after its stamps were
+  rewritten by hand (run10 record).
+
+Each known miss stands in `signoff/pending` with its figure. The figures in this README come from
+run10c (commits named above) unless the table names run9.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
