@@ -158,12 +158,18 @@ proc place_at_pin {block inst} {
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set master [$inst getMaster]
+  # Supply nets have ports too, whose box spans the die: taken for the pin,
+  # they put every port buffer of run9's and run10c's ECO at the die's
+  # middle, about 950 um from its south pin
   set bterm NULL
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
       set bterm [lindex [$net getBTerms] 0]
     }
+  }
+  if {$bterm eq "NULL"} {
+    error "eco_nets: [$inst getName] drives or reads no signal port"
   }
   set pin [$bterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
