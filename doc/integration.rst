@@ -175,7 +175,7 @@ The views listed below are delivered for each revision by ``make views``, from t
 database. Each Liberty view is written in a session of its own with only its corner loaded, and the
 target reads every LEF and Liberty view back into a fresh session and compares its setup, hold and
 clock-to-output figures with the block's own timing at that corner. On run10c's base database
-every Liberty figure agreed with the block's timing within 0.02 ps, and on run9's ECO revision
+every Liberty figure agreed with the block's timing within 0.02 ps, and on its ECO revision
 within 0.01 ps. The SDC views
 carry the base constraints inline, since the ECO's own file reads them from the repository.
 
@@ -222,20 +222,22 @@ re-routes the readout nets. It is signed off by its own configuration, with the 
 base, a table of the frozen items and its own readout targets. Both revisions are delivered with the
 full set of views.
 
-On run9 the ECO added 37 cells and moved 85 by sign-off's count, 122 of the 2,000, and placed 291
-antenna diodes beside the readout nets, which that count leaves out. The revision's sign-off gave
-SIGNOFF OPEN with only the base's slew and capacitance misses open. The readout slacks from sign-off's timing of the revision are listed below.
+On run10c the ECO added 162 cells and moved 80 (the port buffers) by sign-off's count, 242 of the
+2,000, and placed 277 antenna diodes beside the readout nets, which that count leaves out. The
+revision's sign-off gave SIGNOFF PASS. The readout slacks from sign-off's timing of the revision
+are listed below.
 
 +------------------+-----------------------+-------------------+
 | Corner           | Setup from inputs     | Hold from inputs  |
 +==================+=======================+===================+
-| ss_100C_1v60     | +0.043 ns             | +0.605 ns         |
+| ss_100C_1v60     | +0.005 ns             | +0.654 ns         |
 +------------------+-----------------------+-------------------+
-| ff_n40C_1v95     | +3.800 ns             | +0.118 ns         |
+| ff_n40C_1v95     | +3.801 ns             | +0.140 ns         |
 +------------------+-----------------------+-------------------+
 
 The output paths are not among sign-off's listed worst paths. The ECO stage's own timing gives them
-+3.08 ns of setup at ss and +0.36 ns of hold at ff.
++2.74 ns of setup at ss and +0.45 ns of hold at ff. The setup margin of the readout inputs at ss is
+5 ps, so the top should not spend more than the 6.06 ns budget on them.
 
 ==========
 Scan ports

@@ -90,7 +90,8 @@ taps and SRAMs over the core.
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
 
 Run run10c is the first SIGNOFF PASS of the base revision ``trac``: run10's build folder after the
-repair round, with the repeater step of ``63b4b2c``. Run run10 repeats run9 up to routing and then
+repair round, with the repeater step of ``63b4b2c``. Its ECO revision (ECO stage of ``4354ebd``,
+which puts the readout port buffers at their pins) gave SIGNOFF PASS for ``trac_eco`` too. Run run10 repeats run9 up to routing and then
 runs the round with zero layer adjustments in its incremental route, and in its third pass with
 sign-off's extraction rules and guides over the pins' box for short detoured nets; its own repeater step left two slew pins
 behind an ``o21ai_0`` (record in ``run10.rst``, with how each pass's scripts were pulled in).

@@ -209,3 +209,72 @@ Liberty figure within 0.02 ps of the block's own timing at each corner (5 ps all
 
 Stage times on 8 threads: round passes 25, 12 and 41 minutes; repeater step 11 minutes (3 of
 them extraction); final stage 7; ``signoff`` 36 (DRC 34 of them).
+
+ECO revision on run10c
+======================
+
+``make signoff`` went on from run10c's base to the ECO stage of ``e22353c`` (whose base extraction
+now uses the kit's calibre rules). Its sign-off of ``trac_eco`` passed frozen, slack, clocks,
+antenna, routing and every check before DRC, and failed electrical on one pin:
+
+.. code-block:: text
+
+   eco_readout: base slow setup-from -0.354 setup-to 1.556 hold-from 0.643 hold-to 2.468
+   eco_readout: repaired slow setup-from 0.413 setup-to 3.124 hold-from 0.414 hold-to 1.103
+   eco_readout: 328 cells added, 85 moved, 73 resized, 247 diodes and 375 buffers removed
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 1 pins over; worst rd_data[21] 0.7987 ns (at most 0.75)
+
+All 80 readout port buffers sat near the die's middle (about x 2,800 um, y 710 um), some 700 um
+north of their south pins, and ``rd_data[21]``'s buffer drove 953 um of wire to its pin. The stage's
+``place_at_pin`` took the last port on any net of the buffer, which was the VPWR supply port,
+whose box spans the die; run9's ECO had the same fault. ``4354ebd`` takes signal ports only and
+stops on a buffer with none. The run was stopped in DRC, and ``make signoff-eco`` started again
+from the ECO stage with that commit.
+
+The ECO stage of ``4354ebd`` placed every port buffer beside its pin and re-buffered the long
+nets behind it:
+
+.. code-block:: text
+
+   eco_readout: moved slow setup-from 0.628 setup-to 2.638 hold-from -0.232 hold-to 1.28
+   eco_readout: repaired slow setup-from 0.235 setup-to 2.743 hold-from 0.396 hold-to 1.37
+   eco_readout: repaired fast setup-from 3.858 setup-to 4.238 hold-from 0.059 hold-to 0.453
+   eco_readout: 277 antenna diodes placed on port nets and readout nets over 200 um
+   eco_readout: 439 cells added, 80 moved, 0 resized, 247 diodes and 375 buffers removed
+   eco_splice: 367 nets spliced, 324 changed by the ECO and 43 moved by the router
+   eco_splice: 0 antenna nets that the base does not have
+   SIGNOFF PASS trac_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Sign-off's frozen check counts 162 cells added, 80 moved, 0 resized and 375 removed, with 742 nets
+rerouted (242 of the 2,000 allowed); the stage's own count of 439 added includes the 277 antenna
+diodes. DRC (2,428 s) and LVS pass. The readout slacks (ns) are listed below: before the ECO from
+the stage's own timing of the base with the new budgets (placement estimates for the moved nets,
+the kit's rules for the rest), after it from sign-off's timing of the revision.
+
++--------------------------------+-----------------------------+------------------------------+
+| Check                          | Base with the ECO budgets   | ECO revision, sign-off       |
++================================+=============================+==============================+
+| ss setup from ``rd_`` inputs   | -0.354                      | +0.005                       |
++--------------------------------+-----------------------------+------------------------------+
+| ss hold from inputs            | +0.643                      | +0.654                       |
++--------------------------------+-----------------------------+------------------------------+
+| ff setup from inputs           | +3.605                      | +3.801                       |
++--------------------------------+-----------------------------+------------------------------+
+| ff hold from inputs            | +0.165                      | +0.140                       |
++--------------------------------+-----------------------------+------------------------------+
+| ss setup to ``rd_`` outputs    | +1.556                      | +2.743 (stage's own timing)  |
++--------------------------------+-----------------------------+------------------------------+
+| ff hold to outputs             | +0.870                      | +0.453 (stage's own timing)  |
++--------------------------------+-----------------------------+------------------------------+
+
+The output paths are not among sign-off's listed worst paths, so the stage's own figures are given
+for them. The revision's worst setup at ss, +0.005 ns, is a readout input: the stage aimed 0.4 ns
+above zero and reached +0.235 ns on its own estimates. The project's ECO checks passed the SRAM
+places and the grid (unchanged), the scan shift, the four-state runs and the latency (5 cycles),
+and failed the clock-wire check: none of the 10,277 clock nets differs in its wires, but 4,056
+register arrivals move by over 1 ps at ss, up to 109 ps, from the coupling of the 375 deleted
+readout buffer nets beside the trunks, as on run9.
+
+``make views`` built the ECO revision's views from its final database and read them back: every
+Liberty figure within 0.01 ps of the block's own timing at each corner (5 ps allowed).

@@ -22,17 +22,17 @@ trac_eco,bench_fifo_overflows,0
 trac_eco,bench_fifo_peak,1
 trac_eco,bench_mpixel_per_s,165
 trac_eco,bench_readout_latency_cycles,5
-trac_eco,cell_area_um2,799876
+trac_eco,cell_area_um2,805631
 trac_eco,core_area_um2,7.8475e+06
 trac_eco,die_area_um2,7.99802e+06
-trac_eco,eco_cells_placed,122
+trac_eco,eco_cells_placed,242
 trac_eco,excepted_endpoints,2242
 trac_eco,exceptions,16
-trac_eco,hold_slack_ns,0.018971
+trac_eco,hold_slack_ns,0.03011
 trac_eco,max_delays_ns,52.12
 trac_eco,period_ns,12.12
-trac_eco,power_mw,186.776
-trac_eco,setup_slack_ns,0.012665
+trac_eco,power_mw,186.874
+trac_eco,setup_slack_ns,0.005221
 trac_eco,synth_cells,66982
 trac_eco,timed_endpoints,36480
-trac_eco,wire_length_um,4.81057e+06
+trac_eco,wire_length_um,4.77369e+06

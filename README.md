@@ -22,12 +22,13 @@ empty build folder: synthesis, placement, the clock tree and routing are those o
 repeat run9's exactly), and the repair round's passes ran the scripts of `8fc2d4c`, `3295e2c` and
 `0895300` (the record gives which pass ran which). Run10c is run10's build folder after the round,
 with the repeater step, final stage, `signoff` and own checks of `63b4b2c` (`e22353c`'s pending
-list). The ECO revision's figures are still run9's (ECO stage of `889ae17`). The SRAM has a
+list); its ECO revision is the ECO stage of `4354ebd` on that base. The SRAM has a
 typical-only Liberty view, so every slack that passes through it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off of `trac` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run10c, `signoff` |
+| Sign-off of `trac_eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | run10c, `signoff` |
 | Outline | 7.90 to 8.08 mm² (4:1 strip) | 5,611.5 x 1,425.3 um, 8.00 mm² | run10c |
 | Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.19% placed, 47.63% final | run10c |
 | Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | +0.177 ns | run10c, `signoff` |
@@ -46,8 +47,8 @@ typical-only Liberty view, so every slack that passes through it is an estimate.
 | Readout latency, uncontended | <= 6 cycles | 5 (RTL, synthesized and final netlists) | bench, own check (run10c) |
 | Scan shift | every chain shifts in order | 8 chains, 8,463 registers | run10c, own check |
 | Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties) | run10c |
-| ECO revision | signed off, at most 2,000 cells added or moved | SIGNOFF OPEN, 29 checks passed (frozen, slack, clocks, antenna, DRC, LVS among them), electrical open with the base's misses of run9; 37 cells added and 85 moved by sign-off's count, 122 of 2,000 (the stage also placed 291 antenna diodes, which that count leaves out); readout setup from the inputs +0.043 ns at ss (-0.244 ns on the base with the new budgets, stage's own timing), hold +0.118 ns at ff; every clock wire unchanged, 3,970 register arrivals moved by up to 111 ps at ss by coupling | run9, `signoff` on `trac_eco` |
-| Hand-off views | built and read back for both revisions | base: Liberty within 0.02 ps of the block's timing at every corner (run10c); ECO revision: within 0.01 ps (run9) | run10c and run9, `make views` |
+| ECO revision | signed off, at most 2,000 cells added or moved | SIGNOFF PASS, 30 checks passed; 162 cells added and 80 moved by sign-off's count, 242 of 2,000 (the stage also placed 277 antenna diodes, which that count leaves out); readout setup from the inputs +0.005 ns at ss (-0.354 ns on the base with the new budgets, stage's own timing), hold +0.140 ns at ff; every clock wire unchanged, 4,056 register arrivals moved by up to 109 ps at ss by coupling (own check fails) | run10c, `signoff` on `trac_eco` |
+| Hand-off views | built and read back for both revisions | Liberty within 0.02 ps (base) and 0.01 ps (ECO revision) of the block's timing at every corner | run10c, `make views` |
 | CI (`make test`) | about 20 minutes | 16 min 15 s in a clean clone with an empty HOME, beside run10c's sign-off | `63b4b2c` |
 
 ## Status
@@ -58,9 +59,10 @@ proofs of the three mutants that the testbench cannot catch (`make formal`), the
 readout message models (`make model`), the constraints of both modes, scan stitching with its shift
 simulation, the 45% outline with the ECO pin site held open, port buffers at every pin, the
 placement, routing without overflow and with no detailed-route violation, and the base revision
-`trac`: run10c's `signoff` gave SIGNOFF PASS with 29 checks passed, and the project's scan shift,
-four-state, latency and utilization checks pass on it. The ECO stage routes its nets with every
-clock net held, and the hand-off view target (`make views`) reads its views back.
+`trac` and the ECO revision `trac_eco`: run10c's `signoff` gave SIGNOFF PASS on both (29 and 30
+checks passed), and the project's scan shift, four-state, latency and utilization checks pass on
+them. The ECO stage routes its nets with every clock net held, and `make views` built and read back
+the views of both revisions.
 
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit.
@@ -71,15 +73,16 @@ Open:
   balancing at about 9.7 ns of insertion against the 4 ns planned. The latest registers are the
   input FIFO's gated entries and bank 0's outer-channel registers, whose trunk nets run round the
   SRAM (run10 record). Sign-off's own clock checks pass.
-- The ECO revision has not been signed off on run10c's base yet; its last figures are run9's
-  (SIGNOFF OPEN, electrical open with run9's base misses). Its own clock-wire check fails on
-  arrivals moved by the coupling of deleted readout nets, though every clock wire is unchanged.
+- The ECO revision's own clock-wire check fails: none of its 10,277 clock nets differs in its
+  wires, but 4,056 register arrivals move by over 1 ps at ss, up to 109 ps, from the coupling of
+  the deleted readout buffer nets beside the trunks.
 - Run10 and run10c are not one `make signoff` from a clean checkout at a single commit: the repair
   round's scripts changed while they ran, and make was resumed twice after its stamps were
-  rewritten by hand (run10 record).
+  rewritten by hand (run10 record). No such run of the current commit exists yet, and release 1.0
+  has not been made.
 
 Each known miss stands in `signoff/pending` with its figure. The figures in this README come from
-run10c (commits named above) unless the table names run9.
+run10c (commits named above).
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
