@@ -49,7 +49,7 @@ typical-only Liberty view, so every slack that passes through it is an estimate.
 | Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties) | run10c |
 | ECO revision | signed off, at most 2,000 cells added or moved | SIGNOFF PASS, 30 checks passed; 162 cells added and 80 moved by sign-off's count, 242 of 2,000 (the stage also placed 277 antenna diodes, which that count leaves out); readout setup from the inputs +0.005 ns at ss (-0.354 ns on the base with the new budgets, stage's own timing), hold +0.140 ns at ff; every clock wire unchanged, 4,056 register arrivals moved by up to 109 ps at ss by coupling (own check fails) | run10c, `signoff` on `trac_eco` |
 | Hand-off views | built and read back for both revisions | Liberty within 0.02 ps (base) and 0.01 ps (ECO revision) of the block's timing at every corner | run10c, `make views` |
-| CI (`make test`) | about 20 minutes | 16 min 15 s in a clean clone with an empty HOME, beside run10c's sign-off | `63b4b2c` |
+| CI (`make test`) | about 20 minutes | 15 min 58 s in a clean clone with an empty HOME, beside a flow run (16 min 15 s at `63b4b2c`) | `284b416` |
 
 ## Status
 
