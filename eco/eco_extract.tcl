@@ -11,7 +11,7 @@ load_design 5_eco_base.odb 5_eco_base.sdc
 set corner $::env(ECO_CORNER)
 set rules  [dict get {slow max fast min} $corner]
 
-# The platform's settings, read after the design's, set RCX_RULES to the
+# Without the override in flow/config.mk the platform's settings set RCX_RULES to the
 # flow's own pattern rules, which have no .max. to replace, so both corners
 # took them, about 7% lighter than sign-off's extraction. The kit's rules
 # are named here.

@@ -34,7 +34,10 @@ export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
 
 export LAYER_PARASITICS_FILE = $(TRAC_VIEWS)/layer_rc.tcl
-export RCX_RULES             = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# The platform's settings are read after these and set RCX_RULES to the
+# flow's pattern rules, so the kit's rules take `override` (the final
+# report's extraction reads it; the round and the ECO name the rules themselves)
+override export RCX_RULES    = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # =============================================================================
 # Constraints

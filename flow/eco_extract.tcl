@@ -8,7 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUND_INPUT).odb $::env(ROUND_INPUT).sdc
 
-# The platform's settings, read after the design's, set RCX_RULES to the
+# Without the override in flow/config.mk the platform's settings set RCX_RULES to the
 # flow's own pattern rules. With those, the round's nets came out 7% lighter
 # (median per net) than sign-off's extraction, and a round pass saw 11 slew
 # pins at ss where sign-off's rules gave 25. The round extracts with the
