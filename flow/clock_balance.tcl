@@ -20,6 +20,23 @@ set balance_cells {
 set balance_rounds 6
 set balance_window 0.07
 set balance_share  0.97
+set balance_fixed  0
+
+# The designed tree (clock_tree.tcl) has no tail to leave out: every leaf is
+# brought to the latest, and the target is set once, since a target taken
+# again each round climbs with the overshoot of the delay cells
+# The cells' delays are taken high there (their load is a clkbuf_16 input,
+# not a buffer input as above), so that a chain falls short of its gap and a
+# later round tops it up rather than overshooting
+if {[info exists ::clock_tree_designed] && $::clock_tree_designed} {
+  set balance_share 1.0
+  set balance_fixed 1
+  set balance_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 1.00
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.60
+    sky130_fd_sc_hd__clkbuf_2        0.25
+  }
+}
 
 # The SRAM clock pins were hung on the tree since the last estimate, and the
 # resizer stops on parasitics that no longer match the netlist (EST-0104)
@@ -155,11 +172,13 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   foreach item $sorted {
     incr total [lindex $item 2]
   }
-  set count 0
-  foreach item $sorted {
-    incr count [lindex $item 2]
-    set target [lindex $item 1]
-    if {$count >= $balance_share * $total} break
+  if {!$balance_fixed || $round == 0} {
+    set count 0
+    foreach item $sorted {
+      incr count [lindex $item 2]
+      set target [lindex $item 1]
+      if {$count >= $balance_share * $total} break
+    }
   }
   puts [format "clock_balance: round %d, %d leaves, mean arrival %.3f to %.3f ns, target %.3f ns" \
     $round [llength $means] [lindex $sorted 0 1] $latest $target]

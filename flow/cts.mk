@@ -14,6 +14,18 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 150
 
+# CLOCK_TREE=designed builds the core clock's tree from the floorplan in
+# clock_tree.tcl before the tree builder runs, which then builds the control
+# clock's tree only. The default is the tree builder's tree with the net
+# splitting of clock_repeat.tcl, which the signed-off runs used.
+export CLOCK_TREE ?= builder
+ifeq ($(CLOCK_TREE),designed)
+export CTS_ARGS = -clk_nets ctl_clk -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 40
+else ifneq ($(CLOCK_TREE),builder)
+$(error CLOCK_TREE is builder or designed, not $(CLOCK_TREE))
+endif
+
 export PRE_CTS_TCL            = $(TRAC_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TRAC_FLOW)/post_cts.tcl

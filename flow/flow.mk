@@ -36,15 +36,19 @@ FLOW_STAMPS   = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_INPUTS_synth     = $(FLOW_DESIGN) $(FLOW_RTL) flow/config.mk flow/trac_func.sdc flow/macro_views.py
 FLOW_INPUTS_floorplan = flow/config.mk flow/trac_func.sdc flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl
 FLOW_INPUTS_place     = flow/release_guides.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/fanout_tree.tcl flow/padding.tcl flow/connect_supplies.tcl
-FLOW_INPUTS_cts       = flow/cts.mk flow/pre_cts.tcl flow/sram_clock.tcl flow/clock_repeat.tcl flow/clock_balance.tcl flow/post_cts.tcl
+FLOW_INPUTS_cts       = flow/cts.mk flow/pre_cts.tcl flow/sram_clock.tcl flow/clock_repeat.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/clock_tree.tcl
 FLOW_INPUTS_route     = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
 FLOW_INPUTS_eco       = flow/net_names.tcl flow/edits.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/detours.tcl flow/round_route.tcl
 FLOW_INPUTS_electrical = flow/edits.tcl flow/eco_extract.tcl flow/electrical_eco.tcl flow/detours.tcl flow/round_route.tcl
 FLOW_INPUTS_final     =
 
+# Settings given on the command line that change a stage, when not the default
+export CLOCK_TREE    ?= builder
+FLOW_SETTINGS_cts     = $(filter-out CLOCK_TREE=builder,CLOCK_TREE=$(CLOCK_TREE))
+
 $(FLOW_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(FLOW_INPUTS_$*) /dev/null | cut -c1-64 > $@.new
+	@{ sha256sum $(FLOW_INPUTS_$*) /dev/null | cut -c1-64; $(if $(FLOW_SETTINGS_$*),echo "$(FLOW_SETTINGS_$*)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # =============================================================================
