@@ -24,28 +24,15 @@ set block $::repeat_block
 set repeat_margin $::repeat_margin
 
 # SRAMs with their keep-out, where no buffer may stand
-set ::repeat_blocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend ::repeat_blocks [list [expr {[$box xMin] - $repeat_margin}] [expr {[$box yMin] - $repeat_margin}] \
-      [expr {[$box xMax] + $repeat_margin}] [expr {[$box yMax] + $repeat_margin}]]
-  }
-}
+source [file join [file dirname [info script]] keepout.tcl]
+set ::repeat_blocks [keepout_boxes $block $repeat_margin]
 
 # =============================================================================
 # Helpers
 # =============================================================================
 
 proc repeat_point {x y} {
-  foreach box $::repeat_blocks {
-    lassign $box x1 y1 x2 y2
-    if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
-    set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
-      [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] - x y
-  }
-  list $x $y
+  keepout_point $::repeat_blocks $x $y
 }
 
 proc repeat_location {iterm} {

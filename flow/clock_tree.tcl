@@ -58,7 +58,8 @@ proc ct_master {name} {
 # Floorplan: SRAMs, spine band, column channels
 # =============================================================================
 
-set ::ct_srams {}
+source [file join [file dirname [info script]] keepout.tcl]
+set ::ct_srams [keepout_boxes $block $::ct_margin]
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set ::ct_band_lo [$core yMin]
@@ -68,8 +69,6 @@ set columns {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  lappend ::ct_srams [list [expr {[$box xMin] - $::ct_margin}] [expr {[$box yMin] - $::ct_margin}] \
-    [expr {[$box xMax] + $::ct_margin}] [expr {[$box yMax] + $::ct_margin}]]
   if {[$box yMax] < $middle} {
     set ::ct_band_lo [expr {max($::ct_band_lo, [$box yMax] + $::ct_margin)}]
   } else {
@@ -94,16 +93,8 @@ puts [format "clock_tree: spine %.1f to %.1f um, west region to %.1f um, %d chan
   [ord::dbu_to_microns $::ct_band_lo] [ord::dbu_to_microns $::ct_band_hi] \
   [ord::dbu_to_microns $::ct_west] [llength $::ct_channels]]
 
-# A point inside an SRAM's keep-out moves to its nearest edge
 proc ct_legal {x y} {
-  foreach box $::ct_srams {
-    lassign $box x1 y1 x2 y2
-    if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
-    set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
-      [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] - x y
-  }
-  list $x $y
+  keepout_point $::ct_srams $x $y
 }
 
 # Region of a point: spine, west, or out (beyond an SRAM row), with the way
