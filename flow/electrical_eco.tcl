@@ -80,6 +80,17 @@ if {$unread > 0} {
 }
 puts "electrical_eco: [dict size $nets] nets over a limit"
 
+# A pass with nothing over a limit hands its input on unchanged. The step
+# runs twice, since its own reroute and antenna diodes can push another net
+# over: run12's single pass left bank 0's addr1[1] at 0.85 ns, after 24
+# diodes went onto nets that the step had rerouted.
+if {[dict size $nets] == 0} {
+  puts "electrical_eco: nothing over a limit, input passed on"
+  write_db $::env(RESULTS_DIR)/$::env(ROUND_OUTPUT).odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ROUND_OUTPUT).sdc
+  exit
+}
+
 # =============================================================================
 # Repeaters
 # =============================================================================
@@ -97,17 +108,19 @@ proc pin_point {iterm} {
 }
 
 # The SRAM that a net goes round: one whose span in x holds a pin beyond its
-# outer edge (north of a north SRAM, south of a south one), while another pin
-# lies on its inner side. Returns the SRAM's box and the side of each pin.
+# outer edge (north of a north SRAM, south of a south one), or on that edge
+# (the SRAM's own port-1 pins), while another pin lies on its inner side.
+# Returns the SRAM's box and the side of each pin.
 proc sram_between {srams core net} {
   set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set edge [ord::microns_to_dbu 2.0]
   foreach box $srams {
     set north [expr {[$box yMin] > $middle}]
     set outer {}
     set inner {}
     foreach iterm [$net getITerms] {
       lassign [pin_point $iterm] x y
-      set beyond [expr {$north ? $y > [$box yMax] : $y < [$box yMin]}]
+      set beyond [expr {$north ? $y >= [$box yMax] - $edge : $y <= [$box yMin] + $edge}]
       if {$beyond && $x >= [$box xMin] && $x <= [$box xMax]} {
         lappend outer $iterm
       } else {

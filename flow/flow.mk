@@ -116,9 +116,12 @@ $(FLOW_RESULTS)/5_4_round3.odb: $(FLOW_RESULTS)/5_4_round2.odb
 	$(call ROUND,5_4_round2,5_4_round3,eco_route.tcl,ROUND_LAST=1)
 
 # Repeaters on the nets that the round leaves over a slew or capacitance
-# limit, and the database that the final stage reads
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_round3.odb $(FLOW_STAMPS)/electrical.sum
-	$(call ROUND,5_4_round3,5_route,electrical_eco.tcl)
+# limit, in two passes, and the database that the final stage reads
+$(FLOW_RESULTS)/5_4_electrical1.odb: $(FLOW_RESULTS)/5_4_round3.odb $(FLOW_STAMPS)/electrical.sum
+	$(call ROUND,5_4_round3,5_4_electrical1,electrical_eco.tcl)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_electrical1.odb
+	$(call ROUND,5_4_electrical1,5_route,electrical_eco.tcl)
 
 # The flow's own gds target checks every stage by date, which rebuilds all
 # of them in a fresh checkout, so the stream-out steps are called directly
