@@ -200,10 +200,15 @@ foreach {name net} $nets {
       incr xs [lindex [pin_point $iterm] 0]
     }
     set x_mean [expr {$xs / [llength $outer]}]
-    if {$x_mean - [$box xMin] < [$box xMax] - $x_mean} {
-      set x [expr {max([$box xMin] - $gap, [$core xMin])}]
+    # The nearer side, unless the SRAM stands at the core's edge there (bank
+    # 9's east side is the core's: run12 placed a repeater at x 5601.42 um,
+    # off the rows)
+    set west_room [expr {[$box xMin] - $gap > [$core xMin]}]
+    set east_room [expr {[$box xMax] + $gap < [$core xMax]}]
+    if {($x_mean - [$box xMin] < [$box xMax] - $x_mean && $west_room) || !$east_room} {
+      set x [expr {[$box xMin] - $gap}]
     } else {
-      set x [expr {min([$box xMax] + $gap, [$core xMax])}]
+      set x [expr {[$box xMax] + $gap}]
     }
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set kind "round an SRAM"
