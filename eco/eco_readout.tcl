@@ -237,14 +237,20 @@ foreach net [dict values [edit_nets $block $snapshot]] {
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
   if {$span <= 200.0 && ![llength [$net getBTerms]]} continue
+  # Over 500 um one diode was too small: in run12c's ECO the 680 um port net
+  # net187 broke the met1 rule at u_sweep/_3171_/A1 with its diode beside it
+  # (ratio 410, at most 400), so such a net gets two at each sink
+  set per_sink [expr {$span > 500.0 ? 2 : 1}]
   foreach iterm [net_sinks $net] {
     set sink [$iterm getInst]
-    set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes_added]
     lassign [$sink getLocation] x y
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect $net
-    incr diodes_added
+    for {set copy 0} {$copy < $per_sink} {incr copy} {
+      set diode [odb::dbInst_create $block $diode_master eco_diode_$diodes_added]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      incr diodes_added
+    }
   }
 }
 puts "eco_readout: $diodes_added antenna diodes placed on port nets and readout nets over 200 um"
