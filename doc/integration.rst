@@ -109,22 +109,35 @@ Both resets are synchronized inside the block, so the top may drive them from an
 The clock trees are inside the block, and the Liberty model carries their insertion delay. In scan
 shift both clocks run at 40 ns.
 
-The ``core_clk`` tree's insertion delay and register skew at each corner, from run10c's final
-database with sign-off's extracted parasitics, are listed below. The top balances its own clocks
-against the mean insertion delay.
+The ``core_clk`` tree's insertion delay and register skew at each corner, from run12c's final
+database with sign-off's extracted parasitics (the tree builder's tree, the default), are listed
+below. The top balances its own clocks against the mean insertion delay.
 
 +---------------+----------------------+--------------------+-------------------------+
 | Corner        | Mean insertion (ns)  | Register skew (ns) | SRAM pins from the mean |
 +===============+======================+====================+=========================+
-| ss_100C_1v60  | 9.71                 | 1.18               | -0.23 ns                |
+| ss_100C_1v60  | 9.71                 | 1.23               | -0.24 ns                |
 +---------------+----------------------+--------------------+-------------------------+
-| tt_025C_1v80  | 5.46                 | 0.67               | +0.15 ns                |
+| tt_025C_1v80  | 5.46                 | 0.70               | +0.17 ns                |
 +---------------+----------------------+--------------------+-------------------------+
-| ff_n40C_1v95  | 3.64                 | 0.43               | +0.12 ns                |
+| ff_n40C_1v95  | 3.64                 | 0.44               | +0.13 ns                |
 +---------------+----------------------+--------------------+-------------------------+
 
-The skew at ss is over the 0.5 ns that the specification sets, so these figures describe run10c's
-tree, which sign-off's clock checks pass but the project's clock-tree check does not.
+The skew at ss is over the 0.5 ns that the specification sets, so these figures describe run12c's
+tree, which sign-off's clock checks pass but the project's clock-tree check does not. The designed
+tree (``CLOCK_TREE=designed``), tried in run13 on the same placement, gives the figures below; a
+top that takes the block with that tree must read its own views, since the insertion delay
+changes by about 3.3 ns at ss.
+
++---------------+----------------------+--------------------+-------------------------+
+| Corner        | Mean insertion (ns)  | Register skew (ns) | SRAM pins from the mean |
++===============+======================+====================+=========================+
+| ss_100C_1v60  | 6.43                 | 0.42               | -0.17 ns                |
++---------------+----------------------+--------------------+-------------------------+
+| tt_025C_1v80  | 3.64                 | 0.21               | +0.06 ns                |
++---------------+----------------------+--------------------+-------------------------+
+| ff_n40C_1v95  | 2.42                 | 0.15               | +0.05 ns                |
++---------------+----------------------+--------------------+-------------------------+
 
 ==============
 Timing budgets
@@ -164,8 +177,8 @@ which run across the whole strip. Inside the block met4 straps stand 108.56 um a
 standard cells. The sign-off limit on static drop is 3% of 1.60 V, 48 mV, on each rail, with each
 SRAM taken at 5 mW and the standard cells at the workload's activity. The top's drop to the met5
 pins adds to the block's, so the block keeps 1% of the 3% and leaves 2% to the top's grid. The drop
-measured by ``signoff`` on run10c's final database, on the 108.56 um met4 pitch, was 0.05% on
-each rail.
+measured by ``signoff`` on run12c's final database, on the 108.56 um met4 pitch, was 0.048% on
+each rail (run10c: 0.05%).
 
 ===============
 Hand-off views
@@ -174,9 +187,9 @@ Hand-off views
 The views listed below are delivered for each revision by ``make views``, from the revision's final
 database. Each Liberty view is written in a session of its own with only its corner loaded, and the
 target reads every LEF and Liberty view back into a fresh session and compares its setup, hold and
-clock-to-output figures with the block's own timing at that corner. On run10c's base database
-every Liberty figure agreed with the block's timing within 0.02 ps, and on its ECO revision
-within 0.01 ps. The SDC views
+clock-to-output figures with the block's own timing at that corner. On run12c's base database
+every Liberty figure agreed with the block's timing within 0.01 ps (run10c's: 0.02 ps, and its ECO
+revision's 0.01 ps). The SDC views
 carry the base constraints inline, since the ECO's own file reads them from the repository.
 
 +---------+--------------+------------------------------------------------------------------------+
