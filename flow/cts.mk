@@ -14,11 +14,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 150
 
-# CLOCK_TREE=designed builds the core clock's tree from the floorplan in
-# clock_tree.tcl before the tree builder runs, which then builds the control
-# clock's tree only. The default is the tree builder's tree with the net
-# splitting of clock_repeat.tcl, which the signed-off runs used.
-export CLOCK_TREE ?= builder
+# CLOCK_TREE=designed (the default) builds the core clock's tree from the
+# floorplan in clock_tree.tcl before the tree builder runs, which then builds
+# the control clock's tree only: run13 passed the project's clock-tree check
+# with it (0.418 ns of register skew at ss, extracted). CLOCK_TREE=builder
+# gives the tree builder's tree with the net splitting of clock_repeat.tcl,
+# which run10c and run12c used (1.225 ns).
+export CLOCK_TREE ?= designed
 ifeq ($(CLOCK_TREE),designed)
 export CTS_ARGS = -clk_nets ctl_clk -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 12 -sink_clustering_max_diameter 40

@@ -43,8 +43,8 @@ FLOW_INPUTS_electrical = flow/edits.tcl flow/eco_extract.tcl flow/electrical_eco
 FLOW_INPUTS_final     =
 
 # Settings given on the command line that change a stage, when not the default
-export CLOCK_TREE    ?= builder
-FLOW_SETTINGS_cts     = $(filter-out CLOCK_TREE=builder,CLOCK_TREE=$(CLOCK_TREE))
+export CLOCK_TREE    ?= designed
+FLOW_SETTINGS_cts     = $(filter-out CLOCK_TREE=designed,CLOCK_TREE=$(CLOCK_TREE))
 
 $(FLOW_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
