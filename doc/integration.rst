@@ -237,7 +237,11 @@ full set of views.
 
 On run10c the ECO added 162 cells and moved 80 (the port buffers) by sign-off's count, 242 of the
 2,000, and placed 277 antenna diodes beside the readout nets, which that count leaves out. The
-revision's sign-off gave SIGNOFF PASS. The readout slacks from sign-off's timing of the revision
+revision's sign-off gave SIGNOFF PASS. It is the last ECO revision signed off: on run12c's base the
+ECO of ``0727fac`` (162 added, 80 moved) missed setup from ``rd_req_index[10]`` by 0.069 ns at ss,
+and on run13's base, with the designed tree, it (154 added, 80 moved) met timing with +0.724 ns on
+the readout inputs at ss by the stage's own estimate but left one met3 spacing marker beside a held
+clock net (run12 and run13 records). The readout slacks from sign-off's timing of the revision
 are listed below.
 
 +------------------+-----------------------+-------------------+

@@ -88,6 +88,34 @@ taps and SRAMs over the core.
 |         | the    |              |         |          |          |           |           |                   |
 |         | round) |              |         |          |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run12   | ca8e663| sign-off     | +0.209  | 0        | +0.001   | 0         | 0 routing,| 45.19% placed     |
+|         | (clean | (SIGNOFF     | (sign-  | (sign-   | (sign-   |           | LVS pass; |                   |
+|         | make   | FAIL, one    | off)    | off)     | off)     |           | stopped   |                   |
+|         | signoff| slew pin)    |         |          |          |           | in DRC    |                   |
+|         | )      |              |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run12c  | bf514e1| sign-off     | +0.209  | 0        | +0.001   | 0         | 0 (DRC    | 45.19% placed,    |
+|         | (run12 | (SIGNOFF     | (sign-  | (sign-   | (sign-   |           | and LVS   | 47.62% final      |
+|         | after  | PASS; ECO    | off)    | off)     | off)     |           | pass)     |                   |
+|         | the    | revision     |         |          |          |           |           |                   |
+|         | round) | FAIL, -0.069)|         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run13   | 4aaa564| sign-off     | +0.605  | 0        | +0.051   | 0         | 0 (DRC    | 45.19% placed,    |
+|         | to     | (designed    | (sign-  | (sign-   | (sign-   |           | and LVS   | 46.50% final      |
+|         | efb61a3| tree; every  | off)    | off)     | off)     |           | pass)     |                   |
+|         | (run12 | design and   |         |          |          |           |           |                   |
+|         | placed)| own check    |         |          |          |           |           |                   |
+|         |        | passes; ECO  |         |          |          |           |           |                   |
+|         |        | one spacing) |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run run12 is a clean ``make signoff`` of ``ca8e663``; its repeater step left bank 0's SRAM
+``addr1[1]`` at 0.85 ns. Run run12c runs that step again in two passes (``bf514e1``) on run12's
+round and gives SIGNOFF PASS of ``trac``; its ECO revision misses one readout input path by 69 ps
+(record in ``run12.rst``). Run run13 tries the designed clock tree on run12's placement: every
+design check of ``signoff`` and every own check passes on its base, the clock tree's 0.418 ns of
+register skew at ss among them, and its ECO revision fails on one met3 spacing marker beside a held
+clock net (record in ``run13.rst``). Neither run12c nor run13 is a clean run of one commit.
 
 Run run10c is the first SIGNOFF PASS of the base revision ``trac``: run10's build folder after the
 repair round, with the repeater step of ``63b4b2c``. Its ECO revision (ECO stage of ``4354ebd``,

@@ -160,3 +160,47 @@ the synthesized and final netlists, the readout latency (5 cycles, bound 6) and 
    func tt_025C_1v80    clock slew 0.284 ns largest at clock_repeat_1237/A, 12 of 30204 pins over 0.220 ns
    func ff_n40C_1v95    registers insertion 3.506 min, 3.644 mean, 3.947 max ns, skew 0.441 ns
    FAIL  own checks: check-clock-tree
+
+ECO revision on run12c
+======================
+
+The first ECO stage on run12c (``bf514e1``'s scripts) left one antenna net that the base did not
+have (``net187``, the 680 um net from a south readout port buffer to four ``u_sweep`` inputs,
+ratio 410.12 on met1 at ``u_sweep/_3171_/A1`` against 400, with one diode beside that sink), and
+its ``signoff`` of ``trac_eco`` was ended by the kernel's out-of-memory killer after 14 groups had
+passed, while four sign-off runs and a views build ran side by side. ``0727fac`` places two diodes
+at each sink of a readout or port net over 500 um. The ECO stage of ``0727fac`` on run12c:
+
+.. code-block:: text
+
+   eco_readout: base slow setup-from -0.358 setup-to 1.545 hold-from 0.634 hold-to 2.476
+   eco_readout: base fast setup-from 3.604 setup-to 3.827 hold-from 0.164 hold-to 0.871
+   eco_readout: repaired slow setup-from 0.235 setup-to 2.743 hold-from 0.396 hold-to 1.37
+   eco_readout: routed, estimated slow setup-from 0.206 setup-to 2.734 hold-from 0.412 hold-to 1.393
+   eco_readout: routed, estimated fast setup-from 3.844 setup-to 4.236 hold-from 0.064 hold-to 0.463
+   eco_splice: 0 antenna nets that the base does not have
+
+Its ``signoff`` (``--record``) failed on one setup endpoint; the antenna check and every other
+group passed, DRC (1,862 s) and LVS among them:
+
+.. code-block:: text
+
+   FAIL  slack        44 of 45 items passed, 480 s
+         fail setup/func/ss_100C_1v60: -0.06894 ns (at least 0), rd_req_index[10] to u_sweep/request_pair[3]$_DFFE_PN1P_/D
+   SIGNOFF FAIL trac_eco (not signed off): 29 passed; failed: slack
+
+The stage had the path at +0.206 ns on its own estimates; run10c's ECO revision passed at +0.005
+ns. The stage's margin on the readout inputs does not cover the step from its estimates to
+sign-off's extraction; this was not mended in this session. Sign-off's count: 162 cells added, 80
+moved, 242 of 2,000 (247 antenna diodes besides). Hold at ff was +0.001 ns. The ECO checks: SRAM
+places and grid unchanged, scan shift, four-state and latency pass; the clock-wire check fails as
+before (0 of 10,277 clock nets differ in their wires, 4,056 register arrivals move by over 1 ps at
+ss, up to 108 ps). The ``runs/signoff.csv`` rows that this run's ``--record`` wrote were not
+committed, since its ECO revision is not signed off; the file keeps run10c's figures.
+
+``make views`` built run12c's base views and read them back: every Liberty figure within 0.01 ps
+of the block's timing at each corner. The ECO revision's views were not built.
+
+Stage times of run12c on 8 threads: repeater step 11 and 8 minutes for its two passes, final 6,
+``signoff`` 30 (DRC 30 of them); the second ECO stage, which reused the first one's extraction of
+the base, 8 minutes to its GDS, and ``signoff`` of ``trac_eco`` 31.

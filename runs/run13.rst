@@ -196,3 +196,38 @@ figures against ``runs/signoff.csv``, written by run10c's run:
 The project's own checks on run13's base all passed: scan shift (8 chains, 8,463 registers), the
 four-state runs, the readout latency (5 cycles, bound 6), the utilization (45.19% placed) and the
 clock tree (above).
+
+ECO revision on run13
+=====================
+
+The first ECO stage on run13 (``efb61a3``'s scripts) was stopped, like run12c's, by the
+out-of-memory killer in its sign-off. The ECO stage of ``0727fac``:
+
+.. code-block:: text
+
+   eco_readout: base slow setup-from -0.087 setup-to 1.704 hold-from 0.929 hold-to 2.493
+   eco_readout: base fast setup-from 3.7 setup-to 3.903 hold-from 0.301 hold-to 0.874
+   eco_readout: repaired slow setup-from 0.744 setup-to 2.952 hold-from 0.483 hold-to 1.295
+   eco_readout: routed, estimated slow setup-from 0.724 setup-to 2.945 hold-from 0.5 hold-to 1.301
+   eco_readout: routed, estimated fast setup-from 4.026 setup-to 4.334 hold-from 0.111 hold-to 0.442
+   eco_readout: 470 cells added, 80 moved, 0 resized, 272 diodes and 375 buffers removed
+   eco_splice: 0 antenna nets that the base does not have
+
+The readout inputs start from -0.087 ns at ss on the designed tree's base (run12c: -0.358) and
+end at +0.724 ns on the stage's estimates. Sign-off of ``trac_eco`` (without ``--record``) passed
+slack (+0.605 ns at ss, the base's worst path; +0.052 ns of hold at ff), electrical, antenna,
+frozen and LVS, and failed on one met3 spacing marker, found by both the router's checker and DRC:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 781 s
+         fail rules/Metal_Spacing/met3: 1 in violations.txt: clock_tree_net_2040 and net293 at 2848.555 639.540 um
+   FAIL  drc          3 of 4 items passed, 1782 s
+         fail rule/m3.2: 1 of 'm3.2 : min. m3 spacing : 0.3um' at (2848.56, 639.67) in trac
+   SIGNOFF FAIL trac_eco (not signed off): 28 passed; failed: routing, drc, record
+
+``clock_tree_net_2040`` is a net of the designed tree, held in place by the ECO's route, and
+``net293`` a readout net that the ECO rerouted beside it; the held-route step did not clear the
+spacing. This was not mended in this session. Sign-off's count: 154 cells added, 80 moved, 234 of
+2,000. The ECO checks: SRAM places and grid, scan shift, four-state and latency pass; the
+clock-wire check fails (wires unchanged, 8,423 arrivals moved by over 1 ps at ss, up to 96 ps).

@@ -7,49 +7,52 @@ per-component gain and offset, and counts every sample into a 192 by 128 wavefor
 reads the planes through a sweep unit that writes each word back decayed. The block is built flat in
 sky130hd at 82.5 MHz as one level, `trac`, in a 4:1 strip.
 
-![Final layout of run10c on the 45% outline, cells coloured by unit, SRAMs in blue](runs/run10/layout.png)
+![Final layout of run12c on the 45% outline, cells coloured by unit, SRAMs in blue](runs/run12/layout.png)
 
-The picture is run10c's final database. The specification is in `doc/specification.rst`, the
+The picture is run12c's final database. The specification is in `doc/specification.rst`, the
 ports and registers in `doc/interface.rst`, the review table in `doc/design_review.rst` and the
 integration notes in `doc/integration.rst`.
+
+Release 1.0 has not been made: no `make signoff` from a clean checkout at one commit has yet given
+SIGNOFF PASS on both revisions with every own check passing (see Status).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure, with the run
 that measured it (records in `runs/`). The bench figures are from the RTL of commit `5fbe714`, the
-frozen RTL. Run10 is a `make signoff SIGNOFF_ARGS=--record` from a clean clone of `06dabec` with an
-empty build folder: synthesis, placement, the clock tree and routing are those of that commit (they
-repeat run9's exactly), and the repair round's passes ran the scripts of `8fc2d4c`, `3295e2c` and
-`0895300` (the record gives which pass ran which). Run10c is run10's build folder after the round,
-with the repeater step, final stage, `signoff` and own checks of `63b4b2c` (`e22353c`'s pending
-list); its ECO revision is the ECO stage of `4354ebd` on that base. The SRAM has a
-typical-only Liberty view, so every slack that passes through it is an estimate.
+frozen RTL. Run12 is a `make signoff SIGNOFF_ARGS=--record` from a clean clone of `ca8e663` with
+an empty build folder; run12c is run12's build folder after the repair round, with the repeater
+step (two passes), final stage, `signoff` and own checks of `bf514e1`, and its ECO revision is the
+ECO stage of `0727fac` on that base. Run13 is a trial of the designed clock tree
+(`CLOCK_TREE=designed`) of `4aaa564` to `efb61a3` on run12's placement, with the ECO stage of
+`0727fac`. The SRAM has a typical-only
+Liberty view, so every slack that passes through it is an estimate.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | run12c (tree builder's tree) | run13 (designed tree, trial) |
 |---|---|---|---|
-| Sign-off of `trac` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | run10c, `signoff` |
-| Sign-off of `trac_eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | run10c, `signoff` |
-| Outline | 7.90 to 8.08 mm² (4:1 strip) | 5,611.5 x 1,425.3 um, 8.00 mm² | run10c |
-| Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.19% placed, 47.63% final | run10c |
-| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | +0.177 ns | run10c, `signoff` |
-| Hold at ss, tt and ff | >= 0 | +0.174, +0.073, +0.029 ns | run10c, `signoff` |
-| Clock checks of the sign-off (clock-pin slew at tt, port registers) | 150 ps, 300 ps of the mean | pass | run10c, `signoff` |
-| Register skew at ss (own check) | at most 0.5 ns | 1.18 ns, extracted (0.61 ns estimated at the tree stage) | run10c |
-| SRAM clock pins (own check) | within 0.5 ns of the register mean | -0.23 ns at ss | run10c |
-| Clock-path transition (own check) | 0.22 ns at ss and tt (SDC) | 34 tree pins over at ss and 11 at tt, worst 0.445 ns | run10c |
-| Slew, capacitance | within Liberty and SDC limits | pass at every corner and mode | run10c, `signoff` |
-| Antennas | none | none | run10c, `signoff` |
-| Insertion delay at ss | about 4 ns planned | 9.71 ns | run10c |
-| Routing, DRC, LVS | clean | routing, DRC (2,055 s) and LVS pass | run10c, `signoff` |
-| Static IR drop | 3% per rail, block keeps 1% | 0.05% on each rail | run10c, `signoff` |
-| Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 | bench |
-| Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 | bench |
-| Readout latency, uncontended | <= 6 cycles | 5 (RTL, synthesized and final netlists) | bench, own check (run10c) |
-| Scan shift | every chain shifts in order | 8 chains, 8,463 registers | run10c, own check |
-| Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties) | run10c |
-| ECO revision | signed off, at most 2,000 cells added or moved | SIGNOFF PASS, 30 checks passed; 162 cells added and 80 moved by sign-off's count, 242 of 2,000 (the stage also placed 277 antenna diodes, which that count leaves out); readout setup from the inputs +0.005 ns at ss (-0.354 ns on the base with the new budgets, stage's own timing), hold +0.140 ns at ff; every clock wire unchanged, 4,056 register arrivals moved by up to 109 ps at ss by coupling (own check fails) | run10c, `signoff` on `trac_eco` |
-| Hand-off views | built and read back for both revisions | Liberty within 0.02 ps (base) and 0.01 ps (ECO revision) of the block's timing at every corner | run10c, `make views` |
-| CI (`make test`) | about 20 minutes | 15 min 58 s in a clean clone with an empty HOME, beside a flow run (16 min 15 s at `63b4b2c`) | `284b416` |
+| Sign-off of `trac` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run12, the clean run of `ca8e663`: SIGNOFF FAIL, one slew pin) | every design check passed (29), and the verdict is SIGNOFF FAIL on `record` alone: its figures differ from the recorded run's (cell area 0.721 against 0.810 mm², power 163 against 188 mW, setup +0.605 against +0.177 ns) since it ran without `--record` |
+| Sign-off of `trac_eco` | SIGNOFF PASS | SIGNOFF FAIL on one setup endpoint: `rd_req_index[10]` to `u_sweep/request_pair[3]` at -0.069 ns at ss (29 checks passed; the stage's own estimate was +0.206 ns). Run10c's ECO revision, with the diode rule before `0727fac`, gave SIGNOFF PASS (30 passed, readout setup +0.005 ns) | SIGNOFF FAIL on one met3 spacing marker at (2848.56, 639.67) um between the held clock net `clock_tree_net_2040` and the rerouted readout net `net293` (routing and DRC); slack, electrical, antenna, frozen, LVS and the rest passed (28), and `record` failed as for the base |
+| Outline | 7.90 to 8.08 mm² (4:1 strip) | 5,611.5 x 1,425.3 um, 8.00 mm² | same |
+| Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.19% placed, 47.62% final | 45.19% placed, 46.50% final |
+| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | +0.209 ns | +0.605 ns |
+| Hold at ss, tt and ff | >= 0 | +0.174, +0.089, +0.001 ns | +0.262, +0.109, +0.051 ns |
+| Clock checks of the sign-off (clock-pin slew at tt, port registers) | 150 ps, 300 ps of the mean | pass | pass |
+| Register skew at ss (own check, extracted) | at most 0.5 ns | 1.225 ns (fails) | 0.418 ns |
+| SRAM clock pins (own check) | within 0.5 ns of the register mean | -0.235 ns at ss | -0.168 ns at ss |
+| Clock-path transition (own check) | 0.22 ns at ss and tt (SDC) | 34 tree pins over at ss and 12 at tt, worst 0.445 ns (fails) | none over, worst 0.207 ns at ss |
+| Insertion delay at ss | about 4 ns planned | 9.71 ns | 6.43 ns |
+| Slew, capacitance | within Liberty and SDC limits | pass at every corner and mode | pass at every corner and mode |
+| Antennas | none | none | none |
+| Routing, DRC, LVS | clean | routing, DRC (1,810 s) and LVS pass | routing, DRC (2,408 s) and LVS pass |
+| Static IR drop | 3% per rail, block keeps 1% | 0.048% on each rail | 0.091% on each rail |
+| Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 (bench) | |
+| Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 (bench) | |
+| Readout latency, uncontended | <= 6 cycles | 5 (RTL, synthesized and final netlists) | 5 (final netlist) |
+| Scan shift | every chain shifts in order | 8 chains, 8,463 registers | 8 chains, 8,463 registers |
+| Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties) | same netlist at synthesis |
+| ECO revision | at most 2,000 cells added or moved | 162 added and 80 moved by sign-off's count, 242 of 2,000 (plus 247 antenna diodes, which that count leaves out); ECO checks: SRAM places and grid, scan shift, four-state and latency pass, clock wires fail (every clock net's wires unchanged, 4,056 arrivals moved by up to 108 ps at ss) | 154 added and 80 moved, 234 of 2,000; the same ECO checks pass, clock wires fail (8,423 arrivals moved by up to 96 ps at ss, wires unchanged) |
+| Hand-off views | built and read back for both revisions | base of run12c: Liberty within 0.01 ps of the block's timing at every corner; ECO views not built this session (run10c's were built and read back within 0.01 ps) | not built |
+| CI (`make test`) | about 20 minutes | @@CIFIG@@ | |
 
 ## Status
 
@@ -58,31 +61,34 @@ the top-level testbench (eleven runs on RTL, with coverage and mutants passing i
 proofs of the three mutants that the testbench cannot catch (`make formal`), the bank pipeline and
 readout message models (`make model`), the constraints of both modes, scan stitching with its shift
 simulation, the 45% outline with the ECO pin site held open, port buffers at every pin, the
-placement, routing without overflow and with no detailed-route violation, and the base revision
-`trac` and the ECO revision `trac_eco`: run10c's `signoff` gave SIGNOFF PASS on both (29 and 30
-checks passed), and the project's scan shift, four-state, latency and utilization checks pass on
-them. The ECO stage routes its nets with every clock net held, and `make views` built and read back
-the views of both revisions.
+placement, routing without overflow and with no detailed-route violation, and the base revision `trac`: run12c's `signoff` gave SIGNOFF PASS (29 checks passed), and run13, with the designed clock tree, passed every design check of `signoff` and every own check, the clock-tree check among them (0.418 ns of register skew at ss against 0.5 ns). The ECO stage routes its nets with every clock net held, and `make views` built and read back the base views of run12c.
 
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit.
 
 Open:
-- The project's clock-tree check fails on run10c: register skew 1.18 ns at ss against 0.5 ns, and
-  34 tree pins over the SDC's 0.22 ns, from a trunk of 15 to 18 `clkbuf_16` stages and delay-cell
-  balancing at about 9.7 ns of insertion against the 4 ns planned. The latest registers are the
-  input FIFO's gated entries and bank 0's outer-channel registers, whose trunk nets run round the
-  SRAM (run10 record). Sign-off's own clock checks pass.
-- The ECO revision's own clock-wire check fails: none of its 10,277 clock nets differs in its
-  wires, but 4,056 register arrivals move by over 1 ps at ss, up to 109 ps, from the coupling of
-  the deleted readout buffer nets beside the trunks.
-- Run10 and run10c are not one `make signoff` from a clean checkout at a single commit: the repair
-  round's scripts changed while they ran, and make was resumed twice after its stamps were
-  rewritten by hand (run10 record). No such run of the current commit exists yet, and release 1.0
-  has not been made.
+- Release 1.0 has not been made. Run12, the clean `make signoff SIGNOFF_ARGS=--record` of
+  `ca8e663`, failed electrical on one pin (bank 0's SRAM `addr1[1]`, 0.8465 ns at ss against
+  0.75 ns); the repeater step now runs twice (`bf514e1`). Run12c and run13 reused run12's stages
+  and had stamps rewritten by hand (records), so neither is a clean run of one commit.
+- The default flow changed after the runs: from `2220dde` on, `make` builds the designed clock
+  tree (`CLOCK_TREE=designed`), which run13 tried, and the ECO places two diodes at each sink of a
+  readout net over 500 um (`0727fac`). No run has yet gone through the current commit from an
+  empty build folder.
+- The ECO revision is not signed off on either of this session's bases: run12c's misses setup
+  from `rd_req_index[10]` by 69 ps at ss, and run13's has one met3 spacing marker between a held
+  clock net and a rerouted readout net. The last ECO revision signed off is run10c's.
+- The tree builder's tree (`CLOCK_TREE=builder`, run12c) fails the project's clock-tree check:
+  register skew 1.225 ns at ss against 0.5 ns, 34 tree pins over the SDC's 0.22 ns, insertion
+  9.71 ns. The designed tree passes it in run13 (0.418 ns, no pin over, 6.43 ns), still over the
+  4 ns of insertion delay planned.
+- The ECO revision's own clock-wire check fails on both: no clock net's wires change, but
+  thousands of register arrivals move by up to about 0.1 ns at ss from the coupling of the deleted
+  readout buffer nets beside the trunks.
+- Hold at ff on run12c's base is +0.001 ns (run13: +0.051 ns).
 
 Each known miss stands in `signoff/pending` with its figure. The figures in this README come from
-run10c (commits named above).
+run12, run12c and run13 (commits named above).
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
@@ -105,6 +111,7 @@ from `signoff` counts as signed off.
 | `make final` | the flow to GDS (several hours) |
 | `make formal` | the formal proofs of the mutants that survive the testbench |
 | `make signoff` | rebuild from a clean checkout, then `signoff` and the project's own checks for the base, then the ECO revision (`make signoff-eco`) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff CLOCK_TREE=builder` | the same with the tree builder's tree for the core clock (run10c, run12c) in place of the designed tree of `flow/clock_tree.tcl`, which is the default (`CLOCK_TREE=designed`, run13) |
 | `make views` | hand-off views of the base from its final database (`VIEWS_REVISION=trac_eco` and its results for the ECO revision) |
 
 The test command is `make test`.
