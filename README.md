@@ -52,7 +52,7 @@ Liberty view, so every slack that passes through it is an estimate.
 | Cells | about 36,000 | 66,982 at synthesis, `QUEUE_DEPTH` 7 (57,290 without buffers and ties) | same netlist at synthesis |
 | ECO revision | at most 2,000 cells added or moved | 162 added and 80 moved by sign-off's count, 242 of 2,000 (plus 247 antenna diodes, which that count leaves out); ECO checks: SRAM places and grid, scan shift, four-state and latency pass, clock wires fail (every clock net's wires unchanged, 4,056 arrivals moved by up to 108 ps at ss) | 154 added and 80 moved, 234 of 2,000; the same ECO checks pass, clock wires fail (8,423 arrivals moved by up to 96 ps at ss, wires unchanged) |
 | Hand-off views | built and read back for both revisions | base of run12c: Liberty within 0.01 ps of the block's timing at every corner; ECO views not built this session (run10c's were built and read back within 0.01 ps) | not built |
-| CI (`make test`) | about 20 minutes | @@CIFIG@@ | |
+| CI (`make test`) | about 20 minutes | 13 min 36 s in a clean clone of `737ebae` with an empty HOME (15 min 58 s at `284b416`) | |
 
 ## Status
 
