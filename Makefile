@@ -7,7 +7,7 @@ SHELL  := /bin/bash
 BUILD  := build
 export TMPDIR := /tmp
 
-.PHONY: all test ci ci-function ci-flow units model flow signoff clean bench function
+.PHONY: all test ci ci-function ci-flow units model flow signoff signoff-base clean bench function
 
 all: test
 
@@ -65,16 +65,22 @@ early-placed:
 	signoff run signoff/trac.toml --early $(CI_PLACED) --out $(BUILD)/signoff/early
 
 # The whole sign-off: the flow to GDS, the command, then the project's own checks,
-# for the base and then the ECO revision.
-# Both sets always run, and the target fails if either does. SIGNOFF_ARGS=--record
-# writes runs/signoff.csv from the run.
+# for the base and then the ECO revision. The ECO stage needs only the base's
+# final database, so it is built beside the base's sign-off, and its own
+# sign-off follows the base's. Both sets always run, and the target fails if
+# either does. SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff-base eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	exit $$status
+
+signoff-base:
+	status=0; \
 	signoff run signoff/trac.toml --out $(BUILD)/signoff/trac $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
 clean:
