@@ -39,13 +39,17 @@ proc write_net_guides {block skip path} {
 
 # Each wire shape becomes a special box of the same net, and the net's pins
 # are marked special with it. The router then keeps the shapes as they are.
+# Patches count too: the path iterator leaves them out, and on run13's ECO
+# the router put a met3 wire 0.15 um from a held clock patch that it could
+# not see.
 proc hold_as_special {net} {
+  set wire  [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
   set path  [odb::dbWirePath]
   set item  [odb::dbWirePathShape]
   set count 0
-  $paths begin [$net getWire]
+  $paths begin $wire
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $item]} {
       set shape [$item cget -shape]
@@ -58,32 +62,70 @@ proc hold_as_special {net} {
         odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
           [expr {[$shape yMin] - [$box yMin]}] NONE
       } else {
-        # The router extends a special wire by half its width at both ends,
-        # so each box is shortened by as much. Held at full length, every
-        # clock wire end gave met1 spacing errors (4,227 on run6).
-        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
-        if {$y2 - $y1 > $x2 - $x1} {
-          set width [expr {$x2 - $x1}]
-          set direction $odb::dbSBox_VERTICAL
-          incr y1 [expr {$width / 2}]
-          incr y2 -[expr {$width / 2}]
-        } else {
-          set width [expr {$y2 - $y1}]
-          set direction $odb::dbSBox_HORIZONTAL
-          incr x1 [expr {$width / 2}]
-          incr x2 -[expr {$width / 2}]
-        }
-        odb::dbSBox_create $swire [$shape getTechLayer] $x1 $y1 $x2 $y2 NONE $direction $width
+        held_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
       }
       incr count
     }
   }
-  odb::dbWire_destroy [$net getWire]
+
+  set patches [wire_patches $wire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set step [$decoder next]
+    if {$step == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$step == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$step == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$step == $odb::dbWireDecoder_RECT} {
+      lassign [lindex $patches 0] x1 y1 x2 y2
+      set patches [lrange $patches 1 end]
+      held_box $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] \
+        [expr {$x + $x2}] [expr {$y + $y2}]
+      incr count
+    }
+  }
+
+  odb::dbWire_destroy $wire
   $net setSpecial
   foreach iterm [$net getITerms] {
     $iterm setSpecial
   }
   return $count
+}
+
+# The router extends a special wire by half its width at both ends, so each
+# box is shortened by as much. Held at full length, every clock wire end
+# gave met1 spacing errors (4,227 on run6). A box of odd width has no
+# centre line on the grid and is refused, so such a patch is held one unit
+# wider.
+proc held_box {swire layer x1 y1 x2 y2} {
+  if {$y2 - $y1 > $x2 - $x1} {
+    set width [expr {$x2 - $x1}]
+    if {$width % 2} {
+      incr x2
+      incr width
+    }
+    set direction $odb::dbSBox_VERTICAL
+    incr y1 [expr {$width / 2}]
+    incr y2 -[expr {$width / 2}]
+  } else {
+    set width [expr {$y2 - $y1}]
+    if {$width % 2} {
+      incr y2
+      incr width
+    }
+    set direction $odb::dbSBox_HORIZONTAL
+    incr x1 [expr {$width / 2}]
+    incr x2 -[expr {$width / 2}]
+  }
+  set box [odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE $direction $width]
+  if {$box eq "NULL"} {
+    error "eco_wires: no held box for [[$swire getNet] getName] at $x1 $y1 $x2 $y2"
+  }
 }
 
 proc special_shapes {net} {
@@ -98,17 +140,10 @@ proc special_shapes {net} {
 # Wire records
 # =============================================================================
 
-# A wire is written as the decoder's steps, one Tcl list a line. Junctions
-# refer to the decoder's point numbers, which the reader maps to its own.
-proc wire_records {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-
-  # The decoder's getRect takes references, which Tcl cannot pass, so the
-  # patches are read from the encoding, where each is opcode 14 (a patch)
-  # followed by three operands, in the decoder's order
+# The decoder's getRect takes references, which Tcl cannot pass, so the
+# patches are read from the encoding, where each is opcode 14 (a patch)
+# followed by three operands, in the decoder's order
+proc wire_patches {wire} {
   set patches {}
   set length [$wire length]
   for {set index 0} {$index < $length} {incr index} {
@@ -121,6 +156,18 @@ proc wire_records {net} {
       incr index 3
     }
   }
+  return $patches
+}
+
+# A wire is written as the decoder's steps, one Tcl list a line. Junctions
+# refer to the decoder's point numbers, which the reader maps to its own.
+proc wire_records {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+
+  set patches [wire_patches $wire]
 
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
