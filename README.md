@@ -110,7 +110,7 @@ from `signoff` counts as signed off.
 | `make model` | Murphi models of the bank pipeline and readout messages |
 | `make final` | the flow to GDS (several hours) |
 | `make formal` | the formal proofs of the mutants that survive the testbench |
-| `make signoff` | rebuild from a clean checkout, then `signoff` and the project's own checks for the base, then the ECO revision (`make signoff-eco`) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | rebuild from a clean checkout, then `signoff` and the project's own checks for the base while the ECO revision is built, then the ECO revision's `signoff` and checks (`make signoff-eco`) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make signoff CLOCK_TREE=builder` | the same with the tree builder's tree for the core clock (run10c, run12c) in place of the designed tree of `flow/clock_tree.tcl`, which is the default (`CLOCK_TREE=designed`, run13) |
 | `make views` | hand-off views of the base from its final database (`VIEWS_REVISION=trac_eco` and its results for the ECO revision) |
 
