@@ -32,7 +32,7 @@ listed below.
 | Macros        | Ten sky130_sram_2kbyte_1rw1r_32x512_8, five in a north row (R0) and    |
 |               | five in a south row (MX)                                               |
 +---------------+------------------------------------------------------------------------+
-| Cells         | 72,475 placed, before the clock tree (run6)                            |
+| Cells         | 72,911 placed before the clock tree, 81,301 in the final base (run14)  |
 +---------------+------------------------------------------------------------------------+
 | Clocks        | ``core_clk`` at 82.5 MHz, ``ctl_clk`` at 25 MHz, asynchronous to each  |
 |               | other                                                                  |
@@ -109,35 +109,30 @@ Both resets are synchronized inside the block, so the top may drive them from an
 The clock trees are inside the block, and the Liberty model carries their insertion delay. In scan
 shift both clocks run at 40 ns.
 
-The ``core_clk`` tree's insertion delay and register skew at each corner, from run12c's final
-database with sign-off's extracted parasitics (the tree builder's tree, the default), are listed
-below. The top balances its own clocks against the mean insertion delay.
+The ``core_clk`` tree's insertion delay and register skew at each corner, from run14's final
+database of each revision with sign-off's extracted parasitics (the designed tree), are listed
+below. The top balances its own clocks against the mean insertion delay. The tree is frozen by the
+ECO, but the revision's arrivals differ from the base's by up to 96 ps at ss, since the removed
+readout nets no longer couple into the trunks along the spine.
 
-+---------------+----------------------+--------------------+-------------------------+
-| Corner        | Mean insertion (ns)  | Register skew (ns) | SRAM pins from the mean |
-+===============+======================+====================+=========================+
-| ss_100C_1v60  | 9.71                 | 1.23               | -0.24 ns                |
-+---------------+----------------------+--------------------+-------------------------+
-| tt_025C_1v80  | 5.46                 | 0.70               | +0.17 ns                |
-+---------------+----------------------+--------------------+-------------------------+
-| ff_n40C_1v95  | 3.64                 | 0.44               | +0.13 ns                |
-+---------------+----------------------+--------------------+-------------------------+
++----------+--------------+---------------------+--------------------+-------------------------+
+| Revision | Corner       | Mean insertion (ns) | Register skew (ns) | SRAM pins from the mean |
++==========+==============+=====================+====================+=========================+
+| Base     | ss_100C_1v60 | 6.43                | 0.42               | -0.17 ns                |
++----------+--------------+---------------------+--------------------+-------------------------+
+| Base     | tt_025C_1v80 | 3.64                | 0.21               | +0.06 ns                |
++----------+--------------+---------------------+--------------------+-------------------------+
+| Base     | ff_n40C_1v95 | 2.42                | 0.15               | +0.05 ns                |
++----------+--------------+---------------------+--------------------+-------------------------+
+| ECO      | ss_100C_1v60 | 6.41                | 0.48               | -0.21 ns                |
++----------+--------------+---------------------+--------------------+-------------------------+
+| ECO      | tt_025C_1v80 | 3.63                | 0.26               | -0.08 ns                |
++----------+--------------+---------------------+--------------------+-------------------------+
+| ECO      | ff_n40C_1v95 | 2.41                | 0.17               | +0.05 ns                |
++----------+--------------+---------------------+--------------------+-------------------------+
 
-The skew at ss is over the 0.5 ns that the specification sets, so these figures describe run12c's
-tree, which sign-off's clock checks pass but the project's clock-tree check does not. The designed
-tree (``CLOCK_TREE=designed``), tried in run13 on the same placement, gives the figures below; a
-top that takes the block with that tree must read its own views, since the insertion delay
-changes by about 3.3 ns at ss.
-
-+---------------+----------------------+--------------------+-------------------------+
-| Corner        | Mean insertion (ns)  | Register skew (ns) | SRAM pins from the mean |
-+===============+======================+====================+=========================+
-| ss_100C_1v60  | 6.43                 | 0.42               | -0.17 ns                |
-+---------------+----------------------+--------------------+-------------------------+
-| tt_025C_1v80  | 3.64                 | 0.21               | +0.06 ns                |
-+---------------+----------------------+--------------------+-------------------------+
-| ff_n40C_1v95  | 2.42                 | 0.15               | +0.05 ns                |
-+---------------+----------------------+--------------------+-------------------------+
+The tree builder's tree (``CLOCK_TREE=builder``) is still available but fails the specification's
+skew at ss (1.23 ns on run12c), so a top must not take the block built with it.
 
 ==============
 Timing budgets
@@ -177,8 +172,8 @@ which run across the whole strip. Inside the block met4 straps stand 108.56 um a
 standard cells. The sign-off limit on static drop is 3% of 1.60 V, 48 mV, on each rail, with each
 SRAM taken at 5 mW and the standard cells at the workload's activity. The top's drop to the met5
 pins adds to the block's, so the block keeps 1% of the 3% and leaves 2% to the top's grid. The drop
-measured by ``signoff`` on run12c's final database, on the 108.56 um met4 pitch, was 0.048% on
-each rail (run10c: 0.05%).
+measured by ``signoff`` on run14's final database of each revision, on the 108.56 um met4 pitch,
+was 0.091% on each rail.
 
 ===============
 Hand-off views
@@ -187,9 +182,8 @@ Hand-off views
 The views listed below are delivered for each revision by ``make views``, from the revision's final
 database. Each Liberty view is written in a session of its own with only its corner loaded, and the
 target reads every LEF and Liberty view back into a fresh session and compares its setup, hold and
-clock-to-output figures with the block's own timing at that corner. On run12c's base database
-every Liberty figure agreed with the block's timing within 0.01 ps (run10c's: 0.02 ps, and its ECO
-revision's 0.01 ps). The SDC views
+clock-to-output figures with the block's own timing at that corner. On run14's databases every
+Liberty figure of both revisions agreed with the block's timing within 0.01 ps. The SDC views
 carry the base constraints inline, since the ECO's own file reads them from the repository.
 
 +---------+--------------+------------------------------------------------------------------------+
@@ -235,26 +229,29 @@ re-routes the readout nets. It is signed off by its own configuration, with the 
 base, a table of the frozen items and its own readout targets. Both revisions are delivered with the
 full set of views.
 
-On run10c the ECO added 162 cells and moved 80 (the port buffers) by sign-off's count, 242 of the
-2,000, and placed 277 antenna diodes beside the readout nets, which that count leaves out. The
-revision's sign-off gave SIGNOFF PASS. It is the last ECO revision signed off: on run12c's base the
-ECO of ``0727fac`` (162 added, 80 moved) missed setup from ``rd_req_index[10]`` by 0.069 ns at ss,
-and on run13's base, with the designed tree, it (154 added, 80 moved) met timing with +0.724 ns on
-the readout inputs at ss by the stage's own estimate but left one met3 spacing marker beside a held
-clock net (run12 and run13 records). The readout slacks from sign-off's timing of the revision
-are listed below.
+On run14 the ECO added 154 cells and moved 80 (the port buffers) by sign-off's count, 234 of the
+2,000, removed 375 buffers and placed 316 antenna diodes beside the readout nets, which that count
+leaves out. Both revisions gave SIGNOFF PASS. The readout ports' worst slacks from sign-off's
+timing of each revision are listed below, the base against its own budgets of 4.85 ns in and out.
 
-+------------------+-----------------------+-------------------+
-| Corner           | Setup from inputs     | Hold from inputs  |
-+==================+=======================+===================+
-| ss_100C_1v60     | +0.005 ns             | +0.654 ns         |
-+------------------+-----------------------+-------------------+
-| ff_n40C_1v95     | +3.801 ns             | +0.140 ns         |
-+------------------+-----------------------+-------------------+
++----------------------------+----------------+----------------+
+| Readout figure             | Base           | ECO revision   |
++============================+================+================+
+| Setup from inputs, ss      | +1.138 ns      | +0.678 ns      |
++----------------------------+----------------+----------------+
+| Hold from inputs, ss       | +0.915 ns      | +0.521 ns      |
++----------------------------+----------------+----------------+
+| Setup to outputs, ss       | +3.509 ns      | +2.955 ns      |
++----------------------------+----------------+----------------+
+| Setup from inputs, ff      | +4.920 ns      | +4.030 ns      |
++----------------------------+----------------+----------------+
+| Hold from inputs, ff       | +0.293 ns      | +0.118 ns      |
++----------------------------+----------------+----------------+
+| Hold to outputs, ff        | +0.884 ns      | +0.432 ns      |
++----------------------------+----------------+----------------+
 
-The output paths are not among sign-off's listed worst paths. The ECO stage's own timing gives them
-+2.74 ns of setup at ss and +0.45 ns of hold at ff. The setup margin of the readout inputs at ss is
-5 ps, so the top should not spend more than the 6.06 ns budget on them.
+The base's layout under the ECO's budgets would miss setup from the readout inputs by 0.087 ns at
+ss (the ECO stage's estimate), which the re-buffered, shorter route of the revision recovers.
 
 ==========
 Scan ports

@@ -532,21 +532,23 @@ farthest sinks lie about 4.2 mm from the root (2,806 um along the strip and 1,40
 Clock gates are sky130_fd_sc_hd__sdlclkp cells behind ``trac_clock_gate``, with the test enable on
 ``scan_en``. ``ctl_clk`` enters on the west edge and reaches only the control port's front end.
 
-The tree is built in four steps. The tree builder clusters at most 12 registers within 40 um on a
-leaf buffer and gathers the 109 clock gates by fours within 150 um. Every SRAM clock pin then gets a
-buffer of its own beside it, fed from the tree's nearest leaf feed through a clkbuf_16 every 250 um.
-Next, a root buffer is placed at the ``core_clk`` pin, and every net of the tree whose pins span
-more than 250 um or 12 loads is split: its loads are halved along the longer side behind two
-clkbuf_16 at their centres, and a net of one or two far loads gets the same number of repeaters on
-each branch. The builder's H-tree ends each branch with one net to about 15 cluster buffers, up to
-1.2 by 0.5 mm, which routed to 0.6 to 0.8 ns of transition at ss in run5. Last, every leaf net (the
-registers or SRAM pin on one buffer or gate output) that arrives early at ss is delayed by clock
-delay cells, toward a target that leaves the latest 3% of the sinks above it. Leaves behind a clock
-gate take the delay they share ahead of the gate, so that the gate's clock moves with its registers
-and the gating checks keep their time, and only the rest below it.
-Without that step the gates' own tree, 5 to 9 buffers deep, and the split nets spread the registers'
-arrival over 2 to 4 ns at ss. The balance costs insertion delay: about 9.4 ns at ss against the 4 ns
-first planned (run4's placement, estimated parasitics), with about 5,700 delay cells.
+The tree is built from the floorplan by the flow's own script, from the sinks up. The sinks of
+each clock net (the clock port's and each clock gate's) are clustered by twelve behind a
+clkbuf_16 leaf buffer. Each clock gate drives one clkbuf_16 beside it, which drives a group of at
+most six of its leaves, and a gate with more groups is cloned beside itself for each (211 clones
+for the 109 gates). The ungated leaves are grouped by six in the same way, with a second clkbuf_16
+ahead of each group to stand for the gate, so that gated and ungated leaves are equally deep. An
+H-tree along the middle of the spine takes the clock from a buffer at the ``core_clk`` pin to taps
+at most 360 um apart, every tap equally far from the root, and local drivers of at most six nodes
+hang under each tap. No driver sees more than about 450 um of wire. Sinks beyond an SRAM row are
+reached through the nearest column channel from a driver at its mouth, so that no wire of the
+tree runs over an SRAM. Last, every leaf that arrives early at ss is delayed by clock buffers
+toward the latest leaf, the target being fixed in the first round. In run14 this gave 2,550 tree
+cells, 1,553 balancing buffers, 0.418 ns of register skew and 6.43 ns of mean insertion delay at ss
+on the extracted final database. The insertion delay is over the 4 ns first planned, since the
+strip needs about 2.6 mm of H-tree from the root to each tap at about 0.35 ns for each 450 um
+stage. The tree builder's tree is kept as an option (``CLOCK_TREE=builder``). It balanced to
+about 9.7 ns at ss with 1.2 ns of skew (run12c), over the limit below.
 
 Both SDCs limit the clock path to 0.22 ns of transition. The sign-off limits clock pins to 150 ps at
 the typical corner, and a leaf edge of 0.22 ns at ss is about 0.14 ns there. The tree's targets are

@@ -108,6 +108,20 @@ taps and SRAMs over the core.
 |         |        | passes; ECO  |         |          |          |           |           |                   |
 |         |        | one spacing) |         |          |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run14   | 9f2f5f5| sign-off     | +0.605  | 0        | +0.051   | 0         | 0 (DRC    | 45.19% placed,    |
+|         | (flow),| (SIGNOFF     | (sign-  | (sign-   | (sign-   |           | and LVS   | 46.50% final      |
+|         | 8d0e7c9| PASS, both   | off)    | off)     | off)     |           | pass)     |                   |
+|         | (clean | revisions;   |         |          |          |           |           |                   |
+|         | make   | ECO clock    |         |          |          |           |           |                   |
+|         | signoff| arrivals     |         |          |          |           |           |                   |
+|         | )      | fail)        |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run run14 is a clean ``make signoff SIGNOFF_ARGS=--record`` with the designed clock tree: the
+flow ran in a clean clone of ``9f2f5f5`` and the sign-off at ``8d0e7c9``, whose changes touch no
+flow stage's inputs. Both revisions gave SIGNOFF PASS, and every own check passed except the ECO
+revision's clock arrivals (8,423 registers moved by over 1 ps at ss, up to 96 ps, with every clock
+wire unchanged). Its figures repeat run13's (record in ``run14.rst``).
 
 Run run12 is a clean ``make signoff`` of ``ca8e663``; its repeater step left bank 0's SRAM
 ``addr1[1]`` at 0.85 ns. Run run12c runs that step again in two passes (``bf514e1``) on run12's
