@@ -13,7 +13,7 @@ The picture is run14's final database of the base revision. The specification is
 `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the review table in
 `doc/design_review.rst` and the integration notes in `doc/integration.rst`.
 
-Release 1.0 is the commit tagged `1.0`, which adds run14's records to `8d0e7c9` and changes no
+Release 1.0 is commit `536e710` (tag `1.0`), which adds run14's records to `8d0e7c9` and changes no
 script, constraint or RTL. In run14 one `make signoff` from a clean clone gave SIGNOFF PASS for
 both revisions, and `signoff run --release` passed for both. One own check of the ECO revision
 fails (its clock arrivals against the base, see Status), so the release is made with that miss
