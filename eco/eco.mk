@@ -64,15 +64,17 @@ signoff-eco: eco
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-# Clock wires and arrivals against the base, SRAM places and the grid, then
-# the base's simulations on the revision's netlist. Scan chains are those of
-# the base, since the revision keeps every register.
-ECO_CHECKS = eco-clock-wires eco-frozen-layout scan-sim check-four-state-final check-latency-final
+# Clock wires and arrivals against the base, SRAM places and the grid, the
+# clock tree on the revision's own parasitics, then the base's simulations
+# on the revision's netlist. Scan chains are those of the base, since the
+# revision keeps every register.
+ECO_CHECKS = eco-clock-wires eco-frozen-layout check-clock-tree scan-sim check-four-state-final check-latency-final
 
 eco-checks:
 	@failed=""; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=$(BUILD)/checks/eco \
+	    CHECKS_SPEF=$(BUILD)/signoff/trac_eco/parasitics \
 	    SCAN_RESULTS=$(ECO_RESULTS) SCAN_REPORTS=$(ECO_BASE_REPORTS) SCAN_BUILD=$(BUILD)/scan/eco \
 	    || failed="$$failed $$check"; \
 	done; \

@@ -103,24 +103,25 @@ proc hold_as_special {net} {
 # centre line on the grid and is refused, so such a patch is held one unit
 # wider.
 proc held_box {swire layer x1 y1 x2 y2} {
-  if {$y2 - $y1 > $x2 - $x1} {
-    set width [expr {$x2 - $x1}]
-    if {$width % 2} {
+  set vertical [expr {$y2 - $y1 > $x2 - $x1}]
+  set width [expr {$vertical ? $x2 - $x1 : $y2 - $y1}]
+  if {$width % 2} {
+    if {$vertical} {
       incr x2
-      incr width
-    }
-    set direction $odb::dbSBox_VERTICAL
-    incr y1 [expr {$width / 2}]
-    incr y2 -[expr {$width / 2}]
-  } else {
-    set width [expr {$y2 - $y1}]
-    if {$width % 2} {
+    } else {
       incr y2
-      incr width
     }
+    incr width
+  }
+  set half [expr {$width / 2}]
+  if {$vertical} {
+    set direction $odb::dbSBox_VERTICAL
+    incr y1 $half
+    incr y2 -$half
+  } else {
     set direction $odb::dbSBox_HORIZONTAL
-    incr x1 [expr {$width / 2}]
-    incr x2 -[expr {$width / 2}]
+    incr x1 $half
+    incr x2 -$half
   }
   set box [odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE $direction $width]
   if {$box eq "NULL"} {

@@ -6,6 +6,7 @@
 CHECKS_BUILD   := $(BUILD)/checks
 CHECKS_RESULTS ?= $(BUILD)/flow/results/sky130hd/trac/base
 CHECKS_VIEWS   ?= $(BUILD)/flow/views
+CHECKS_SPEF    ?= $(BUILD)/signoff/trac/parasitics
 
 CHECKS = check-four-state check-four-state-final check-latency check-latency-final \
          check-utilization check-clock-tree
@@ -44,7 +45,7 @@ check-utilization:
 # corner, the tree stage's with estimates
 check-clock-tree:
 	python3 scripts/check_clock_tree.py --odb $(CHECKS_RESULTS)/6_final.odb --views $(CHECKS_VIEWS) \
-	  --spef-dir $(BUILD)/signoff/trac/parasitics --build $(CHECKS_BUILD)/clock_tree
+	  --spef-dir $(CHECKS_SPEF) --build $(CHECKS_BUILD)/clock_tree
 
 check-clock-tree-cts:
 	python3 scripts/check_clock_tree.py --odb $(CHECKS_RESULTS)/4_cts.odb --views $(CHECKS_VIEWS) \
