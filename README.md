@@ -38,7 +38,7 @@ estimate.
 | Hold at ss, tt and ff | >= 0 | +0.262, +0.109, +0.051 ns | +0.262, +0.109, +0.052 ns |
 | Readout ports at ss (setup from inputs, to outputs) | >= 0 against 4.85/4.85 ns (base), 6.06/6.67 ns (ECO) | +1.138, +3.509 ns | +0.678, +2.955 ns |
 | Clock checks of the sign-off (clock-pin slew at tt, port registers) | 150 ps, 300 ps of the mean | pass | pass |
-| Register skew at ss (own check, extracted) | at most 0.5 ns | 0.418 ns (0.209 at tt, 0.149 at ff) | 0.482 ns (0.263 at tt, 0.168 at ff), from the check run by hand on the revision with its sign-off parasitics; `make signoff` at the release commit does not run it on the revision |
+| Register skew at ss (own check, extracted) | at most 0.5 ns | 0.418 ns (0.209 at tt, 0.149 at ff) | 0.482 ns (0.263 at tt, 0.168 at ff), from the check on the revision with its sign-off parasitics, run by hand on run14 and part of `make signoff-eco` from `ec53a78` on (not at the release commit) |
 | SRAM clock pins (own check) | within 0.5 ns of the register mean | -0.168 ns at ss | -0.213 ns at ss (same hand run) |
 | Clock-path transition (own check) | 0.22 ns at ss and tt (SDC) | none over, worst 0.207 ns at ss | none over, worst 0.205 ns at ss (same hand run) |
 | Insertion delay at ss | about 4 ns planned | 6.43 ns | 6.41 ns |
