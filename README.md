@@ -84,6 +84,8 @@ Open:
 - The ECO's readout timing is judged by the stage on placement estimates; on run12c's base (tree
   builder's tree) its +0.206 ns at ss became -0.069 ns at sign-off. On the designed tree's base
   the margin held (+0.724 estimated, +0.678 signed off).
+- The ECO revision's register skew at ss is 0.482 ns, 18 ps under the 0.5 ns limit, up from the
+  base's 0.418 ns by the same coupling changes.
 - Hold at ff is +0.051 ns on the base and +0.052 ns on the ECO revision.
 
 Each known miss stands in `signoff/pending` with its figure. The figures in this README come from
