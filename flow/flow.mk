@@ -37,7 +37,7 @@ FLOW_INPUTS_synth     = $(FLOW_DESIGN) $(FLOW_RTL) flow/config.mk flow/trac_func
 FLOW_INPUTS_floorplan = flow/config.mk flow/trac_func.sdc flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl
 FLOW_INPUTS_place     = flow/release_guides.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/fanout_tree.tcl flow/padding.tcl flow/connect_supplies.tcl
 FLOW_INPUTS_cts       = flow/cts.mk flow/pre_cts.tcl flow/sram_clock.tcl flow/clock_repeat.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/keepout.tcl
-FLOW_INPUTS_route     = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
+FLOW_INPUTS_route     = flow/route.mk flow/pre_global_route.tcl flow/clock_spacing.tcl flow/post_global_route.tcl
 FLOW_INPUTS_eco       = flow/net_names.tcl flow/edits.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/detours.tcl flow/round_route.tcl
 FLOW_INPUTS_electrical = flow/edits.tcl flow/eco_extract.tcl flow/electrical_eco.tcl flow/detours.tcl flow/round_route.tcl
 FLOW_INPUTS_final     =
@@ -45,6 +45,8 @@ FLOW_INPUTS_final     =
 # Settings given on the command line that change a stage, when not the default
 export CLOCK_TREE    ?= designed
 FLOW_SETTINGS_cts     = $(filter-out CLOCK_TREE=designed,CLOCK_TREE=$(CLOCK_TREE))
+export CLOCK_SPACING ?= none
+FLOW_SETTINGS_route   = $(filter-out CLOCK_SPACING=none,CLOCK_SPACING=$(CLOCK_SPACING))
 
 $(FLOW_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)

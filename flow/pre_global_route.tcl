@@ -30,11 +30,20 @@ if {[info commands ::trac_global_route] eq ""} {
   }
 }
 
-# Clock nets lose the tree's non-default rules. With them run3's antenna
-# repair stopped in the router's incremental route (GRT-0183). Without them
-# the repair on the same tree database ran to the end.
+# Clock nets lose the tree builder's non-default rules. With them run3's
+# antenna repair stopped in the router's incremental route (GRT-0183).
+# Without them the repair on the same tree database ran to the end.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
     $net setNonDefaultRule NULL
   }
+}
+
+# With CLOCK_SPACING=trunk the upper tree's spacing is set once, before the
+# first global route. The repair rounds and the ECO, which source this file
+# again, find it in place.
+if {[info exists ::env(CLOCK_SPACING)] && $::env(CLOCK_SPACING) eq "trunk" &&
+    [[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
+  source [file join [file dirname [info script]] clock_spacing.tcl]
 }

@@ -10,6 +10,15 @@
 export PRE_GLOBAL_ROUTE_TCL  = $(TRAC_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TRAC_FLOW)/post_global_route.tcl
 
+# CLOCK_SPACING=trunk keeps the upper clock tree's long nets 1.7 um from
+# other wires on met3 and met4 (clock_spacing.tcl), which halved the ECO's
+# largest clock-arrival change in run17 but did not bring it within 1 ps.
+# The default, none, is the flow of the signed-off runs.
+export CLOCK_SPACING ?= none
+ifeq ($(filter none trunk,$(CLOCK_SPACING)),)
+$(error CLOCK_SPACING is none or trunk, not $(CLOCK_SPACING))
+endif
+
 # The router gives no vertical capacity to the cell that holds an SRAM's top
 # edge, where the port-0 and dout1 pins are, so about a hundred pin tracks
 # stay over capacity at the tighter layer adjustments of run3 and run4.
