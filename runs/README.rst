@@ -116,12 +116,39 @@ taps and SRAMs over the core.
 |         | signoff| arrivals     |         |          |          |           |           |                   |
 |         | )      | fail)        |         |          |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run15   | 0b232ef| sign-off     | +0.605  | 0        | +0.051   | 0         | 0 (DRC    | 45.19% placed,    |
+|         | (clean | (repeats     | (sign-  | (sign-   | (sign-   |           | and LVS   | 46.50% final      |
+|         | make   | run14 on a   | off)    | off)     | off)     |           | pass)     |                   |
+|         | signoff| new machine) |         |          |          |           |           |                   |
+|         | )      |              |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run16   | run15's| detailed     | +0.006  | 0        | n/a      | 104       | 2,243     | 46% at global     |
+|         | tree,  | route        | (global | (global  |          | tracks    | routing   | route             |
+|         | met2 to| (stopped, no | route)  | route)   |          | (SRAM top | violations|                   |
+|         | met4   | convergence) |         |          |          | edges)    | at pass 8 |                   |
+|         | rule   |              |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run17   | run15's| detailed     | +0.006  | 0        | n/a      | 104       | 0 routing | 46% at global     |
+|         | tree,  | route, ECO   | (global | (global  |          | tracks    |           | route             |
+|         | met3,  | on the       | route)  | route)   |          | (SRAM top |           |                   |
+|         | met4   | routed base  |         |          |          | edges)    |           |                   |
+|         | rule   | (44 ps)      |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
 
 Run run14 is a clean ``make signoff SIGNOFF_ARGS=--record`` with the designed clock tree: the
 flow ran in a clean clone of ``9f2f5f5`` and the sign-off at ``8d0e7c9``, whose changes touch no
 flow stage's inputs. Both revisions gave SIGNOFF PASS, and every own check passed except the ECO
 revision's clock arrivals (8,423 registers moved by over 1 ps at ss, up to 96 ps, with every clock
 wire unchanged). Its figures repeat run13's (record in ``run14.rst``).
+
+Run run15 repeats run14 on a machine without earlier build folders: one ``make signoff`` in a
+clean clone of ``0b232ef`` gave the same figures for both revisions and the same miss (record in
+``run15.rst``). Runs run16 and run17 started from run15's tree-stage database and keep the upper
+clock tree's long nets 1.7 um from other wires, on met2 to met4 in run16, whose detailed routing
+did not converge (record in ``run16.rst``), and on met3 and met4 in run17 (``CLOCK_SPACING=trunk``).
+With run17's rule the ECO on the routed base moved the registers' clock arrivals by up to 44 ps at
+ss, against 101 ps on run15's base in the same comparison, still over the 1 ps tolerance; the rest
+comes from readout wires on met1 under the met3 trunk (record in ``run17.rst``).
 
 Run run12 is a clean ``make signoff`` of ``ca8e663``; its repeater step left bank 0's SRAM
 ``addr1[1]`` at 0.85 ns. Run run12c runs that step again in two passes (``bf514e1``) on run12's

@@ -16,8 +16,8 @@ The picture is run14's final database of the base revision. The specification is
 Release 1.0 is commit `536e710` (tag `1.0`), which adds run14's records to `8d0e7c9` and changes no
 script, constraint or RTL. In run14 one `make signoff` from a clean clone gave SIGNOFF PASS for
 both revisions, and `signoff run --release` passed for both. One own check of the ECO revision
-fails (its clock arrivals against the base, see Status), so the release is made with that miss
-open.
+fails (its clock arrivals against the base, see Status), so the block is not signed off, and the
+release is made with that miss open after three attempts at it.
 
 ## Targets and results
 
@@ -74,11 +74,16 @@ RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a re
 a review or a failing test, given in its commit.
 
 Open:
-- The ECO revision's own clock-wire check fails. No clock net's wires change, but 8,423 register
-  arrivals move by over 1 ps at ss, up to 96 ps (banks 4 to 9 earlier, the rest up to 8 ps later),
-  since trunk nets along the spine lose the coupling of the readout buffer chains that the ECO
-  removes from beside them (up to 9.6 fF on a 54.5 fF net). The check's 1 ps stands; the cause
-  lies in the base, whose trunks are not kept apart from nets that the ECO can change.
+- The ECO revision's own clock-wire check fails, so the block is not signed off. No clock net's
+  wires change, but 8,423 register arrivals move by over 1 ps at ss, up to 96 ps (banks 4 to 9
+  earlier, the rest up to 8 ps later), since trunk nets along the spine lose the coupling of the
+  readout buffer chains that the ECO removes from beside them (up to 9.6 fF on a 54.5 fF net).
+  The check's 1 ps stands. Three attempts missed it: the held route of every clock wire (run9),
+  the held clock-wire patches (run14) and, in run17, the trunk's long nets kept 1.7 um from other
+  wires on met3 and met4 (`CLOCK_SPACING=trunk`, off by default). That rule took the largest change
+  from 101 to 44 ps in an ECO on the routed base before the repair rounds. The rest comes from
+  readout wires on met1 under the met3 trunk, which no spacing rule on the trunk's own layers
+  reaches. Run17 has no sign-off of its own.
 - The insertion delay of the core clock is 6.43 ns at ss, over the 4 ns planned (reported, not a
   limit): the H-tree from the pin at the middle of the north edge runs about 2.6 mm to each tap.
 - The ECO's readout timing is judged by the stage on placement estimates; on run12c's base (tree
@@ -89,7 +94,10 @@ Open:
 - Hold at ff is +0.051 ns on the base and +0.052 ns on the ECO revision.
 
 Each known miss stands in `signoff/pending` with its figure. The figures in this README come from
-run14 (commits named above); earlier runs are in `runs/README.rst`.
+run14 (commits named above). Run15, one `make signoff` in a clean clone of `0b232ef` on a machine
+without earlier build folders, repeated every one of them. Commit `483f71e` then added the
+`CLOCK_SPACING` setting to the route stage's scripts; with its default they do what run15's did,
+but no run has been made at that commit. Earlier runs are in `runs/README.rst`.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
@@ -113,6 +121,7 @@ from `signoff` counts as signed off.
 | `make formal` | the formal proofs of the mutants that survive the testbench |
 | `make signoff` | rebuild from a clean checkout, then `signoff` and the project's own checks for the base while the ECO revision is built, then the ECO revision's `signoff` and checks (`make signoff-eco`) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make signoff CLOCK_TREE=builder` | the same with the tree builder's tree for the core clock (run10c, run12c) in place of the designed tree of `flow/clock_tree.tcl`, which is the default (`CLOCK_TREE=designed`, run13, run14) |
+| `make signoff CLOCK_SPACING=trunk` | the same with the upper clock tree's long nets kept 1.7 um from other wires on met3 and met4 (run17, not signed off) |
 | `make views` | hand-off views of the base from its final database (`VIEWS_REVISION=trac_eco` and its results for the ECO revision) |
 
 The test command is `make test`.
