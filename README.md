@@ -56,7 +56,7 @@ estimate.
 | ECO revision | at most 2,000 cells added or moved | | 154 added and 80 moved by sign-off's count, 234 of 2,000 (plus 316 antenna diodes, which that count leaves out, and 375 buffers removed) |
 | Hand-off views | built and read back for both revisions | built; every Liberty figure within 0.01 ps of the block's timing at each corner | built; within 0.01 ps |
 | Release bars (`signoff run --release`) | pass | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed |
-| CI (`make test`) | about 20 minutes | 17 min 3 s in a clean clone of `8d0e7c9` with an empty HOME | |
+| CI (`make test`) | about 20 minutes | 15 min 5 s in a clean clone of `579bfdb` with an empty HOME, beside a 7-thread flow run | |
 
 ## Status
 
