@@ -65,7 +65,9 @@ signoff-eco: eco
 	exit $$status
 
 # Clock wires and arrivals against the base, SRAM places and the grid, the
-# clock tree on the revision's own parasitics, then the base's simulations
+# clock tree on the revision's own parasitics (skew limit 0.5 ns, and
+# release 1.0's readout floor of this revision, run14 read on run15), then
+# the base's simulations
 # on the revision's netlist. Scan chains are those of the base, since the
 # revision keeps every register.
 ECO_CHECKS = eco-clock-wires eco-frozen-layout check-clock-tree scan-sim check-four-state-final check-latency-final
@@ -75,6 +77,7 @@ eco-checks:
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=$(BUILD)/checks/eco \
 	    CHECKS_SPEF=$(BUILD)/signoff/trac_eco/parasitics \
+	    CHECKS_CLOCK="--skew 0.5 --readout-floor -0.103 -0.103 --power-report $(BUILD)/signoff/trac_eco/report.json" \
 	    SCAN_RESULTS=$(ECO_RESULTS) SCAN_REPORTS=$(ECO_BASE_REPORTS) SCAN_BUILD=$(BUILD)/scan/eco \
 	    || failed="$$failed $$check"; \
 	done; \

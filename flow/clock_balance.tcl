@@ -38,6 +38,13 @@ if {[info exists ::clock_tree_designed] && $::clock_tree_designed} {
   }
 }
 
+# Leaves of the readout port registers (the sweep unit's registers that
+# capture the readout inputs or launch the readout outputs) are brought up to
+# the target rather than to within the window below it, since the readout
+# inputs are timed from the mean arrival: a leaf there that arrives early
+# takes setup slack from the ECO revision, which cannot move the tree
+set balance_readout_lead 0.05
+
 # The SRAM clock pins were hung on the tree since the last estimate, and the
 # resizer stops on parasitics that no longer match the netlist (EST-0104)
 estimate_parasitics -placement
@@ -121,6 +128,15 @@ proc balance_mean {pins} {
   expr {$count ? $total / $count : ""}
 }
 
+source [file join [file dirname [info script]] readout_registers.tcl]
+set readout_registers {}
+foreach group {inputs outputs} {
+  foreach name [readout_registers $block $group] {
+    dict set readout_registers $name 1
+  }
+}
+puts "clock_balance: [dict size $readout_registers] readout port registers"
+
 # =============================================================================
 # Sinks split off mixed nets
 # =============================================================================
@@ -161,8 +177,14 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   foreach leaf $leaves {
     lassign $leaf driver sinks mixed gate
     set mean [balance_mean $sinks]
+    set readout 0
+    foreach name $sinks {
+      if {[dict exists $readout_registers [file dirname $name]]} {
+        set readout 1
+      }
+    }
     if {$mean ne ""} {
-      lappend means [list $driver $mean [llength $sinks] $gate]
+      lappend means [list $driver $mean [llength $sinks] $gate $readout]
     }
   }
   # The target leaves the latest 3% of the sinks above it
@@ -205,8 +227,8 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     incr inserted
   }
   foreach item $means {
-    lassign $item driver mean count gate
-    set gap [expr {$target - $mean}]
+    lassign $item driver mean count gate readout
+    set gap [expr {$target - $mean + ($readout ? $balance_readout_lead : 0.0)}]
     if {$gate ne "" && [dict get $gaps $gate] >= [lindex $balance_cells end] - $balance_window} {
       set gap [expr {$gap - [dict get $gaps $gate]}]
     }

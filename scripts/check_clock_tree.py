@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
 # check_clock_tree.py
-# Core clock insertion delay, skew and slew
+# Core clock insertion delay, skew, slew, readout port registers and power
 # -----------------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import statistics
@@ -23,8 +24,15 @@ SRAM_LIB    = f"{SRAM_MASTER}_TT_1p8V_25C.lib"
 SRAM_PINS   = 20
 CLOCK       = "core_clk"
 LIMIT       = 0.5              # SRAM clock pin from the register mean, ns
-SKEW        = 0.5              # register skew at the slow corner, ns
-PLANNED     = 4.0              # planned insertion delay at the slow corner, ns
+SKEW        = 0.40             # register skew at the slow corner, ns (the base's; 0.5 on the ECO revision)
+INSERTION   = 5.0              # mean register insertion delay at the slow corner, ns
+CLOCK_POWER = 36.0             # clock network power at tt in the workload, mW, from sign-off's power report
+# The readout port registers' earliest arrival against the register mean at
+# ss may not fall below release 1.0's (run14, measured on run15's identical
+# databases by this check): the readout inputs are timed from the mean
+# arrival, and the ECO can move neither the tree nor the latency. The
+# registers are found from the ports by the flow's own script.
+READOUT_SCRIPT = os.path.join(ROOT, "flow/readout_registers.tcl")
 
 # Sign-off corners, with the flow's layer resistance where no SPEF is given.
 # The flow has no typical layer view, so an estimate there uses the slow one.
@@ -58,6 +66,14 @@ foreach inst [$block getInsts] {{
 set registers {{}}
 foreach pin [all_registers -clock_pins] {{
   dict set registers [get_full_name $pin] 1
+}}
+
+# Registers that capture the readout inputs and launch the readout outputs
+source {readout_script}
+foreach group {{inputs outputs}} {{
+  foreach name [readout_registers [ord::get_db_block] $group] {{
+    puts "readout $group $name"
+  }}
 }}
 
 # Clock network
@@ -174,7 +190,10 @@ def read_corner(log, corner):
             slews[name] = float(slew)
         except ValueError:
             fail(f"{corner}: no slew at {name} ({slew})")
-    return period, macros, stages, gates, sinks, slews
+    readout = {"inputs": set(), "outputs": set()}
+    for group, name in re.findall(r"^readout (inputs|outputs) (\S+)$", log, re.M):
+        readout[group].add(name.replace("\\", ""))
+    return period, macros, stages, gates, sinks, slews, readout
 
 
 def spread(values):
@@ -187,6 +206,11 @@ def main():
     parser.add_argument("--spef-dir", help="extracted parasitics, one CORNER.spef for each corner")
     parser.add_argument("--views", default=VIEWS, help="the flow's SRAM Liberty and layer resistance")
     parser.add_argument("--limit", type=float, default=LIMIT, help="SRAM offset from the register mean, ns")
+    parser.add_argument("--skew", type=float, default=SKEW, help="register skew at ss, ns")
+    parser.add_argument("--readout-floor", type=float, nargs=2, metavar=("INPUTS", "OUTPUTS"),
+                        help="earliest readout port register against the register mean at ss, ns, for the "
+                             "registers of the inputs and of the outputs (release 1.0's figures)")
+    parser.add_argument("--power-report", help="sign-off's report.json, whose clock network power is held")
     parser.add_argument("--build", default=os.path.join(ROOT, "build/checks/clock_tree"))
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -196,9 +220,10 @@ def main():
     sram_lib = os.path.join(args.views, SRAM_LIB)
     rc_view = os.path.join(args.views, "layer_rc.tcl")
     spefs = {corner: os.path.join(args.spef_dir, f"{corner}.spef") if args.spef_dir else None for corner in CORNERS}
-    needed = [args.odb, sram_lib] + list(MODES.values())
+    needed = [args.odb, sram_lib, READOUT_SCRIPT] + list(MODES.values())
     needed += [os.path.join(pdk_root, CELL_LIBS, lib) for lib, _ in CORNERS.values()]
     needed += [spef for spef in spefs.values() if spef] or [rc_view]
+    needed += [args.power_report] if args.power_report else []
     for path in needed:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
@@ -220,7 +245,7 @@ def main():
                 out.write(MEASURE.format(corner=corner, cell_lib=os.path.join(pdk_root, CELL_LIBS, cell_lib),
                                          sram_lib=os.path.abspath(sram_lib), odb=os.path.abspath(args.odb),
                                          sdc=os.path.abspath(sdc), parasitics=parasitics, clock=CLOCK,
-                                         sram=SRAM_MASTER))
+                                         sram=SRAM_MASTER, readout_script=READOUT_SCRIPT))
             scripts[stem] = script
     logs = run_sessions(scripts, args.build, args.timeout)
 
@@ -234,7 +259,7 @@ def main():
     for stem in logs:
         mode, corner = stem.split("_", 1)
         limit = limits[mode]
-        period, macros, stages, gates, sinks, slews = read_corner(logs[stem], stem)
+        period, macros, stages, gates, sinks, slews, readout = read_corner(logs[stem], stem)
         registers = list(sinks["register"].values())
         srams = sinks["sram"]
         label = f"{mode} {corner:<16}"
@@ -256,9 +281,27 @@ def main():
         print(f"{label}registers insertion {low:.3f} min, {mean:.3f} mean, {high:.3f} max ns, "
               f"skew {high - low:.3f} ns")
         if corner == SLOW:
-            print(f"{label}insertion delay {mean:.3f} ns against {PLANNED:.1f} ns planned (reported only)")
-            if high - low > SKEW:
-                failures.append(f"{stem}: register skew {high - low:.3f} ns, over {SKEW:.3f} ns")
+            print(f"{label}insertion delay {mean:.3f} ns, limit {INSERTION:.1f} ns; register skew limit "
+                  f"{args.skew:.3f} ns")
+            if mean > INSERTION:
+                failures.append(f"{stem}: mean register insertion delay {mean:.3f} ns, over {INSERTION:.1f} ns")
+            if high - low > args.skew:
+                failures.append(f"{stem}: register skew {high - low:.3f} ns, over {args.skew:.3f} ns")
+        if corner == SLOW and mode == "func":
+            for index, group in enumerate(("inputs", "outputs")):
+                pins = [name for name in sinks["register"] if name.rsplit("/", 1)[0] in readout[group]]
+                if not pins or len(pins) != len(readout[group]):
+                    failures.append(f"{stem}: {len(readout[group])} registers of the readout {group} found, "
+                                    f"{len(pins)} of them on {CLOCK}")
+                    continue
+                earliest = min(pins, key=lambda name: sinks["register"][name])
+                offset = sinks["register"][earliest] - mean
+                floor = args.readout_floor[index] if args.readout_floor else None
+                print(f"{label}readout {group}: {len(pins)} registers, earliest {offset:+.3f} ns from the register "
+                      f"mean at {earliest}" + (f", floor {floor:+.3f} ns" if floor is not None else " (no floor given)"))
+                if floor is not None and round(offset, 3) < floor:
+                    failures.append(f"{stem}: readout {group} register {earliest} at {offset:+.3f} ns from the "
+                                    f"register mean, earlier than {floor:+.3f} ns")
         sram_low, sram_mean, sram_high = spread(list(srams.values()))
         print(f"{label}SRAMs insertion {sram_low:.3f} min, {sram_mean:.3f} mean, {sram_high:.3f} max ns, "
               f"skew {sram_high - sram_low:.3f} ns")
@@ -280,7 +323,19 @@ def main():
             failures.append(f"{stem}: {len(over)} clock pins over {limit:.3f} ns, {slews[slowest]:.3f} ns "
                             f"at {slowest}")
 
-    finish(start, failures, "register skew, SRAM offset and clock slew within their limits at every corner and mode")
+    if args.power_report:
+        try:
+            figures = json.load(open(args.power_report))["figures"]
+            clock, total = figures["clock_power_mw"], figures["power_mw"]
+        except (ValueError, KeyError, TypeError) as error:
+            fail(f"{args.power_report}: no clock or total power figure ({error})")
+        print(f"clock power          {clock:.2f} mW of {total:.2f} mW at tt in the workload, limit "
+              f"{CLOCK_POWER:.1f} mW (sign-off's power report {args.power_report})")
+        if clock > CLOCK_POWER:
+            failures.append(f"clock network power {clock:.2f} mW, over {CLOCK_POWER:.1f} mW")
+
+    finish(start, failures, "insertion delay, register skew, SRAM offset, clock slew, readout port registers"
+           + (" and clock power" if args.power_report else "") + " within their limits at every corner and mode")
 
 
 if __name__ == "__main__":

@@ -7,6 +7,11 @@ CHECKS_BUILD   := $(BUILD)/checks
 CHECKS_RESULTS ?= $(BUILD)/flow/results/sky130hd/trac/base
 CHECKS_VIEWS   ?= $(BUILD)/flow/views
 CHECKS_SPEF    ?= $(BUILD)/signoff/trac/parasitics
+# The clock-tree check's limits of the base: register skew, the readout port
+# registers' earliest arrival against the register mean at ss (release 1.0's,
+# run14, read on run15's identical database) and sign-off's power report.
+# The ECO revision gives its own (eco.mk).
+CHECKS_CLOCK   ?= --skew 0.40 --readout-floor -0.089 -0.089 --power-report $(BUILD)/signoff/trac/report.json
 
 CHECKS = check-four-state check-four-state-final check-latency check-latency-final \
          check-utilization check-clock-tree
@@ -42,10 +47,12 @@ check-utilization:
 	  --build $(CHECKS_BUILD)/utilization
 
 # The final database is read with the sign-off run's parasitics of each
-# corner, the tree stage's with estimates
+# corner and with sign-off's power report; the tree stage's with placement
+# estimates, without the readout floor and the power, which only the final
+# database and sign-off give
 check-clock-tree:
 	python3 scripts/check_clock_tree.py --odb $(CHECKS_RESULTS)/6_final.odb --views $(CHECKS_VIEWS) \
-	  --spef-dir $(CHECKS_SPEF) --build $(CHECKS_BUILD)/clock_tree
+	  --spef-dir $(CHECKS_SPEF) --build $(CHECKS_BUILD)/clock_tree $(CHECKS_CLOCK)
 
 check-clock-tree-cts:
 	python3 scripts/check_clock_tree.py --odb $(CHECKS_RESULTS)/4_cts.odb --views $(CHECKS_VIEWS) \
