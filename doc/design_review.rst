@@ -169,3 +169,42 @@ them are listed below.
 |     | channel between columns 1 and 2 once the     |          | the floorplan script, the floorplan check    | ECO's pin placement                |
 |     | outline grows.                               |          | and the ECO alike.                           |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+
+Clock tree revision (release 1.1)
+=================================
+
+The work order of release 1.1, which revises the core clock tree and nothing else, came with five
+review cases. They and the checks or runs that cover them are listed below.
+
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| ID  | Failing case                                 | Severity | Fix                                          | Covered by                         |
++=====+==============================================+==========+==============================================+====================================+
+| D1  | A 4.5 ns insertion target, drafted against   | Medium   | The target is 5.0 ns at ss, held by the      | The clock-tree breakdown of run15  |
+|     | the 4 ns planned, lies below the floor of    |          | clock-tree check, and the revision starts    | and of the revised tree            |
+|     | release 1.0's structure (3.3 mm and 13       |          | from a breakdown of the tree by stage, which | (``scripts/clock_breakdown.py``,   |
+|     | stages from the pin to a tap, 5.54 ns before |          | found the 13 stages to a tap (9 reach it)    | run18's record) and the            |
+|     | balancing in run13).                         |          | and the late leaves behind one-sink clusters | clock-tree check's 5.0 ns limit    |
+|     |                                              |          | in the column channels.                      |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| D2  | The ECO revision's skew rose 64 ps over the  | Medium   | The base is held to 0.40 ns and the ECO      | The clock-tree check (0.40 ns base,|
+|     | base's with the tree frozen, so a base at    |          | revision to 0.5 ns, and the candidate's      | 0.5 ns ECO) and the ECO trial on   |
+|     | 0.45 ns would leave the ECO over 0.5 ns.     |          | routed base gets an ECO trial before the     | run18's routed base (run18's       |
+|     |                                              |          | repair rounds.                               | record)                            |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| D3  | The tree stage cannot measure spacing,       | Low      | Each figure is judged where it can be        | Run18's record: tree-stage         |
+|     | coupling or workload power, so a candidate   |          | measured: insertion, slew and an estimate of | estimates against run15's tree     |
+|     | judged there alone can fail later.           |          | clock power at the tree stage against        | estimated the same way, global     |
+|     |                                              |          | release 1.0's tree estimated the same way;   | route, the ECO trial, and          |
+|     |                                              |          | overflow and setup at global route; skew and | sign-off's power report on the     |
+|     |                                              |          | the ECO's coupling on the routed base.       | final database                     |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| D4  | The readout inputs are timed from the mean   | Medium   | The clock-tree check holds the readout port  | The clock-tree check on both       |
+|     | arrival, so a tree that leaves the sweep     |          | registers no earlier against the mean at ss  | revisions (floors -0.089 ns base,  |
+|     | unit early takes setup slack from the ECO,   |          | than release 1.0's, and the balancing brings | -0.103 ns ECO, from run14 read on  |
+|     | which cannot move the tree or the latency.   |          | their leaves up to the target.               | run15)                             |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| D5  | A width rule on met3 and met4 gains 1 to 2   | Low      | No width rule; the trunk spacing rule stays  | Run17's record (overflow and       |
+|     | ps a stage, while spacing costs overflow at  |          | an option (``CLOCK_SPACING=trunk``), off in  | routing time with the rule) and    |
+|     | the north SRAMs' top edges and twice the     |          | release 1.1.                                 | run18's global route without it    |
+|     | detailed-routing time.                       |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+

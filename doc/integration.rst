@@ -32,7 +32,7 @@ listed below.
 | Macros        | Ten sky130_sram_2kbyte_1rw1r_32x512_8, five in a north row (R0) and    |
 |               | five in a south row (MX)                                               |
 +---------------+------------------------------------------------------------------------+
-| Cells         | 72,911 placed before the clock tree, 81,301 in the final base (run14)  |
+| Cells         | 72,911 placed before the clock tree, 80,745 in the final base (run18)  |
 +---------------+------------------------------------------------------------------------+
 | Clocks        | ``core_clk`` at 82.5 MHz, ``ctl_clk`` at 25 MHz, asynchronous to each  |
 |               | other                                                                  |
@@ -109,26 +109,27 @@ Both resets are synchronized inside the block, so the top may drive them from an
 The clock trees are inside the block, and the Liberty model carries their insertion delay. In scan
 shift both clocks run at 40 ns.
 
-The ``core_clk`` tree's insertion delay and register skew at each corner, from run14's final
-database of each revision with sign-off's extracted parasitics (the designed tree), are listed
-below. The top balances its own clocks against the mean insertion delay. The tree is frozen by the
-ECO, but the revision's arrivals differ from the base's by up to 96 ps at ss, since the removed
-readout nets no longer couple into the trunks along the spine.
+The ``core_clk`` tree's insertion delay and register skew at each corner, from run18's final
+database of each revision (release 1.1) with sign-off's extracted parasitics, are listed below.
+The top balances its own clocks against the mean insertion delay. The tree is frozen by the ECO,
+but the revision's arrivals differ from the base's by up to 66 ps at ss, since the removed readout
+nets no longer couple into the trunks along the spine. Release 1.0 (run14) had 6.43, 3.64 and 2.42
+ns of mean insertion on the base at ss, tt and ff, with 0.42, 0.21 and 0.15 ns of skew.
 
 +----------+--------------+---------------------+--------------------+-------------------------+
 | Revision | Corner       | Mean insertion (ns) | Register skew (ns) | SRAM pins from the mean |
 +==========+==============+=====================+====================+=========================+
-| Base     | ss_100C_1v60 | 6.43                | 0.42               | -0.17 ns                |
+| Base     | ss_100C_1v60 | 4.79                | 0.36               | -0.16 ns                |
 +----------+--------------+---------------------+--------------------+-------------------------+
-| Base     | tt_025C_1v80 | 3.64                | 0.21               | +0.06 ns                |
+| Base     | tt_025C_1v80 | 2.72                | 0.20               | -0.08 ns                |
 +----------+--------------+---------------------+--------------------+-------------------------+
-| Base     | ff_n40C_1v95 | 2.42                | 0.15               | +0.05 ns                |
+| Base     | ff_n40C_1v95 | 1.81                | 0.14               | -0.05 ns                |
 +----------+--------------+---------------------+--------------------+-------------------------+
-| ECO      | ss_100C_1v60 | 6.41                | 0.48               | -0.21 ns                |
+| ECO      | ss_100C_1v60 | 4.78                | 0.38               | -0.14 ns                |
 +----------+--------------+---------------------+--------------------+-------------------------+
-| ECO      | tt_025C_1v80 | 3.63                | 0.26               | -0.08 ns                |
+| ECO      | tt_025C_1v80 | 2.72                | 0.21               | -0.08 ns                |
 +----------+--------------+---------------------+--------------------+-------------------------+
-| ECO      | ff_n40C_1v95 | 2.41                | 0.17               | +0.05 ns                |
+| ECO      | ff_n40C_1v95 | 1.81                | 0.14               | -0.05 ns                |
 +----------+--------------+---------------------+--------------------+-------------------------+
 
 The tree builder's tree (``CLOCK_TREE=builder``) is still available but fails the specification's
@@ -229,29 +230,32 @@ re-routes the readout nets. It is signed off by its own configuration, with the 
 base, a table of the frozen items and its own readout targets. Both revisions are delivered with the
 full set of views.
 
-On run14 the ECO added 154 cells and moved 80 (the port buffers) by sign-off's count, 234 of the
-2,000, removed 375 buffers and placed 316 antenna diodes beside the readout nets, which that count
-leaves out. Both revisions gave SIGNOFF PASS. The readout ports' worst slacks from sign-off's
-timing of each revision are listed below, the base against its own budgets of 4.85 ns in and out.
+On run18 (release 1.1) the ECO added 142 cells and moved 80 (the port buffers) by sign-off's
+count, 222 of the 2,000, removed 376 buffers and placed 316 antenna diodes beside the readout nets,
+which that count leaves out. Both revisions gave SIGNOFF PASS. The readout ports' worst slacks from
+sign-off's timing tables of each revision are listed below, the base against its own budgets of
+4.85 ns in and out. The tables give each endpoint's worst path only, and no endpoint of the base
+has its worst hold path from a readout input, so that figure is not listed for the base.
 
 +----------------------------+----------------+----------------+
 | Readout figure             | Base           | ECO revision   |
 +============================+================+================+
-| Setup from inputs, ss      | +1.138 ns      | +0.678 ns      |
+| Setup from inputs, ss      | +1.462 ns      | +1.039 ns      |
 +----------------------------+----------------+----------------+
-| Hold from inputs, ss       | +0.915 ns      | +0.521 ns      |
+| Hold from inputs, ss       | not listed     | +0.312 ns      |
 +----------------------------+----------------+----------------+
-| Setup to outputs, ss       | +3.509 ns      | +2.955 ns      |
+| Setup to outputs, ss       | +3.422 ns      | +2.843 ns      |
 +----------------------------+----------------+----------------+
-| Setup from inputs, ff      | +4.920 ns      | +4.030 ns      |
+| Setup from inputs, ff      | +5.022 ns      | +4.141 ns      |
 +----------------------------+----------------+----------------+
-| Hold from inputs, ff       | +0.293 ns      | +0.118 ns      |
+| Hold from inputs, ff       | not listed     | +0.037 ns      |
 +----------------------------+----------------+----------------+
-| Hold to outputs, ff        | +0.884 ns      | +0.432 ns      |
+| Hold to outputs, ff        | +0.878 ns      | +0.448 ns      |
 +----------------------------+----------------+----------------+
 
-The base's layout under the ECO's budgets would miss setup from the readout inputs by 0.087 ns at
-ss (the ECO stage's estimate), which the re-buffered, shorter route of the revision recovers.
+The base's layout under the ECO's budgets has +0.225 ns of setup from the readout inputs at ss
+(the ECO stage's estimate; -0.087 ns in release 1.0), and the re-buffered, shorter route of the
+revision adds to it.
 
 ==========
 Scan ports

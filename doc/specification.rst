@@ -532,40 +532,177 @@ farthest sinks lie about 4.2 mm from the root (2,806 um along the strip and 1,40
 Clock gates are sky130_fd_sc_hd__sdlclkp cells behind ``trac_clock_gate``, with the test enable on
 ``scan_en``. ``ctl_clk`` enters on the west edge and reaches only the control port's front end.
 
-The tree is built from the floorplan by the flow's own script, from the sinks up. The sinks of
-each clock net (the clock port's and each clock gate's) are clustered by twelve behind a
-clkbuf_16 leaf buffer. Each clock gate drives one clkbuf_16 beside it, which drives a group of at
-most six of its leaves, and a gate with more groups is cloned beside itself for each (211 clones
-for the 109 gates). The ungated leaves are grouped by six in the same way, with a second clkbuf_16
-ahead of each group to stand for the gate, so that gated and ungated leaves are equally deep. An
-H-tree along the middle of the spine takes the clock from a buffer at the ``core_clk`` pin to taps
-at most 360 um apart, every tap equally far from the root, and local drivers of at most six nodes
-hang under each tap. No driver sees more than about 450 um of wire. Sinks beyond an SRAM row are
-reached through the nearest column channel from a driver at its mouth, so that no wire of the
-tree runs over an SRAM. Last, every leaf that arrives early at ss is delayed by clock buffers
-toward the latest leaf, the target being fixed in the first round. In run14 this gave 2,550 tree
-cells, 1,553 balancing buffers, 0.418 ns of register skew and 6.43 ns of mean insertion delay at ss
-on the extracted final database. The insertion delay is over the 4 ns first planned, since the
-strip needs about 2.6 mm of H-tree from the root to each tap at about 0.35 ns for each 450 um
-stage. The tree builder's tree is kept as an option (``CLOCK_TREE=builder``). It balanced to
-about 9.7 ns at ss with 1.2 ns of skew (run12c), over the limit below.
+The tree is built from the floorplan by the flow's own script (``flow/clock_tree.tcl``), from the
+sinks up, with every net held to a load of 0.120 pF, wire counted at 0.23 fF a micron, so that a
+clkbuf_16 drives it with an edge of about 0.21 ns at ss. The sinks of each clock net (the clock
+port's and each clock gate's) are clustered by up to twelve behind a leaf buffer, a clkbuf_8 where
+the cluster's load is at most 55 fF and a clkbuf_16 above. Each clock gate drives one clkbuf_16
+beside it, which drives a group of the gate's leaves that fits the load limit, and a gate with more
+groups is cloned beside itself for each. The ungated leaves are grouped the same way behind a
+clkbuf_16, with a clkbuf_4 ahead of each group to stand for the gate, so that gated and ungated
+leaves are equally deep. Local drivers each take a cluster of these gates and ahead buffers that
+fits the load limit. An H-tree along the middle of the spine takes the clock from a buffer at the
+``core_clk`` pin to 16 taps 349 um apart, every tap equally far from the root. A node whose branches
+fit one net has one driver; else each branch has a driver of its own at the node and repeaters
+along it up to the next node, so that no stage is short. A tap drives its local drivers in parts
+that one driver there reaches. A local driver that its tap cannot reach in one stage (the far side
+of the west region, the channels beyond an SRAM row) hangs on the lowest node above the tap from
+which it is as many stages away as the tap's own local drivers. Sinks beyond an SRAM row are
+reached through the nearest column channel, so that no wire of the tree runs over an SRAM. Last,
+every leaf that arrives early at ss is delayed by clock buffers toward the latest leaf, the target
+being fixed in the first round, and the leaves of the readout port registers are brought up to the
+target itself. The tree builder's tree is kept as an option (``CLOCK_TREE=builder``). It balanced
+to about 9.7 ns at ss with 1.2 ns of skew (run12c), over the limit below.
+
+Release 1.0's tree (run14) reached 6.43 ns of mean insertion delay at ss, and its clock network
+took 40.5 mW of 163.0 mW. Release 1.1 revises the tree from the breakdown below, which
+``scripts/clock_breakdown.py`` gives from a database with its parasitics at ss. Release 1.0's
+figures are from run15's final database and sign-off parasitics (run15 repeated run14 exactly).
+Its path from the pin to a register near the middle of the strip
+(``u_sweep/buffer_data[122]``) ran through 19 stages and one balancing cell:
+
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Stage (release 1.0, run15, ss)              | Cells | Net span (um)   | Delay    | Arrival after |
+|                                             |       |                 | (ns)     | (ns)          |
++=============================================+=======+=================+==========+===============+
+| Buffer at the pin                           | 1     | 353             | 0.274    | 0.337         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Repeater down the channel to the spine      | 1     | 350             | 0.283    | 0.619         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| H-tree level 4 (1,398 um): driver and three | 4     | 456, 387, 388,  | 1.408    | 2.028         |
+| repeaters                                   |       | 391             |          |               |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Level 3 (699 um): driver and two repeaters  | 3     | 453, 245, 242   | 0.980    | 3.008         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Level 2 (349 um): driver and one repeater   | 2     | 356, 178        | 0.620    | 3.628         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Level 1 (175 um): driver                    | 1     | 350             | 0.320    | 3.948         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Tap driver and a repeater                   | 2     | 193, 64         | 0.589    | 4.538         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Two local drivers                           | 2     | 331, 194        | 0.665    | 5.203         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Ahead buffer (clkbuf_16) and group buffer   | 2     | 8, 82           | 0.454    | 5.657         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Balancing cell (clkdlybuf4s25_1)            | 1     | 5               | 0.527    | 6.183         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Leaf buffer (clkbuf_16) to the register     | 1     | 11              | 0.236    | 6.420         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+
+A clkbuf_16 stage costs 0.24 ns at ss before any load, so the count of stages set the delay more
+than the wire did: the per-branch rule of release 1.0 put the first repeater of every branch within
+450 um over the driver's branch count, which left 13 stages from the pin to a tap where the wire
+needs 9, and the tap's own drivers gave every branch a repeater as soon as one branch was long. The
+other paths: the west end of the strip (``u_input/fifo_entry[3]``, gated) ran through 19 stages and
+0.347 ns of balancing, the east end (bank 8, gated) 17 stages and 0.843 ns, an SRAM clock pin (bank
+8 ``clk0``) 18 stages and 0.850 ns, the latest gated register before balancing (an input FIFO entry,
+x = 447 um) 20 stages and none, and the latest ungated one (bank 0's outer channel, ``memory_word``)
+21 stages and none. Before balancing the registers arrived from 5.151 to 6.502 ns (mean 5.926 ns).
+The target was set by 260 registers that took no balancing cell: 113 input FIFO entries in the west
+region, 108 gated bank and colour-matrix registers in the spine and 39 registers of bank 0's outer
+channel. Balancing added 0.503 ns to the mean with 1,553 cells. Part of the tail came from the
+clustering: sinks inside a column channel were grouped by the point where their way entered the
+channel, so that each made a region, and a leaf or gate clone, of its own.
+
+The clock network's power at tt in the workload, from sign-off's per-instance power table, by cell
+kind (switching is the power of the nets that the cells drive):
+
++----------------------------------+--------------------------+--------------------------+
+| Kind, mW                         | Release 1.0 (run15)      | Release 1.1 (run18)      |
++==================================+==========================+==========================+
+| Leaf buffers                     | 15.11 (1,357 clkbuf_16)  | 10.19 (850 clkbuf_8, 477 |
+|                                  |                          | clkbuf_16)               |
++----------------------------------+--------------------------+--------------------------+
+| Balancing cells                  | 6.95 (1,553)             | 3.52 (1,120)             |
++----------------------------------+--------------------------+--------------------------+
+| Upper-tree drivers (H-tree       | 6.40 (209)               | 5.73 (189: 43 nodes, 50  |
+| nodes, taps, local drivers)      |                          | taps, 96 local)          |
++----------------------------------+--------------------------+--------------------------+
+| Group buffers and gate drivers   | 4.70 (473)               | 4.69 (420)               |
++----------------------------------+--------------------------+--------------------------+
+| Repeaters and the pin buffer     | 3.50 (147)               | 1.37 (40)                |
++----------------------------------+--------------------------+--------------------------+
+| Ahead buffers                    | 2.52 (153 clkbuf_16)     | 0.97 (163 clkbuf_4)      |
++----------------------------------+--------------------------+--------------------------+
+| Clock gates and clones           | 1.21 (320)               | 0.82 (257)               |
++----------------------------------+--------------------------+--------------------------+
+| ``ctl_clk`` tree                 | 0.08                     | 0.08                     |
++----------------------------------+--------------------------+--------------------------+
+| All (of which switching)         | 40.46 (13.77)            | 27.38 (11.83)            |
++----------------------------------+--------------------------+--------------------------+
+
+Release 1.1's tree (run18's final database with sign-off's parasitics at ss) takes the same
+register through 14 stages:
+
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Stage (release 1.1, run18, ss)              | Cells | Net span (um)   | Delay    | Arrival after |
+|                                             |       |                 | (ns)     | (ns)          |
++=============================================+=======+=================+==========+===============+
+| Buffer at the pin                           | 1     | 386             | 0.278    | 0.341         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Repeater down the channel to the spine      | 1     | 323             | 0.299    | 0.640         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| H-tree level 4 (1,398 um): branch driver    | 3     | 477, 475, 443   | 1.107    | 1.747         |
+| and two repeaters                           |       |                 |          |               |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Level 3 (699 um): branch driver and one     | 2     | 409, 311        | 0.705    | 2.452         |
+| repeater                                    |       |                 |          |               |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Level 2 (349 um): branch driver             | 1     | 358             | 0.366    | 2.818         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Level 1 (175 um): driver of both taps       | 1     | 202             | 0.349    | 3.167         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Tap driver                                  | 1     | 303             | 0.329    | 3.496         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Local driver                                | 1     | 311             | 0.341    | 3.837         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Ahead buffer (clkbuf_4) and group buffer    | 2     | 5, 83           | 0.502    | 4.339         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Two balancing cells (clkbuf_2)              | 2     | 4, 3            | 0.335    | 4.674         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+| Leaf buffer (clkbuf_8) to the register      | 1     | 9               | 0.188    | 4.862         |
++---------------------------------------------+-------+-----------------+----------+---------------+
+
+Every other path of the breakdown (both ends of the strip, the latest gated and ungated registers
+before balancing, an SRAM clock pin, the earliest and the latest register) also runs through 14
+tree stages; the west end's input FIFO entries hang on the level-2 node at x = 705 um with three
+segments, as deep as a tap's local drivers. Before balancing the registers arrive from 3.949 to
+4.872 ns (mean 4.609 ns), and the balancing adds 0.180 ns to the mean with 1,120 cells, 1,105 of
+them clkbuf_2. The target is set by 2,214 registers that take no balancing cell, mostly the input
+FIFO's gated entries (1,291) and gated bank entries in the spine (845). The registers then arrive
+from 4.621 to 4.978 ns (mean 4.789 ns): the balancing was set on placement estimates, on which the
+spread was 0.214 ns, and extraction moves each leaf by up to about 0.15 ns.
+
+Most of the power saved is internal power of the leaf buffers (clkbuf_8 where the load allows),
+the balancing cells (fewer, and clkbuf_2 rather than delay cells), the repeaters (stages aligned to
+the load limit) and the ahead buffers (clkbuf_4).
 
 Both SDCs limit the clock path to 0.22 ns of transition. The sign-off limits clock pins to 150 ps at
 the typical corner, and a leaf edge of 0.22 ns at ss is about 0.14 ns there. The tree's targets are
-listed below. They are held at every corner and mode on the final database by the project's clock
-tree check.
+listed below. They are held on the final database of each revision by the project's clock-tree
+check, at every corner and mode, and the clock power from sign-off's power report.
 
-+-----------------------------------------+---------------------------------------+
-| Item                                    | Target                                |
-+=========================================+=======================================+
-| Register skew within ``core_clk``, ss   | At most 0.5 ns                        |
-+-----------------------------------------+---------------------------------------+
-| SRAM clock pins                         | Within 0.5 ns of the register mean    |
-+-----------------------------------------+---------------------------------------+
-| Transition at every pin of the tree     | Within the SDC's clock-path limit     |
-+-----------------------------------------+---------------------------------------+
-| Insertion delay, ss                     | About 4 ns planned, reported          |
-+-----------------------------------------+---------------------------------------+
++-----------------------------------------+---------------------------------------------------+
+| Item                                    | Target                                            |
++=========================================+===================================================+
+| Mean register insertion delay, ss       | At most 5.0 ns (tt and ff reported)               |
++-----------------------------------------+---------------------------------------------------+
+| Register skew within ``core_clk``, ss   | At most 0.40 ns on the base, 0.5 ns on the ECO    |
+|                                         | revision                                          |
++-----------------------------------------+---------------------------------------------------+
+| SRAM clock pins                         | Within 0.5 ns of the register mean                |
++-----------------------------------------+---------------------------------------------------+
+| Transition at every pin of the tree     | Within the SDC's clock-path limit                 |
++-----------------------------------------+---------------------------------------------------+
+| Readout port registers (the sweep       | No earlier against the register mean at ss than   |
+| unit's registers that capture the       | in release 1.0: -0.089 ns on the base, -0.103 ns  |
+| readout inputs or launch its outputs)   | on the ECO revision (run14, read on run15)        |
++-----------------------------------------+---------------------------------------------------+
+| Clock network power, tt, workload       | At most 36 mW                                     |
++-----------------------------------------+---------------------------------------------------+
+
+The readout inputs are timed from the register mean arrival, so a readout register that arrives
+early takes setup slack from the ECO revision, which can move neither the tree nor the latency.
 
 Scan
 ----

@@ -134,6 +134,18 @@ taps and SRAMs over the core.
 |         | met4   | routed base  |         |          |          | edges)    |           |                   |
 |         | rule   | (44 ps)      |         |          |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run18   | a2cc057| sign-off,    | +0.441  | 0        | +0.056   | 0         | 0 (DRC    | 45.19% placed,    |
+|         | (clean | release 1.1  | (sign-  | (sign-   | (sign-   |           | and LVS   | 46.19% final      |
+|         | make   | tree         | off)    | off)     | off)     |           | pass)     |                   |
+|         | signoff|              |         |          |          |           |           |                   |
+|         | )      |              |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run run18 is release 1.1: one clean ``make signoff SIGNOFF_ARGS=--record`` at ``a2cc057`` with the
+revised core clock tree. The mean register insertion delay at ss fell from 6.43 to 4.79 ns, the
+base's register skew from 0.418 to 0.357 ns and the clock network's power from 40.5 to 27.4 mW;
+an ECO on its routed base moved the clock arrivals by up to 68.7 ps (101.1 ps on run15's). The
+breakdowns of both trees are in its record (``run18.rst``).
 
 Run run14 is a clean ``make signoff SIGNOFF_ARGS=--record`` with the designed clock tree: the
 flow ran in a clean clone of ``9f2f5f5`` and the sign-off at ``8d0e7c9``, whose changes touch no

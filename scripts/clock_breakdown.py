@@ -23,9 +23,11 @@
 # buffer drives sinks, a group buffer drives leaves (a gate driver when a
 # clock gate drives it), an ahead buffer drives one group buffer, and the
 # upper tree above is made of repeaters (one child) and drivers (H-tree
-# nodes, taps, local and channel-mouth drivers). The designed tree of release
-# 1.1 names its cells by role (clock_tree_<role>_<n>), which is used where
-# present.
+# nodes, taps, local and channel-mouth drivers, which release 1.0's names do
+# not tell apart). The designed tree of release 1.1 names its cells by role
+# (clock_tree_<role>_<n>), which is used where present: its H-tree nodes,
+# taps and local drivers are then counted apart, and a gate's driver counts
+# as a group buffer, as structure gives it for release 1.0.
 
 import argparse
 import collections
@@ -206,7 +208,7 @@ class Tree:
 
     def role(self, name):
         cell = self.cells[name]
-        named = re.match(r"clock_tree_(root|trunk|node|tap|local|mouth|group|leaf|gate|sram)_\d+$", name)
+        named = re.match(r"clock_tree_(root|trunk|node|tap|local|mouth|group|ahead|leaf|gate|sram)_\d+$", name)
         if re.search(r"(^|/)clock_balance", name):
             return "balancing"
         if re.search(r"(^|/)clock_split", name):
@@ -214,7 +216,7 @@ class Tree:
         if re.search(r"dlclkp", cell["master"]):
             return "gate"
         if named:
-            return {"trunk": "repeater", "node": "driver", "tap": "driver", "local": "driver", "mouth": "driver",
+            return {"trunk": "repeater", "node": "node", "tap": "tap", "local": "local", "mouth": "local",
                     "gate": "group", "sram": "leaf"}.get(named.group(1), named.group(1))
         children = self.effective_children(name)
         if cell["parent"] == "port":
@@ -401,6 +403,8 @@ def main():
         ("latest gated register before balancing", max((n for n in registers if tree.gated(n)), key=before.get, default=None)),
         ("latest ungated register before balancing", max((n for n in registers if not tree.gated(n)), key=before.get, default=None)),
         ("SRAM clock pin farthest from the register mean", max(srams, key=lambda n: abs(srams[n]["arrival"] - mean))),
+        ("earliest register", min(registers, key=lambda n: registers[n]["arrival"])),
+        ("latest register", max(registers, key=lambda n: registers[n]["arrival"])),
     ]
     for title, sink in picks:
         if sink:
