@@ -13,7 +13,8 @@ The picture is run18's final database of the base revision. The specification is
 `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the review table in
 `doc/design_review.rst` and the integration notes in `doc/integration.rst`.
 
-Release 1.1 revises the core clock tree and nothing else: the RTL, constraints, outline, SRAM
+Release 1.1 is commit `7b6e112` (tag `1.1`), which adds run18's records to `a2cc057`. It
+revises the core clock tree and nothing else: the RTL, constraints, outline, SRAM
 places, pins, power grid and scan are release 1.0's, and the ECO revision is rebuilt on the new
 base by the same ECO stage. Its figures come from run18, one `make signoff SIGNOFF_ARGS=--record`
 in a clean clone of `a2cc057` with an empty build folder (record in `runs/run18.rst`); the commit
