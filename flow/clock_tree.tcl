@@ -224,38 +224,6 @@ proc ct_centroid {points} {
   list [expr {$x / $count}] [expr {$y / $count}]
 }
 
-# Items are {payload x y}. Halved at the median of the longer side until a
-# part has at most n items within a width plus height of d.
-proc ct_cluster {items n d} {
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] <= $n && $width + $height <= $d} {
-    return [list $items]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $items]
-  set half [expr {[llength $sorted] / 2}]
-  concat [ct_cluster [lrange $sorted 0 [expr {$half - 1}]] $n $d] \
-    [ct_cluster [lrange $sorted $half end] $n $d]
-}
-
-# Items grouped by region (outer channels by side and channel), then each
-# group clustered
-proc ct_cluster_regions {items n d} {
-  set groups {}
-  foreach item $items {
-    lassign $item - x y
-    dict lappend groups [ct_region_key $x $y] $item
-  }
-  set clusters {}
-  foreach key [lsort [dict keys $groups]] {
-    lappend clusters {*}[ct_cluster [dict get $groups $key] $n $d]
-  }
-  return $clusters
-}
-
 # Items are {payload x y}. Halved at the median of the longer side until
 # each part fits (a command that takes the part's items) or is one item.
 proc ct_split {items fit} {
@@ -272,6 +240,8 @@ proc ct_split {items fit} {
   concat [ct_split [lrange $sorted 0 [expr {$half - 1}]] $fit] [ct_split [lrange $sorted $half end] $fit]
 }
 
+# Items grouped by region (outer channels by side and channel), then each
+# group split
 proc ct_split_regions {items fit} {
   set groups {}
   foreach item $items {
@@ -399,8 +369,9 @@ proc ct_merge {nodes} {
   dict create loads $loads cap $cap point $point
 }
 
-# Fits: a cluster that one driver at its centroid can drive within the load
-# limit (at most n pins); a part of nodes that a driver at a point reaches in
+# Fits: a leaf's sinks, at most n within a width plus height of d; a cluster
+# that one driver at its centroid can drive within the load limit (at most n
+# pins); a part of nodes that a driver at a point reaches in
 # a given number of segments
 proc ct_fits_cluster {n items} {
   if {[llength $items] > $n} {
@@ -408,6 +379,12 @@ proc ct_fits_cluster {n items} {
   }
   set nodes [lmap item $items {lindex $item 0}]
   expr {[dict get [ct_merge $nodes] cap] <= $::ct_cap_max}
+}
+proc ct_fits_span {n d items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  expr {[llength $items] <= $n && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $d}
 }
 proc ct_fits_reach {from segments items} {
   set node [ct_merge [lmap item $items {lindex $item 0}]]
@@ -509,7 +486,7 @@ proc ct_leaves {sinks d role} {
   }
   set items [lmap iterm $sinks {concat [list $iterm] [ct_center $iterm]}]
   set leaves {}
-  foreach cluster [ct_cluster_regions $items $::ct_leaf_n $d] {
+  foreach cluster [ct_split_regions $items [list ct_fits_span $::ct_leaf_n $d]] {
     set points [lmap item $cluster {lrange $item 1 2}]
     set point [ct_legal {*}[ct_centroid $points]]
     set cap [expr {$::ct_wire_cap * [ct_steiner $point $points]}]

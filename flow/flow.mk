@@ -35,7 +35,7 @@ FLOW_STAMPS   = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 # sum file is rewritten only when a digest in it differs.
 FLOW_INPUTS_synth     = $(FLOW_DESIGN) $(FLOW_RTL) flow/config.mk flow/trac_func.sdc flow/macro_views.py
 FLOW_INPUTS_floorplan = flow/config.mk flow/trac_func.sdc flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl
-FLOW_INPUTS_place     = flow/release_guides.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/fanout_tree.tcl flow/padding.tcl flow/connect_supplies.tcl
+FLOW_INPUTS_place     = flow/release_guides.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/fanout_tree.tcl flow/padding.tcl flow/connect_supplies.tcl
 FLOW_INPUTS_cts       = flow/cts.mk flow/pre_cts.tcl flow/sram_clock.tcl flow/clock_repeat.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/keepout.tcl flow/readout_registers.tcl
 FLOW_INPUTS_route     = flow/route.mk flow/pre_global_route.tcl flow/clock_spacing.tcl flow/post_global_route.tcl
 FLOW_INPUTS_eco       = flow/net_names.tcl flow/edits.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/detours.tcl flow/round_route.tcl

@@ -13,6 +13,7 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]
 source [file join [file dirname [info script]] connect_supplies.tcl]

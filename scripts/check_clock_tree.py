@@ -26,6 +26,7 @@ CLOCK       = "core_clk"
 LIMIT       = 0.5              # SRAM clock pin from the register mean, ns
 SKEW        = 0.40             # register skew at the slow corner, ns (the base's; 0.5 on the ECO revision)
 INSERTION   = 5.0              # mean register insertion delay at the slow corner, ns
+SPARE_FLOPS = 2                # core clock spare flops in each spare cluster
 CLOCK_POWER = 36.0             # clock network power at tt in the workload, mW, from sign-off's power report
 # The readout port registers' earliest arrival against the register mean at
 # ss may not fall below release 1.0's (run14, measured on run15's identical
@@ -76,16 +77,44 @@ foreach group {{inputs outputs}} {{
   }}
 }}
 
+# Spare flops and the port that clocks each, through buffers and inverters
+foreach inst [$block getInsts] {{
+  if {{[string match spare_*_tie [$inst getName]]}} {{
+    puts "spare_cluster [$inst getName]"
+  }}
+  if {{![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"}} continue
+  set net [[$inst findITerm CLK] getNet]
+  set source none
+  while {{$net ne "NULL"}} {{
+    set bterms [$net getBTerms]
+    if {{[llength $bterms]}} {{
+      set source [[lindex $bterms 0] getName]
+      break
+    }}
+    set inputs {{}}
+    foreach iterm [$net getITerms] {{
+      if {{![$iterm isOutputSignal]}} continue
+      foreach input [[$iterm getInst] getITerms] {{
+        if {{[$input isInputSignal]}} {{
+          lappend inputs $input
+        }}
+      }}
+    }}
+    if {{[llength $inputs] != 1}} break
+    set net [[lindex $inputs 0] getNet]
+  }}
+  puts "spare [$inst getName]/CLK $source"
+}}
 # Clock network
 set port  [$block findBTerm {clock}]
-set nets  [list [list [get_nets [[$port getNet] getName]] 0]]
+set nets  [list [list [get_nets [[$port getNet] getName]] 0 0]]
 set seen  {{}}
 set stages 0
 set gates 0
 while {{[llength $nets]}} {{
   set next {{}}
   foreach item $nets {{
-    lassign $item net inverted
+    lassign $item net inverted gated
     foreach pin [get_pins -of_objects $net] {{
       set name [get_full_name $pin]
       if {{[dict exists $seen $name]}} continue
@@ -99,6 +128,7 @@ while {{[llength $nets]}} {{
       set terminal [get_property $pin lib_pin_name]
       set follow 0
       set flipped $inverted
+      set behind $gated
       if {{$master ne "{sram}" && ([get_property $lib is_buffer] || [get_property $lib is_inverter])}} {{
         incr stages
         set follow 1
@@ -106,12 +136,13 @@ while {{[llength $nets]}} {{
       }} elseif {{[regexp {{dlclkp}} $master] && $terminal eq "CLK"}} {{
         incr gates
         set follow 1
+        set behind 1
       }}
       if {{$follow}} {{
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {{
           set output_net [get_nets -quiet -of_objects $output]
           if {{$output_net ne ""}} {{
-            lappend next [list $output_net $flipped]
+            lappend next [list $output_net $flipped $behind]
           }}
         }}
         continue
@@ -128,6 +159,9 @@ while {{[llength $nets]}} {{
       set edge   [expr {{$terminal eq "CLK_N" ? "fall" : "rise"}}]
       set source [expr {{($edge eq "fall") ^ $inverted ? $period / 2.0 : 0.0}}]
       puts "sink $kind $name [get_property $pin arrival_min_$edge] [get_property $pin arrival_max_$edge] $source"
+      if {{$gated}} {{
+        puts "gated $name"
+      }}
     }}
   }}
   set nets $next
@@ -193,7 +227,10 @@ def read_corner(log, corner):
     readout = {"inputs": set(), "outputs": set()}
     for group, name in re.findall(r"^readout (inputs|outputs) (\S+)$", log, re.M):
         readout[group].add(name.replace("\\", ""))
-    return period, macros, stages, gates, sinks, slews, readout
+    spares = dict(re.findall(r"^spare (\S+) (\S+)$", log, re.M))
+    gated = set(re.findall(r"^gated (\S+)$", log, re.M))
+    clusters = len(re.findall(r"^spare_cluster (\S+)$", log, re.M))
+    return period, macros, stages, gates, sinks, slews, readout, spares, gated, clusters
 
 
 def spread(values):
@@ -211,6 +248,7 @@ def main():
                         help="earliest readout port register against the register mean at ss, ns, for the "
                              "registers of the inputs and of the outputs (release 1.0's figures)")
     parser.add_argument("--power-report", help="sign-off's report.json, whose clock network power is held")
+    parser.add_argument("--spares", action="store_true", help="the design holds spare clusters")
     parser.add_argument("--build", default=os.path.join(ROOT, "build/checks/clock_tree"))
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
@@ -259,7 +297,7 @@ def main():
     for stem in logs:
         mode, corner = stem.split("_", 1)
         limit = limits[mode]
-        period, macros, stages, gates, sinks, slews, readout = read_corner(logs[stem], stem)
+        period, macros, stages, gates, sinks, slews, readout, spares, gated, clusters = read_corner(logs[stem], stem)
         registers = list(sinks["register"].values())
         srams = sinks["sram"]
         label = f"{mode} {corner:<16}"
@@ -276,6 +314,21 @@ def main():
                             f"{SRAM_PINS} expected")
         if not srams:
             continue
+
+        # Spare flops: core ones on ungated leaves of the core clock, the
+        # control port's on the control clock
+        core_spares = [name for name, source in spares.items() if source == CLOCK]
+        wrong = [name for name, source in spares.items() if source != ("ctl_clk" if "_ctl_" in name else CLOCK)]
+        off_tree = [name for name in core_spares if name not in sinks["register"] or name in gated]
+        print(f"{label}spare flops {len(core_spares)} on {CLOCK} leaves, {len(spares) - len(core_spares)} on "
+              f"other clocks, {clusters} clusters")
+        if wrong:
+            failures.append(f"{stem}: {len(wrong)} spare flops on the wrong clock, {wrong[0]} on {spares[wrong[0]]}")
+        if off_tree:
+            failures.append(f"{stem}: {len(off_tree)} spare flops not on an ungated {CLOCK} leaf, {off_tree[0]}")
+        if args.spares and (not clusters or len(core_spares) != SPARE_FLOPS * clusters):
+            failures.append(f"{stem}: {len(core_spares)} spare flops on {CLOCK} in {clusters} spare clusters, "
+                            f"{SPARE_FLOPS} a cluster expected")
 
         low, mean, high = spread(registers)
         print(f"{label}registers insertion {low:.3f} min, {mean:.3f} mean, {high:.3f} max ns, "

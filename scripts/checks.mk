@@ -11,7 +11,7 @@ CHECKS_SPEF    ?= $(BUILD)/signoff/trac/parasitics
 # registers' earliest arrival against the register mean at ss (release 1.0's,
 # run14, read on run15's identical database) and sign-off's power report.
 # The ECO revision gives its own (eco.mk).
-CHECKS_CLOCK   ?= --skew 0.40 --readout-floor -0.089 -0.089 --power-report $(BUILD)/signoff/trac/report.json
+CHECKS_CLOCK   ?= --spares --skew 0.40 --readout-floor -0.089 -0.089 --power-report $(BUILD)/signoff/trac/report.json
 
 CHECKS = check-four-state check-four-state-final check-latency check-latency-final \
          check-utilization check-clock-tree
@@ -56,7 +56,7 @@ check-clock-tree:
 
 check-clock-tree-cts:
 	python3 scripts/check_clock_tree.py --odb $(CHECKS_RESULTS)/4_cts.odb --views $(CHECKS_VIEWS) \
-	  --build $(CHECKS_BUILD)/clock_tree_cts
+	  --spares --build $(CHECKS_BUILD)/clock_tree_cts
 
 # =============================================================================
 # All checks
