@@ -716,6 +716,80 @@ SRAMs and the clock-gate latches are not in the chains. In shift mode ``scan_en`
 gate pass its clock, and ``scan_mode`` bypasses the reset synchronizers so that the resets are
 driven from the pins. Until stitching, ``scan_out`` is tied low in the RTL.
 
+Spare cells
+-----------
+
+From release 1.2 (stepping A0) the block carries spare cells, so that a change found after the base
+layers are fixed costs only metal masks. A change made in metal can neither add a cell nor upsize
+one, so the spares stand in clusters close to the logic, each with the gates that a patch needs, at
+drives that reach the next cluster. The flow places them after global placement by one rule,
+before the scan chains are stitched and the clock tree is built:
+
+- The core is divided into squares of 150 um. A square whose placed logic covers at least 1% of its
+  area gets a cluster at its centre, and so does every square whose centre lies in the ECO
+  revision's readout channel (between the second and third SRAM columns, south of the spine), which
+  holds no logic in the base. A centre inside an SRAM's 10 um halo moves to the nearest edge of the
+  halo.
+- Every cluster holds the cells of the next table. A tie cell drives every gate input, diode and
+  flip-flop data input low and the reset pins high. Outputs are open. Gates, ties and diodes are
+  held by ``dont_touch``. The flip-flops are left free, because the tree builder stops on a
+  ``dont_touch`` sink.
+- Clusters in a square that holds control-port registers get a second pair of flip-flops on
+  ``ctl_clk``.
+
+The cluster contents are listed below.
+
++--------------------+------------------------------+--------------------------------------------+
+| Cells              | Master                       | Use                                        |
++====================+==============================+============================================+
+| ``_nand2``         | ``nand2_2``                  | Logic                                      |
++--------------------+------------------------------+--------------------------------------------+
+| ``_nor2``          | ``nor2_2``                   | Logic                                      |
++--------------------+------------------------------+--------------------------------------------+
+| ``_inv0``, ``_inv1`` | ``inv_2``                  | Logic, and the data and output inversion   |
+|                    |                              | that makes a set register of a reset one   |
++--------------------+------------------------------+--------------------------------------------+
+| ``_mux2``          | ``mux2_2``                   | Select, or an XOR with an inverter         |
++--------------------+------------------------------+--------------------------------------------+
+| ``_xor2``          | ``xor2_2``                   | Compare and parity                         |
++--------------------+------------------------------+--------------------------------------------+
+| ``_a21o``          | ``a21o_2``                   | AND-OR                                     |
++--------------------+------------------------------+--------------------------------------------+
+| ``_o21a``          | ``o21a_2``                   | OR-AND                                     |
++--------------------+------------------------------+--------------------------------------------+
+| ``_buf``           | ``buf_4``                    | Long patch nets                            |
++--------------------+------------------------------+--------------------------------------------+
+| ``_diode0``, ``_diode1`` | ``diode_2``            | Antenna repair of a patch net              |
++--------------------+------------------------------+--------------------------------------------+
+| ``_dfrtp``         | ``sdfrtp_2``                 | Register with an asynchronous reset low    |
++--------------------+------------------------------+--------------------------------------------+
+| ``_dfxtp``         | ``sdfxtp_2``                 | Register without reset                     |
++--------------------+------------------------------+--------------------------------------------+
+| ``_tie``           | ``conb_1``                   | Ties, nets ``_low`` and ``_high``          |
++--------------------+------------------------------+--------------------------------------------+
+
+Every cell is named ``spare_NNN`` followed by its suffix, where NNN numbers the cluster. The RTL also
+has registers with an asynchronous set (53 of them), and a set register is built from ``_dfrtp``
+with ``_inv0`` on its data and ``_inv1`` on its output.
+
+The pitch follows from the weakest spare's drive at ss under the SDC's 0.75 ns transition limit.
+From the ss Liberty at an input transition of 0.3 ns, ``xor2_2`` reaches 0.75 ns at 38 fF and
+``nor2_2`` at 42 fF, which at about 0.25 fF/um of routed wire with its pins is 150 um and 165 um;
+``mux2_2``, ``nand2_2``, ``a21o_2``, ``o21a_2`` and the flip-flops reach 90 fF or more (about 360 um),
+and ``buf_4`` 173 fF (about 690 um). Any logic cell in a square with a cluster is within 150 um
+(Manhattan) of it, and neighbouring clusters are 150 um apart, so every patch net within a square or to the
+next cluster is within the reach of the cell that drives it, and longer nets take the cluster's
+buffer. The squares under 1% hold scattered repeaters and port buffers only.
+
+Every spare flip-flop is a clock sink from the start, because the tree is frozen in any later
+change. The core ones hang on ungated leaves of ``core_clk`` and count in the skew, insertion delay
+and clock power of the tree; the project's clock-tree check fails unless each cluster's two core
+flip-flops are ungated ``core_clk`` sinks and the control ones are on ``ctl_clk``. Each spare
+flip-flop is in a scan chain, with its test enable on ``scan_en``, so its state can be loaded and
+observed. Sign-off's structure check finds no unread input, constant output or undriven net on the
+spares (their outputs have no net), and it refuses an ``[[allow]]`` entry that matches no finding,
+so the configuration lists none for them.
+
 =======
 Budgets
 =======

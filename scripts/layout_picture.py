@@ -23,6 +23,13 @@ UNITS = [
     ("other",       r"",                                0x909090),
 ]
 
+# Spare clusters over the rest in grey
+SPARES = [
+    ("SRAM",        r"u_sram/u_macro$",                 0x5070c0),
+    ("spare",       r"^spare_",                         0xd00000),
+    ("other",       r"",                                0xc8c8c8),
+]
+
 DUMP_SCRIPT = r"""
 import json
 import sys
@@ -103,7 +110,9 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--congestion", help="global-route congestion report to overlay")
+    parser.add_argument("--spares", action="store_true", help="spare cells in red, other cells in grey")
     arguments = parser.parse_args()
+    units = SPARES if arguments.spares else UNITS
     if not os.path.exists(arguments.odb):
         sys.exit(f"layout_picture: {arguments.odb} is missing")
 
@@ -117,7 +126,7 @@ def main():
 
         # Unit index of each instance
         data = json.load(open(dump_file))
-        patterns = [re.compile(pattern) for _, pattern, _ in UNITS]
+        patterns = [re.compile(pattern) for _, pattern, _ in units]
         for box in data["boxes"]:
             name = box[0]
             box[1] = next(index for index, pattern in enumerate(patterns) if pattern.search(name))
@@ -132,7 +141,7 @@ def main():
             json.dump(data, handle)
         units_file = os.path.join(scratch, "units.json")
         with open(units_file, "w") as handle:
-            json.dump([[label, colour] for label, _, colour in UNITS], handle)
+            json.dump([[label, colour] for label, _, colour in units], handle)
 
         draw_script = os.path.join(scratch, "draw.py")
         with open(draw_script, "w") as handle:
@@ -147,7 +156,7 @@ def main():
                         "-rd", f"height={height}"], check=True)
     if not os.path.exists(arguments.png):
         sys.exit("layout_picture: no picture was written")
-    print("layout_picture: " + ", ".join(label for label, _, _ in UNITS))
+    print("layout_picture: " + ", ".join(label for label, _, _ in units))
 
 
 if __name__ == "__main__":

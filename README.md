@@ -13,15 +13,23 @@ The picture is run18's final database of the base revision. The specification is
 `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the review table in
 `doc/design_review.rst` and the integration notes in `doc/integration.rst`.
 
-Release 1.1 is commit `7b6e112` (tag `1.1`), which adds run18's records to `a2cc057`. It
-revises the core clock tree and nothing else: the RTL, constraints, outline, SRAM
+## Releases
+
+Each release is named by its commit, the records commit of one clean `make signoff
+SIGNOFF_ARGS=--record`, and can be rebuilt from it. The table lists them.
+
+| Release | Stepping | Commit | Flow commit and run | Content |
+|---|---|---|---|---|
+| 1.0 | | `536e710` | `8d0e7c9`, run14 (`runs/run14.rst`) | base and ECO revisions signed off |
+| 1.1 | | `7b6e112` | `a2cc057`, run18 (`runs/run18.rst`) | the core clock tree revised, nothing else |
+| 1.2 | A0 | not yet released | `f7af371`, run19 (in progress) | spare cells in both revisions |
+| 1.3 | A1 | not yet released | | specification change 1 (VZOOM) in metal only |
+
+Release 1.1 revises the core clock tree and nothing else: the RTL, constraints, outline, SRAM
 places, pins, power grid and scan are release 1.0's, and the ECO revision is rebuilt on the new
-base by the same ECO stage. Its figures come from run18, one `make signoff SIGNOFF_ARGS=--record`
-in a clean clone of `a2cc057` with an empty build folder (record in `runs/run18.rst`); the commit
-that adds run18's records changes no flow script, check, constraint or RTL (only the report
-script `scripts/clock_breakdown.py` and the text of the pending row). Release 1.0 is commit `536e710`
-(tag `1.0`), which adds run14's records to `8d0e7c9`, and stays buildable from its tag.
-In run18 both revisions gave SIGNOFF PASS, every target of the revised tree was met on both
+base by the same ECO stage. The commit that adds run18's records changes no flow script, check,
+constraint or RTL (only the report script `scripts/clock_breakdown.py` and the text of the pending
+row). In run18 both revisions gave SIGNOFF PASS, every target of the revised tree was met on both
 (insertion, skew, SRAM pins, slew, readout port registers, clock power), and `make views` built and
 read back the views of both. One own check of the ECO revision still fails (its clock arrivals
 against the base, see Status), so the block is not signed off.
