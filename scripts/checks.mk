@@ -59,6 +59,36 @@ check-clock-tree-cts:
 	  --build $(CHECKS_BUILD)/clock_tree_cts
 
 # =============================================================================
+# Readout timing
+# =============================================================================
+
+# Sign-off's timing tables give only each endpoint's worst path, so the
+# readout inputs' own hold and setup are reported here for both revisions,
+# at ss and ff on sign-off's parasitics
+READOUT_REVISIONS  = base eco
+READOUT_REPORTS   ?= $(BUILD)/reports
+READOUT_ODB_base  ?= $(BUILD)/flow/results/sky130hd/trac/base/6_final.odb
+READOUT_ODB_eco   ?= $(BUILD)/flow/results/sky130hd/trac/eco/6_final.odb
+READOUT_SPEF_base ?= $(BUILD)/signoff/trac/parasitics
+READOUT_SPEF_eco  ?= $(BUILD)/signoff/trac_eco/parasitics
+READOUT_SDC_base   = flow/trac_func.sdc
+READOUT_SDC_eco    = eco/trac_eco_func.sdc
+
+.PHONY: readout-hold $(addprefix readout-hold-,$(READOUT_REVISIONS))
+
+readout-hold:
+	@failed=""; \
+	for revision in $(READOUT_REVISIONS); do \
+	  $(MAKE) --no-print-directory readout-hold-$$revision || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  readout timing:$$failed"; exit 1; fi; \
+	echo "PASS  readout timing of $(READOUT_REVISIONS)"
+
+$(addprefix readout-hold-,$(READOUT_REVISIONS)): readout-hold-%:
+	python3 scripts/readout_hold.py --odb $(READOUT_ODB_$*) --spef-dir $(READOUT_SPEF_$*) --sdc $(READOUT_SDC_$*) \
+	  --build $(CHECKS_BUILD)/readout_hold/$* --report $(READOUT_REPORTS)/readout_hold_$*.txt
+
+# =============================================================================
 # All checks
 # =============================================================================
 
