@@ -21,6 +21,7 @@ include flow/handoff.mk
 include eco/eco.mk
 -include scripts/scan.mk
 -include scripts/checks.mk
+-include scripts/digest.mk
 -include tests/formal/formal.mk
 
 # -----------------------------------------------------------------------------

@@ -125,6 +125,8 @@ from `signoff` counts as signed off.
 | `make signoff CLOCK_SPACING=trunk` | the same with the upper clock tree's long nets kept 1.7 um from other wires on met3 and met4 (run17, not signed off) |
 | `python3 scripts/clock_breakdown.py --odb DB [--spef SS.spef] [--power-table T \| --activity A]` | the core clock tree's stages, balancing and power by cell kind (run18's record) |
 | `make readout-hold` | the worst hold and setup path from each group of readout inputs at ss and ff, for both revisions on sign-off's parasitics (`build/reports/readout_hold_base.txt`, `readout_hold_eco.txt`) |
+| `make gds-digests` | a digest of every layer of both revisions' final GDS, with the tools' versions, in `signoff/digests/base.json` and `eco.json`, written for a release |
+| `make gds-digests-check` | both revisions' final GDS against the committed digests, naming each layer that differs (fails when a digest is missing) |
 | `make views` | hand-off views of the base from its final database (`VIEWS_REVISION=trac_eco` and its results for the ECO revision) |
 
 The test command is `make test`.
