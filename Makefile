@@ -50,6 +50,7 @@ ci-function:
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory formal
+	$(MAKE) --no-print-directory vzoom-ci
 
 ci-flow:
 	$(MAKE) --no-print-directory place
