@@ -372,6 +372,9 @@ The fields of CONTROL are listed below.
 
 An ENABLE written as 1 during the clear reads back as 1 at once and starts hits when the clear ends.
 
+The table gives CONTROL as it is in stepping A0 (releases up to 1.2). In stepping A1 (release 1.3)
+bit 3 is VZOOM, given in section `Vectorscope magnification (stepping A1)`_.
+
 STATUS (0x01)
 -------------
 
@@ -568,6 +571,9 @@ When VECTOR is 1, each beat that is used also makes one vectorscope hit at u = C
 Cr out[9:3]. A beat therefore makes at most seven hits. Divisions round down. A hit is generated
 only when ENABLE is 1 and the clear is not running as the beat passes the coordinate stage.
 
+This is the vectorscope mapping of stepping A0, and of stepping A1 with VZOOM at 0. Stepping A1 can
+magnify it (section `Vectorscope magnification (stepping A1)`_).
+
 ==========
 Memory map
 ==========
@@ -714,3 +720,70 @@ Every case in which two requests meet on one address or resource has the outcome
 | DECAY written while readouts are   | Each readout uses DECAY as it is when the request issues to the banks.           |
 | in flight                          |                                                                                  |
 +------------------------------------+----------------------------------------------------------------------------------+
+
+==============
+Change history
+==============
+
+The steppings of the block and their releases are listed below. Every section above this one
+describes stepping A0.
+
++-----------+----------+-------------------------------------------------------------------------+
+| Release   | Stepping | Change at the interface                                                 |
++===========+==========+=========================================================================+
+| Up to 1.2 | A0       | Base interface. CONTROL bit 3 is unused, reads 0 and ignores writes.    |
++-----------+----------+-------------------------------------------------------------------------+
+| 1.3       | A1       | Specification change 1, vectorscope magnification. CONTROL bit 3 is     |
+|           |          | VZOOM.                                                                  |
++-----------+----------+-------------------------------------------------------------------------+
+
+Vectorscope magnification (stepping A1)
+---------------------------------------
+
+Stepping A1 gives CONTROL bit 3 the field listed below. Every other port, register, field and
+default is that of stepping A0, and a core reset clears VZOOM like the other fields.
+
++------+-------+--------+---------+------------------------------------------------------+
+| Bits | Field | Access | Default | Meaning                                              |
++======+=======+========+=========+======================================================+
+| 3    | VZOOM | rw     | 0       | 1 magnifies the vectorscope by two about its centre  |
++------+-------+--------+---------+------------------------------------------------------+
+
+With VZOOM at 0 the vectorscope cell is u = Cb out[9:3] and v = Cr out[9:3], as in stepping A0. With
+VZOOM at 1 each vectorscope hit takes its cell from the same converted chroma, after gain, offset and
+clamp, as follows.
+
+.. code-block:: text
+
+   u = clamp(2 * Cb out - 512, 0, 1023)[9:3]
+   v = clamp(2 * Cr out - 512, 0, 1023)[9:3]
+
+An output of 512 still gives 64, the centre of the plane. The coordinate leaves 0 at 260, the first
+code at which 2 x out - 512 reaches 8, and reaches 127 at 764, where 2 x 764 - 512 = 1,016 = 127 x 8.
+Codes 0 to 259 therefore share 0, codes 764 to 1,023 share 127, and each coordinate between them
+takes four codes. The codes at the edges map as listed below.
+
++------------------+---------+---------+
+| Cb out or Cr out | VZOOM 0 | VZOOM 1 |
++==================+=========+=========+
+| 0                | 0       | 0       |
++------------------+---------+---------+
+| 259              | 32      | 0       |
++------------------+---------+---------+
+| 260              | 32      | 1       |
++------------------+---------+---------+
+| 512              | 64      | 64      |
++------------------+---------+---------+
+| 763              | 95      | 126     |
++------------------+---------+---------+
+| 764              | 95      | 127     |
++------------------+---------+---------+
+| 1,023            | 127     | 127     |
++------------------+---------+---------+
+
+VZOOM changes no waveform hit, and VECTOR still decides whether a beat makes a vectorscope hit.
+
+Like PARADE, VECTOR and the gains, VZOOM is changed with ENABLE at 0. A write while ENABLE is 1 takes
+effect at the coordinate stage, so the beats that have not reached that stage are mapped with the new
+value, and where the change falls among the beats inside the block is free. Each hit takes u and v
+from the same value, and no hit is lost or counted twice.

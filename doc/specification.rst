@@ -1115,3 +1115,98 @@ second mutant that breaks what it proves (``make formal-fail-demo``).
 +------------------+----------------+-------+--------------------------------------------------+
 | top-level facts  | ``trac``       | 3 s   | ``sweep_allow`` reset to 0                       |
 +------------------+----------------+-------+--------------------------------------------------+
+
+==============
+Change history
+==============
+
+Releases up to 1.2 are stepping A0, built from the RTL frozen at commit ``5fbe714``, and every
+section above this one describes stepping A0. Release 1.3 is stepping A1, which adds specification
+change 1 and nothing else. The steppings are listed below.
+
++-----------+----------+--------------------------------------------------------------------+
+| Release   | Stepping | Change                                                             |
++===========+==========+====================================================================+
+| Up to 1.2 | A0       | Base design. CONTROL bit 3 is unused.                              |
++-----------+----------+--------------------------------------------------------------------+
+| 1.3       | A1       | Specification change 1, vectorscope magnification (VZOOM)          |
++-----------+----------+--------------------------------------------------------------------+
+
+Specification change 1 (stepping A1)
+------------------------------------
+
+Stepping A1 magnifies the vectorscope plane by two about its centre while VZOOM is 1, so that chroma
+within 256 codes of 512 fills the plane. VZOOM is CONTROL bit 3, listed below as it is in stepping
+A1. Stepping A0 leaves the bit unused.
+
++------+-------+--------+---------+------------------------------------------------------+
+| Bits | Field | Access | Default | Meaning                                              |
++======+=======+========+=========+======================================================+
+| 3    | VZOOM | rw     | 0       | 1 magnifies the vectorscope by two about its centre  |
++------+-------+--------+---------+------------------------------------------------------+
+
+The mapping, its edge codes and the effect of a write while ENABLE is 1 are given in the
+Francolin-TRAC Interface document, section Vectorscope magnification (stepping A1).
+
+The change is made in metal on spare cells, so its logic is the least that the mapping needs.
+``trac_registers`` gains the register ``vector_zoom``, reset asynchronously to 0 like the other
+CONTROL bits, written from bit 3 of a CONTROL write and read back at bit 3. In ``trac_coordinate``,
+bits 5:0 of each coordinate select between bits 8:3 of the converted component and the magnified
+bits, which are bits 7:2 where bits 9 and 8 of the component differ, and bit 9 repeated where they
+agree. Bit 6 is bit 9 of the component in both modes, so it has no select. Each coordinate therefore
+needs one XOR gate and two 2:1 selects for each of its six lower bits. ``vector_zoom`` drives the
+coordinate stage directly, as ``vector_enable`` does, and every register name of stepping A0 is kept.
+
+The RTL, model and testbench of stepping A0 stay frozen, and those of stepping A1 are kept as patches
+in ``eco/vzoom``. ``make vzoom-copy`` applies them to a copy of ``rtl``, ``tb``, ``model`` and
+``tests/cases`` in ``build/vzoom``, generates the copy's cases with the patched model, and fails if
+any case of stepping A0 changes. The copy's design description is ``eco/vzoom/design.json`` and its
+sign-off configuration ``signoff/trac_a1.toml``. Stepping A1 has no layout yet, so ``make vzoom-ci``
+runs the unit benches and the function checks of ``signoff`` on the copy, and CI runs it after the
+function checks of stepping A0.
+
+The testbench of stepping A1 adds the run vzoom to the eleven runs of section `Runs`_. VZOOM is
+written with ENABLE at 0, and the gains and offsets keep their defaults, so Cb out and Cr out equal
+the codes of the beat. The run's steps are listed below.
+
++-----------------------+----------------------------------------------------------------------+
+| Step                  | Check                                                                |
++=======================+======================================================================+
+| Register              | VZOOM reads back alone and beside every other field, and a core      |
+|                       | reset clears it                                                      |
++-----------------------+----------------------------------------------------------------------+
+| Sweep with VZOOM 1    | Every Cb code while Cr takes 128 codes in turn, then every Cr code,  |
+|                       | 2,048 beats in all, which leave no vectorscope count above 6 and no  |
+|                       | waveform count above 8. Both planes are compared with the model and  |
+|                       | read back exactly.                                                   |
++-----------------------+----------------------------------------------------------------------+
+| Edge codes            | On planes emptied by DECAY 3, one beat each with Cb or Cr at 259,    |
+|                       | 260, 763 and 764 and the other at 512. Each hit must land at 0, 1,   |
+|                       | 126 and 127 with the other coordinate at 64, and every other cell    |
+|                       | must read 0.                                                         |
++-----------------------+----------------------------------------------------------------------+
+| Sweep with VZOOM 0    | The same beats, compared with the model at VZOOM 0                   |
++-----------------------+----------------------------------------------------------------------+
+
+In the other runs the scoreboard reads CONTROL with bit 3, so the register map check of the luma run
+expects 0x3E after a write of 0xFFFFFFFE. The coordinate and control unit benches model VZOOM as
+well.
+
+The four mutants that survive in stepping A0 (section `Surviving mutants`_) lie in units that
+stepping A1 does not change, so the findings of that section hold for it. The function checks of the
+copy gave the results below.
+
++-------------------------+-----------------------------------------------------------------+
+| Check                   | Result                                                          |
++=========================+=================================================================+
+| Bench, 12 runs          | Pass                                                            |
++-------------------------+-----------------------------------------------------------------+
+| Coverage                | Lines 100% (480 of 480), branches 98.9% (187 of 189)            |
++-------------------------+-----------------------------------------------------------------+
+| Mutants                 | 27 of 30 and 19 of 20 caught, the survivors of stepping A0      |
++-------------------------+-----------------------------------------------------------------+
+| Unit benches            | Pass                                                            |
++-------------------------+-----------------------------------------------------------------+
+| Wrong clamp edge        | A patch variant whose coordinate leaves 0 at 259 fails the      |
+|                         | vzoom run and the coordinate unit bench                         |
++-------------------------+-----------------------------------------------------------------+

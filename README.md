@@ -114,10 +114,11 @@ from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration set: unit benches, generated-case check, `signoff` function checks and the formal proofs, beside the flow through placement, floorplan check and early sign-off |
+| `make test` | the continuous-integration set: unit benches, generated-case check, `signoff` function checks and the formal proofs, then the function checks of stepping A1 (`make vzoom-ci`), beside the flow through placement, floorplan check and early sign-off |
 | `make units` | unit testbenches |
 | `make bench` | the top-level testbench through `signoff` |
 | `make model` | Murphi models of the bank pipeline and readout messages |
+| `make vzoom-ci` | stepping A1 (release 1.3, specification change 1, VZOOM): the copy in `build/vzoom` patched from `eco/vzoom` (`make vzoom-copy`), its unit benches (`make vzoom-units`) and the `signoff` function checks of `signoff/trac_a1.toml` (`make vzoom-function`) |
 | `make final` | the flow to GDS (several hours) |
 | `make formal` | the formal proofs of the mutants that survive the testbench |
 | `make signoff` | rebuild from a clean checkout, then `signoff` and the project's own checks for the base while the ECO revision is built, then the ECO revision's `signoff` and checks (`make signoff-eco`) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
