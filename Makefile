@@ -19,6 +19,7 @@ include tests/cases/cases.mk
 include flow/flow.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/vzoom/vzoom.mk
 -include scripts/scan.mk
 -include scripts/checks.mk
 -include scripts/digest.mk
@@ -50,6 +51,7 @@ ci-function:
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory formal
+	$(MAKE) --no-print-directory vzoom-ci
 
 ci-flow:
 	$(MAKE) --no-print-directory place
