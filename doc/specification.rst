@@ -774,12 +774,14 @@ with ``_inv0`` on its data and ``_inv1`` on its output.
 
 The pitch follows from the weakest spare's drive at ss under the SDC's 0.75 ns transition limit.
 From the ss Liberty at an input transition of 0.3 ns, ``xor2_2`` reaches 0.75 ns at 38 fF and
-``nor2_2`` at 42 fF, which at about 0.25 fF/um of routed wire with its pins is 150 um and 165 um;
-``mux2_2``, ``nand2_2``, ``a21o_2``, ``o21a_2`` and the flip-flops reach 90 fF or more (about 360 um),
-and ``buf_4`` 173 fF (about 690 um). Any logic cell in a square with a cluster is within 150 um
-(Manhattan) of it, and neighbouring clusters are 150 um apart, so every patch net within a square or to the
-next cluster is within the reach of the cell that drives it, and longer nets take the cluster's
-buffer. The squares under 1% hold scattered repeaters and port buffers only.
+``nor2_2`` at 42 fF; ``mux2_2``, ``nand2_2``, ``a21o_2``, ``o21a_2``, ``inv_2`` and the flip-flops at
+90 fF or more, and ``buf_4`` at 173 fF. Routed signal wire carries 0.195 fF/um at ss (run18's 914.2 pF
+over 4,692,871 um), so with about 5 fF of input pins ``xor2_2`` drives about 170 um, ``nor2_2`` about
+190 um, the other gates and the flip-flops over 430 um and ``buf_4`` about 860 um. Any logic cell in a
+square with a cluster is within 150 um (Manhattan) of it, and neighbouring clusters are 150 um apart,
+so every patch net within a square or to the next cluster is within the reach of the cell that
+drives it, and longer nets take the cluster's buffer. The squares under 1% hold scattered repeaters
+and port buffers only.
 
 Every spare flip-flop is a clock sink from the start, because the tree is frozen in any later
 change. The core ones hang on ungated leaves of ``core_clk`` and count in the skew, insertion delay
@@ -789,6 +791,21 @@ flip-flop is in a scan chain, with its test enable on ``scan_en``, so its state 
 observed. Sign-off's structure check finds no unread input, constant output or undriven net on the
 spares (their outputs have no net), and it refuses an ``[[allow]]`` entry that matches no finding,
 so the configuration lists none for them.
+
+In run19 the rule placed 143 clusters of 2,008 cells (2.4% of the final base's 83,371 cells), 292 of them
+flip-flops, 286 on ``core_clk`` and 6 in three clusters on ``ctl_clk``. The clusters' places are shown
+below in red, over the other cells in grey and the SRAMs in blue.
+
+.. figure:: ../runs/run19/spares.png
+   :width: 100%
+
+   Spare clusters in run19's final base
+
+Each cluster's nearest neighbour stands 149 to 154 um away. Of the final base's 77,558 logic and
+tree cells (taps, fill and decap aside), the median distance to the nearest cluster is 74 um and 99%
+lie within 161 um. The 849 cells over 150 um are repeaters on long wires (541), port and hold
+buffers, tree cells, and 83 cells of the router and sweep unit that stand in the gaps between bank
+pairs, where the squares hold under 1% of logic.
 
 =======
 Budgets

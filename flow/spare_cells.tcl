@@ -7,8 +7,9 @@
 # covers a share of it, and so does every square whose centre lies in the
 # ECO revision's readout channel, which is empty in the base. The pitch is
 # what the weakest spare drives at ss under the SDC's 0.75 ns limit (xor2_2
-# about 190 um, mux2_2 about 300 um), so a patch net from any logic cell to
-# its nearest cluster (at most 150 um) or to the next cluster stays within it.
+# about 170 um, the other gates over 430 um), so a patch net from any logic
+# cell to its nearest cluster (at most 150 um) or to the next cluster stays
+# within it.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -36,7 +36,8 @@ endmodule
 """
 
 # Cells without an output (taps, fill, decap, diodes) are left out of the
-# netlist, which keeps the model small after filling
+# netlist, which keeps the model small after filling. Spare diodes are held
+# by dont_touch, which the destroy refuses, so the hold is cleared first.
 WRITE_NETLIST = """read_db {odb}
 foreach inst [[ord::get_db_block] getInsts] {{
   set outputs 0
@@ -46,6 +47,7 @@ foreach inst [[ord::get_db_block] getInsts] {{
     }}
   }}
   if {{!$outputs}} {{
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }}
 }}
