@@ -140,6 +140,17 @@ taps and SRAMs over the core.
 |         | signoff|              |         |          |          |           |           |                   |
 |         | )      |              |         |          |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run19   | f7af371| sign-off,    | +0.555  | 0        | +0.052   | 0         | 0 (DRC    | 45.46% placed,    |
+|         | (clean | stepping A0, |         |          |          |           | and LVS   | 46.51% final      |
+|         | make   | spare cells  |         |          |          |           | pass)     |                   |
+|         | signoff|              |         |          |          |           |           |                   |
+|         | )      |              |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run run19 is the first run of stepping A0: one clean ``make signoff SIGNOFF_ARGS=--record`` at
+``f7af371`` with 143 spare clusters (2,008 cells). Both revisions gave SIGNOFF PASS, but the base's
+register skew at ss rose to 0.451 ns against 0.40 ns, so it is not released (record in
+``run19.rst``).
 
 Run run18 is release 1.1: one clean ``make signoff SIGNOFF_ARGS=--record`` at ``a2cc057`` with the
 revised core clock tree. The mean register insertion delay at ss fell from 6.43 to 4.79 ns, the

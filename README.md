@@ -22,7 +22,7 @@ SIGNOFF_ARGS=--record`, and can be rebuilt from it. The table lists them.
 |---|---|---|---|---|
 | 1.0 | | `536e710` | `8d0e7c9`, run14 (`runs/run14.rst`) | base and ECO revisions signed off |
 | 1.1 | | `7b6e112` | `a2cc057`, run18 (`runs/run18.rst`) | the core clock tree revised, nothing else |
-| 1.2 | A0 | not yet released | `f7af371`, run19 (in progress) | spare cells in both revisions |
+| 1.2 | A0 | not released | `f7af371`, run19 (`runs/run19.rst`), base skew 0.451 ns against 0.40 ns | spare cells in both revisions |
 | 1.3 | A1 | not yet released | | specification change 1 (VZOOM) in metal only |
 
 Release 1.1 revises the core clock tree and nothing else: the RTL, constraints, outline, SRAM
@@ -36,40 +36,43 @@ against the base, see Status), so the block is not signed off.
 
 ## Targets and results
 
-The table gives each target of the specification against run14 (release 1.0, flow at `9f2f5f5`,
-sign-off at `8d0e7c9`, record in `runs/run14.rst`) and run18 (release 1.1, `a2cc057`). The bench
-figures are from the RTL of commit `5fbe714`, the frozen RTL, and the same in both releases. The
-SRAM has a typical-only Liberty view, so every slack that passes through it is an estimate.
+The table gives each target of the specification against run18 (release 1.1, `a2cc057`, record in
+`runs/run18.rst`) and run19 (stepping A0 with the spare cells, `f7af371`, record in
+`runs/run19.rst`, not released). The bench figures are from the RTL of commit `5fbe714`, the frozen
+RTL, the same in both. Release 1.0's figures are in `runs/run14.rst`. The SRAM has a typical-only
+Liberty view, so every slack that passes through it is an estimate.
 
-| Target | Specification | `trac` 1.0 (run14) | `trac` 1.1 (run18) | `trac_eco` 1.0 (run14) | `trac_eco` 1.1 (run18) |
+| Target | Specification | `trac` 1.1 (run18) | `trac` A0 (run19) | `trac_eco` 1.1 (run18) | `trac_eco` A0 (run19) |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | @ECO_VERDICT@ |
 | Outline | 7.90 to 8.08 mm² (4:1 strip) | 5,611.5 x 1,425.3 um, 8.00 mm² | same | same (frozen) | same (frozen) |
-| Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.19% placed, 46.50% final | 45.19% placed, 46.19% final | 46.45% final | 46.14% final |
-| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | +0.605 ns | +0.441 ns | +0.605 ns | +0.441 ns |
-| Hold at ss, tt and ff | >= 0 | +0.262, +0.109, +0.051 ns | +0.278, +0.116, +0.056 ns | +0.262, +0.109, +0.052 ns | +0.278, +0.108, +0.037 ns |
-| Readout ports at ss (setup from inputs, to outputs) | >= 0 against 4.85/4.85 ns (base), 6.06/6.67 ns (ECO) | +1.138, +3.509 ns | +1.462, +3.422 ns | +0.678, +2.955 ns | +1.039, +2.843 ns |
-| Clock checks of the sign-off (clock-pin slew at tt, port registers) | 150 ps, 300 ps of the mean | pass | pass | pass | pass |
-| Mean register insertion delay at ss (own check, extracted) | at most 5.0 ns (release 1.1; about 4 ns planned in 1.0) | 6.43 ns (3.64 tt, 2.42 ff) | 4.79 ns (2.72 tt, 1.81 ff) | 6.41 ns | 4.78 ns (2.72 tt, 1.81 ff) |
-| Register skew at ss (own check) | at most 0.40 ns base, 0.5 ns ECO (1.1); 0.5 ns (1.0) | 0.418 ns | 0.357 ns (0.204 tt, 0.135 ff) | 0.482 ns (hand run of the check) | 0.377 ns (0.207 tt, 0.136 ff) |
-| SRAM clock pins (own check) | within 0.5 ns of the register mean | -0.168 ns at ss | -0.155 ns at ss | -0.213 ns at ss | -0.142 ns at ss |
-| Clock-path transition (own check) | 0.22 ns at ss, tt and ff (SDC) | worst 0.207 ns at ss | worst 0.213 ns at ss | worst 0.205 ns at ss | worst 0.213 ns at ss |
-| Readout port registers against the register mean at ss (own check) | no earlier than in release 1.0 (-0.089 ns base, -0.103 ns ECO) | -0.089 ns | -0.026 ns | -0.103 ns | -0.014 ns |
-| Clock network power (sign-off, workload, tt) | at most 36 mW (1.1) | 40.5 mW of 163.0 mW | 27.4 mW of 149.9 mW | 40.4 mW of 162.4 mW | 27.3 mW of 149.2 mW |
-| Clock wires and arrivals against the base (own check) | unchanged | | | wires unchanged on 4,223 nets; 8,423 arrivals over 1 ps, up to 96 ps (fails) | wires unchanged on 3,527 nets; 8,192 arrivals over 1 ps, up to 66 ps (fails) |
-| Slew, capacitance | within Liberty and SDC limits | pass | pass | pass | pass |
-| Antennas | none | none | none | none | none |
-| Routing, DRC, LVS | clean | pass (DRC 1,846 s) | pass (DRC 1,722 s) | pass (DRC 1,835 s) | pass (DRC 1,887 s) |
-| Static IR drop | 3% per rail, block keeps 1% | 0.091% | 0.048% | 0.091% | 0.048% |
+| Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.19% placed, 46.19% final | 45.46% placed, 46.51% final | 46.14% final | @ECO_UTIL@ |
+| Spare cells | clusters at about 150 um wherever logic stands (A0) | none | 143 clusters, 2,008 cells, 292 flops | none | same (frozen) |
+| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | +0.441 ns | +0.555 ns | +0.441 ns | @ECO_SETUP@ |
+| Hold at ss, tt and ff | >= 0 | +0.278, +0.116, +0.056 ns | +0.282, +0.122, +0.052 ns | +0.278, +0.108, +0.037 ns | @ECO_HOLD@ |
+| Readout inputs at ss (setup, hold) and ff (hold), `make readout-hold` | >= 0 against 4.85 ns (base), 6.06 ns (ECO) | +1.462, +1.139, +0.382 ns | +1.287, +1.058, +0.358 ns | +1.039, +0.312, +0.037 ns | @ECO_READOUT@ |
+| Clock checks of the sign-off (clock-pin slew at tt, port registers) | 150 ps, 300 ps of the mean | pass | pass | pass | @ECO_CLOCKS@ |
+| Mean register insertion delay at ss (own check, extracted) | at most 5.0 ns | 4.79 ns (2.72 tt, 1.81 ff) | 4.86 ns (2.75 tt, 1.83 ff) | 4.78 ns (2.72 tt, 1.81 ff) | @ECO_INS@ |
+| Register skew at ss (own check) | at most 0.40 ns base, 0.5 ns ECO | 0.357 ns (0.204 tt, 0.135 ff) | 0.451 ns (0.264 tt, 0.151 ff), fails | 0.377 ns (0.207 tt, 0.136 ff) | @ECO_SKEW@ |
+| Spare flops on ungated `core_clk` leaves (own check) | every cluster's two | | 286 of 286 | | @ECO_SPARES@ |
+| SRAM clock pins (own check) | within 0.5 ns of the register mean | -0.155 ns at ss | +0.165 ns at ss | -0.142 ns at ss | @ECO_SRAM@ |
+| Clock-path transition (own check) | 0.22 ns at ss, tt and ff (SDC) | worst 0.213 ns at ss | worst 0.209 ns at ss | worst 0.213 ns at ss | @ECO_SLEW@ |
+| Readout port registers against the register mean at ss (own check) | no earlier than in release 1.0 (-0.089 ns base, -0.103 ns ECO) | -0.026 ns | -0.017 ns | -0.014 ns | @ECO_RDREG@ |
+| Clock network power (sign-off, workload, tt) | at most 36 mW | 27.4 mW of 149.9 mW | 30.2 mW of 153.7 mW | 27.3 mW of 149.2 mW | @ECO_POWER@ |
+| Clock wires and arrivals against the base (own check) | unchanged | | | wires unchanged on 3,527 nets; 8,192 arrivals over 1 ps, up to 66 ps (fails) | @ECO_WIRES@ |
+| Slew, capacitance | within Liberty and SDC limits | pass | pass | pass | @ECO_ELEC@ |
+| Antennas | none | none | none | none | @ECO_ANT@ |
+| Routing, DRC, LVS | clean | pass (DRC 1,722 s) | pass (DRC 2,649 s) | pass (DRC 1,887 s) | @ECO_DRC@ |
+| Static IR drop | 3% per rail, block keeps 1% | 0.048% | 0.048% | 0.048% | @ECO_IR@ |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 (bench) | 165.00 (bench) | same RTL | same RTL |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 (bench) | 0 (bench) | same RTL | same RTL |
-| Readout latency, uncontended | <= 6 cycles | 5 | 5 | 5 (final netlist) | 5 (final netlist) |
-| Scan shift | every chain shifts in order | 8 chains, 8,463 registers | 8 chains, 8,463 registers | same | same |
-| Cells | about 36,000 | 66,982 at synthesis (57,290 without buffers and ties); 81,301 placed | 66,982 at synthesis; 80,745 placed | | |
-| ECO revision | at most 2,000 cells added or moved | | | 154 added, 80 moved, 234 of 2,000 | 142 added, 80 moved, 222 of 2,000 (plus 316 antenna diodes, which that count leaves out, and 376 buffers removed) |
-| Hand-off views | built and read back for both revisions | within 0.01 ps of the block at each corner | within 0.01 ps | within 0.01 ps | within 0.01 ps |
-| Release bars (`signoff run --release`) | pass | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
-| CI (`make test`) | about 20 minutes | 15 min 5 s (clean clone of `579bfdb`, empty HOME) | 16 min 57 s (clean clone of `a2cc057`, empty HOME, beside sign-off runs) | | |
+| Readout latency, uncontended | <= 6 cycles | 5 | 5 | 5 (final netlist) | @ECO_LAT@ |
+| Scan shift | every chain shifts in order | 8 chains, 8,463 registers | 8 chains, 8,755 registers (after the simulation's fix, see run19's record) | same | @ECO_SCAN@ |
+| Cells | about 36,000 | 66,982 at synthesis; 80,745 placed | 66,982 at synthesis; 83,371 placed | | |
+| ECO revision | at most 2,000 cells added or moved | | | 142 added, 80 moved, 222 of 2,000 (plus 316 antenna diodes, which that count leaves out, and 376 buffers removed) | @ECO_CELLS@ |
+| Hand-off views | built and read back for both revisions | within 0.01 ps of the block at each corner | within 0.01 ps | within 0.01 ps | not built |
+| Release bars (`signoff run --release`) | pass | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | not run |
+| CI (`make test`) | about 20 minutes | 16 min 57 s (clean clone of `a2cc057`, empty HOME, beside sign-off runs) | 18 min 57 s (clean clone of `cd63644`, empty HOME, beside run19) | | |
 
 ## Status
 
@@ -79,34 +82,48 @@ proofs of the three mutants that the testbench cannot catch (`make formal`), the
 readout message models (`make model`), the constraints of both modes, scan stitching with its shift
 simulation, the 45% outline with the ECO pin site held open, port buffers at every pin, the
 designed clock tree as revised for release 1.1, routing without overflow and with no detailed-route
-violation, and both revisions: in run18 one `make signoff` from a clean clone gave SIGNOFF PASS of
-`trac` and of `trac_eco`, every own check of the base passed, the clock-tree check held the release
-1.1 targets on both revisions (mean insertion 4.79 and 4.78 ns at ss against 5.0 ns, skew 0.357 ns
-against 0.40 ns and 0.377 ns against 0.5 ns, clock power 27.4 and 27.3 mW against 36 mW), and `make
-views` built and read back the views of both; `signoff run --release` passed on both.
+violation, and both revisions of release 1.1: in run18 one `make signoff` from a clean clone gave
+SIGNOFF PASS of `trac` and of `trac_eco`, every own check of the base passed, and `make views` and
+`signoff run --release` passed on both.
+
+Stepping A0 (release 1.2) has its flow: `flow/spare_cells.tcl` places 143 spare clusters by one
+rule (specification, section Spare cells), the clock-tree check counts the spare flip-flops, and
+`make gds-digests` writes the layer digests that a release commits. Run19 built it from a clean
+clone and both revisions gave SIGNOFF PASS, but the base misses its skew target, so release 1.2 is
+not released. The metal-only ECO flow (`make metal`, `doc/metal_eco.rst`) and its trial change on
+run19's base are in place (record `runs/trial_a0.rst`). Stepping A1 (release 1.3) has its
+specification change as patches in `eco/vzoom` with the copy's function checks in CI
+(`make vzoom-ci`); its layout is not started.
 
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
-a review or a failing test, given in its commit.
+a review or a failing test, given in its commit. Stepping A1's change stays in `eco/vzoom`.
 
 Open:
+- Release 1.2: in run19 the base's register skew at ss is 0.451 ns against 0.40 ns. The tree
+  stage estimated 0.225 ns; extraction made the gated entry registers of banks 0, 2 and 3 up to
+  0.20 ns later than in run18 (a more loaded tap and slower trunk stages) and banks 7 to 9 up to
+  0.11 ns earlier. No attempt has been run yet; the first is balancing on extracted parasitics
+  after routing.
+- Release 1.3 is not started in layout: the mapping of VZOOM onto the spares, the A1 sign-off
+  configurations (with the second configuration of the ECO revision) and the A1 run's stop on a
+  layer digest that differs from release 1.2's are not written.
 - The ECO revision's own clock-wire check fails, so the block is not signed off. No clock net's
-  wires change, but in run18 8,192 register arrivals move by over 1 ps at ss, up to 66 ps (96 ps in
-  run14), since trunk nets along the spine lose the coupling of the readout buffer chains that the
-  ECO removes from beside and under them. The check's 1 ps stands. Three attempts missed it in
-  release 1.0: the held route of every clock wire (run9), the held clock-wire patches (run14) and,
-  in run17, the trunk's long nets kept 1.7 um from other wires on met3 and met4
+  wires change, but register arrivals move by over 1 ps at ss (run18: 8,192, up to 66 ps;
+  run19: @ECO_WIRES_SHORT@), since trunk nets along the spine lose the coupling of the readout buffer
+  chains that the ECO removes from beside and under them. The check's 1 ps stands. Three attempts
+  missed it in release 1.0: the held route of every clock wire (run9), the held clock-wire patches
+  (run14) and, in run17, the trunk's long nets kept 1.7 um from other wires on met3 and met4
   (`CLOCK_SPACING=trunk`, off by default, 44 ps on a routed base). The rest comes from readout
   wires on met1 under the met3 trunk, which no spacing rule on the trunk's own layers reaches.
-- Hold at ff is +0.056 ns on the base and +0.037 ns on the ECO revision, whose worst hold path runs
-  from a readout input (run14: +0.051 and +0.052 ns).
-- The ECO's readout timing is judged by the stage on placement estimates; in run18 its +1.017 ns at
-  ss became +1.039 ns at sign-off.
-- The base's register skew at ss is 0.357 ns, 43 ps under its 0.40 ns: the balancing is set on
-  placement estimates (0.214 ns of skew there), and extraction moves the leaves apart.
+- Hold at ff is +0.052 ns on run19's base and @ECO_HOLD_FF@ on its ECO revision (run18: +0.056 and
+  +0.037 ns, the ECO's from a readout input).
+- The ECO's readout timing is judged by the stage on placement estimates.
+- Sign-off's structure check finds nothing on the spare cells and fails an `[[allow]]` entry that
+  matches no finding, so the configuration lists no entry for them.
 
 Each known miss stands in `signoff/pending` with its figure. The figures of release 1.1 in this
-README come from run18 at `a2cc057`, those of release 1.0 from run14 (commits named above). Earlier
-runs are in `runs/README.rst`.
+README come from run18 at `a2cc057`, those of stepping A0 from run19 at `f7af371` (the records
+commit names the later script fixes). Earlier runs are in `runs/README.rst`.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
