@@ -19,6 +19,7 @@ include tests/cases/cases.mk
 include flow/flow.mk
 include flow/handoff.mk
 include eco/eco.mk
+-include eco/metal/metal.mk
 -include scripts/scan.mk
 -include scripts/checks.mk
 -include tests/formal/formal.mk
