@@ -44,6 +44,7 @@ $(METAL_RESULTS)/6_0_base.odb: $(METAL_BASE)/$(METAL_STAGE).odb
 $(METAL_RESULTS)/6_1_fill.odb: $(METAL_RESULTS)/6_0_base.odb $(METAL_PATCHES) $(METAL_SOURCES) $(METAL_SCRIPTS)
 	rm -f $@
 	METAL_PATCHES="$(abspath $(METAL_PATCHES))" \
+	  env time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
 	  $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/metal/metal_eco.tcl RUN_LOG_NAME_STEM=6_metal_eco
 	test -s $@
 	cp $(METAL_RESULTS)/6_0_base.sdc $(METAL_RESULTS)/6_1_fill.sdc
