@@ -154,5 +154,7 @@ from `signoff` counts as signed off.
 | `make gds-digests` | a digest of every layer of both revisions' final GDS, with the tools' versions, in `signoff/digests/base.json` and `eco.json`, written for a release |
 | `make gds-digests-check` | both revisions' final GDS against the committed digests, naming each layer that differs (fails when a digest is missing) |
 | `make views` | hand-off views of the base from its final database (`VIEWS_REVISION=trac_eco` and its results for the ECO revision) |
+| `make metal metal-checks` | metal-only ECO of `METAL_PATCHES` on the spare cells of the base's final database as flow variant `trial`, then the cell and mask comparisons with the input (`doc/metal_eco.rst`) |
+| `make signoff-trial metal-timing` | `signoff` of that variant with the checks of a metal-only change, then the slack of the patched paths at ss and ff |
 
 The test command is `make test`.
