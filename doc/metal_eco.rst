@@ -170,12 +170,11 @@ either copy.
 Drive
 =====
 
-The weakest spare outputs set how far a patch net may reach. At ss the xor2_2 output reaches the
-SDC's 0.75 ns transition limit at about 40 fF and the nor2_2 at about 41 fF, while mux2_2, o21a_2,
-a21o_2 and inv_2 reach it at 90 to 105 fF. The base's routed signal wire carries 0.195 fF/um at ss
-(914.2 pF over 4,692,871 um in run18). With about 5 fF of input pins, an xor2_2 therefore drives
-about 180 um of wire and the stronger gates about 430 um. The trial uses an xor2 only where its load
-stands within 150 um, which leaves a fifth for detours. A register output that gains a spare load
+The weakest spare outputs set how far a patch net may reach. The Francolin-TRAC Specification,
+section Spare cells, derives the reach at ss from the Liberty and the base's routed wire (0.195 fF/um):
+an xor2_2 drives about 170 um, a nor2_2 about 190 um, and mux2_2, o21a_2, a21o_2 and inv_2 over
+430 um. The trial uses an xor2 only where its load stands within 150 um, which leaves some margin
+for detours. A register output that gains a spare load
 150 um away carries about 35 fF more, which slows an sdfxtp_4 edge by about 0.15 ns (4.2 ns/pF) and
 an sdfxtp_1 edge by about 0.5 ns, so patch inputs are best taken from strong drivers.
 
@@ -255,4 +254,5 @@ samples because each sample's registers stand near a different cluster, which ke
 register output within about 150 um of its register. All the inputs are driven by sdfxtp_4 cells. Each exclusive-or takes whichever of four forms
 stands nearest: an xor2, a mux2 with an inverter, a nand2 into an o21a, or a nor2 into an a21o with
 an inverter. A cluster holds one of each and so serves four pairs. With 19 exclusive-ors an end
-takes about 38 gates and one flop. The results are in ``runs/trial_a0.rst``.
+takes about 38 gates and one flop. The trial's results will be recorded in ``runs/trial_a0.rst``
+once it has passed on a released A0.

@@ -145,7 +145,49 @@ base's release bars, its view build and a metal trial ran beside it. Its own che
 without its report and failed on that. The sign-off and the ECO checks were run again with
 ``make signoff-eco ECO_SIGNOFF_ARGS=--record`` on the same build folder, which rebuilds nothing.
 
-ECO_RESULTS
+The second run's verdict and the ECO checks:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 470 s
+   PASS  drc          3 of 3 items passed, 2151 s
+   SIGNOFF PASS trac_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   wires                0 clock nets differ
+   arrivals             largest change 44.796 ps at bank\[7\].u_bank/entry\[0\].increment\[22\]$_DFF_P_/CLK, 8640 sinks over 1.000 ps
+   func ss_100C_1v60    registers insertion 4.635 min, 4.860 mean, 5.099 max ns, skew 0.464 ns
+   func ss_100C_1v60    readout inputs: 109 registers, earliest -0.028 ns from the register mean at u_sweep/rd_data[18]$_DFFE_PP_/CLK, floor -0.103 ns
+   clock power          30.18 mW of 153.14 mW at tt in the workload, limit 36.0 mW (sign-off's power report build/signoff/trac_eco/report.json)
+   PASS  insertion delay, register skew, SRAM offset, clock slew, readout port registers and clock power within their limits at every corner and mode
+   FAIL  openroad exited with 1 (log build/scan/eco/final/write_netlist.log)
+   FAIL  ECO checks: eco-clock-wires scan-sim
+
+The scan shift simulation failed as on the base and passed when run again with the fixed writer
+(8 chains, 8,755 registers). The clock-wire check still fails, the listed miss, with 8,640 arrivals over 1 ps
+and the largest change 44.8 ps (run18: 8,192 and 66 ps). Sign-off counts 154 cells added and 80
+moved, 234 of the 2,000 (run18: 222), besides 312 antenna diodes and 375 buffers removed. The ECO
+revision against release 1.1 is listed below.
+
++------------------------------------------+-------------------------+-------------------------+
+| ECO revision, final database             | Release 1.1 (run18)     | Stepping A0 (run19)     |
++==========================================+=========================+=========================+
+| Setup at ss / hold at ss, tt, ff (ns)    | +0.441 / +0.278,        | +0.555 / +0.282,        |
+|                                          | +0.108, +0.037          | +0.122, +0.053          |
++------------------------------------------+-------------------------+-------------------------+
+| Mean register insertion, ss              | 4.78 ns                 | 4.86 ns                 |
++------------------------------------------+-------------------------+-------------------------+
+| Register skew, ss (limit 0.5 ns)         | 0.377 ns                | 0.464 ns                |
++------------------------------------------+-------------------------+-------------------------+
+| Readout inputs, setup ss / hold ss / hold| +1.039 / +0.312 /       | +0.913 / +0.345 /       |
+| ff                                       | +0.037 ns               | +0.059 ns               |
++------------------------------------------+-------------------------+-------------------------+
+| Readout port registers from the mean, ss | -0.014 ns               | -0.028 ns               |
++------------------------------------------+-------------------------+-------------------------+
+| Clock network power, tt (of the total)   | 27.3 mW (149.2 mW)      | 30.2 mW (153.1 mW)      |
++------------------------------------------+-------------------------+-------------------------+
+| Cells added and moved (of 2,000)         | 222                     | 234                     |
++------------------------------------------+-------------------------+-------------------------+
+| Clock arrivals over 1 ps, largest change | 8,192, 66 ps            | 8,640, 45 ps            |
++------------------------------------------+-------------------------+-------------------------+
 
 Views and release bars
 ======================
@@ -159,7 +201,8 @@ base ran from 00:55 to 01:38, beside the ECO sign-off, with the rows that run19 
 
    SIGNOFF PASS trac: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The ECO revision's views and release bars were not run, since run19 is not released.
+The ECO revision's views and release bars were not run, since run19 is not released. The rows
+that run19 wrote are kept in ``run19/signoff.csv``; ``runs/signoff.csv`` stays release 1.1's.
 
 Run time
 ========
@@ -189,8 +232,8 @@ On 8 threads, beside a trial build of the spare placement on 4 threads until 22:
 | Base sign-off (00:27 to 01:11), beside    | 44 min      |
 | the ECO stage (to its GDS at 00:47)       |             |
 +-------------------------------------------+-------------+
-| ECO sign-off, first (01:16, killed at     | ECO_TIME    |
-| about 01:33) and again                    |             |
+| ECO sign-off, first (01:16, killed at     | 17 + 38 min |
+| about 01:33) and again (01:37 to 02:15)   |             |
 +-------------------------------------------+-------------+
 
 No stage was reused: the build folder was empty at the start.

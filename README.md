@@ -44,32 +44,32 @@ Liberty view, so every slack that passes through it is an estimate.
 
 | Target | Specification | `trac` 1.1 (run18) | `trac` A0 (run19) | `trac_eco` 1.1 (run18) | `trac_eco` A0 (run19) |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | @ECO_VERDICT@ |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks (run again after an out-of-memory kill) |
 | Outline | 7.90 to 8.08 mm² (4:1 strip) | 5,611.5 x 1,425.3 um, 8.00 mm² | same | same (frozen) | same (frozen) |
-| Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.19% placed, 46.19% final | 45.46% placed, 46.51% final | 46.14% final | @ECO_UTIL@ |
+| Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.19% placed, 46.19% final | 45.46% placed, 46.51% final | 46.14% final | 46.46% final |
 | Spare cells | clusters at about 150 um wherever logic stands (A0) | none | 143 clusters, 2,008 cells, 292 flops | none | same (frozen) |
-| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | +0.441 ns | +0.555 ns | +0.441 ns | @ECO_SETUP@ |
-| Hold at ss, tt and ff | >= 0 | +0.278, +0.116, +0.056 ns | +0.282, +0.122, +0.052 ns | +0.278, +0.108, +0.037 ns | @ECO_HOLD@ |
-| Readout inputs at ss (setup, hold) and ff (hold), `make readout-hold` | >= 0 against 4.85 ns (base), 6.06 ns (ECO) | +1.462, +1.139, +0.382 ns | +1.287, +1.058, +0.358 ns | +1.039, +0.312, +0.037 ns | @ECO_READOUT@ |
-| Clock checks of the sign-off (clock-pin slew at tt, port registers) | 150 ps, 300 ps of the mean | pass | pass | pass | @ECO_CLOCKS@ |
-| Mean register insertion delay at ss (own check, extracted) | at most 5.0 ns | 4.79 ns (2.72 tt, 1.81 ff) | 4.86 ns (2.75 tt, 1.83 ff) | 4.78 ns (2.72 tt, 1.81 ff) | @ECO_INS@ |
-| Register skew at ss (own check) | at most 0.40 ns base, 0.5 ns ECO | 0.357 ns (0.204 tt, 0.135 ff) | 0.451 ns (0.264 tt, 0.151 ff), fails | 0.377 ns (0.207 tt, 0.136 ff) | @ECO_SKEW@ |
-| Spare flops on ungated `core_clk` leaves (own check) | every cluster's two | | 286 of 286 | | @ECO_SPARES@ |
-| SRAM clock pins (own check) | within 0.5 ns of the register mean | -0.155 ns at ss | +0.165 ns at ss | -0.142 ns at ss | @ECO_SRAM@ |
-| Clock-path transition (own check) | 0.22 ns at ss, tt and ff (SDC) | worst 0.213 ns at ss | worst 0.209 ns at ss | worst 0.213 ns at ss | @ECO_SLEW@ |
-| Readout port registers against the register mean at ss (own check) | no earlier than in release 1.0 (-0.089 ns base, -0.103 ns ECO) | -0.026 ns | -0.017 ns | -0.014 ns | @ECO_RDREG@ |
-| Clock network power (sign-off, workload, tt) | at most 36 mW | 27.4 mW of 149.9 mW | 30.2 mW of 153.7 mW | 27.3 mW of 149.2 mW | @ECO_POWER@ |
-| Clock wires and arrivals against the base (own check) | unchanged | | | wires unchanged on 3,527 nets; 8,192 arrivals over 1 ps, up to 66 ps (fails) | @ECO_WIRES@ |
-| Slew, capacitance | within Liberty and SDC limits | pass | pass | pass | @ECO_ELEC@ |
-| Antennas | none | none | none | none | @ECO_ANT@ |
-| Routing, DRC, LVS | clean | pass (DRC 1,722 s) | pass (DRC 2,649 s) | pass (DRC 1,887 s) | @ECO_DRC@ |
-| Static IR drop | 3% per rail, block keeps 1% | 0.048% | 0.048% | 0.048% | @ECO_IR@ |
+| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | +0.441 ns | +0.555 ns | +0.441 ns | +0.555 ns |
+| Hold at ss, tt and ff | >= 0 | +0.278, +0.116, +0.056 ns | +0.282, +0.122, +0.052 ns | +0.278, +0.108, +0.037 ns | +0.282, +0.122, +0.053 ns |
+| Readout inputs at ss (setup, hold) and ff (hold), `make readout-hold` | >= 0 against 4.85 ns (base), 6.06 ns (ECO) | +1.462, +1.139, +0.382 ns | +1.287, +1.058, +0.358 ns | +1.039, +0.312, +0.037 ns | +0.913, +0.345, +0.059 ns |
+| Clock checks of the sign-off (clock-pin slew at tt, port registers) | 150 ps, 300 ps of the mean | pass | pass | pass | pass |
+| Mean register insertion delay at ss (own check, extracted) | at most 5.0 ns | 4.79 ns (2.72 tt, 1.81 ff) | 4.86 ns (2.75 tt, 1.83 ff) | 4.78 ns (2.72 tt, 1.81 ff) | 4.86 ns (2.75 tt, 1.83 ff) |
+| Register skew at ss (own check) | at most 0.40 ns base, 0.5 ns ECO | 0.357 ns (0.204 tt, 0.135 ff) | 0.451 ns (0.264 tt, 0.151 ff), fails | 0.377 ns (0.207 tt, 0.136 ff) | 0.464 ns (0.268 tt, 0.158 ff) |
+| Spare flops on ungated `core_clk` leaves (own check) | every cluster's two | | 286 of 286 | | 286 of 286 |
+| SRAM clock pins (own check) | within 0.5 ns of the register mean | -0.155 ns at ss | +0.165 ns at ss | -0.142 ns at ss | +0.175 ns at ss |
+| Clock-path transition (own check) | 0.22 ns at ss, tt and ff (SDC) | worst 0.213 ns at ss | worst 0.209 ns at ss | worst 0.213 ns at ss | worst 0.209 ns at ss |
+| Readout port registers against the register mean at ss (own check) | no earlier than in release 1.0 (-0.089 ns base, -0.103 ns ECO) | -0.026 ns | -0.017 ns | -0.014 ns | -0.028 ns |
+| Clock network power (sign-off, workload, tt) | at most 36 mW | 27.4 mW of 149.9 mW | 30.2 mW of 153.7 mW | 27.3 mW of 149.2 mW | 30.2 mW of 153.1 mW |
+| Clock wires and arrivals against the base (own check) | unchanged | | | wires unchanged on 3,527 nets; 8,192 arrivals over 1 ps, up to 66 ps (fails) | wires unchanged on 4,004 nets; 8,640 arrivals over 1 ps, up to 45 ps (fails) |
+| Slew, capacitance | within Liberty and SDC limits | pass | pass | pass | pass |
+| Antennas | none | none | none | none | none |
+| Routing, DRC, LVS | clean | pass (DRC 1,722 s) | pass (DRC 2,649 s) | pass (DRC 1,887 s) | pass (DRC 2,151 s) |
+| Static IR drop | 3% per rail, block keeps 1% | 0.048% | 0.048% | 0.048% | 0.048% |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 (bench) | 165.00 (bench) | same RTL | same RTL |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 (bench) | 0 (bench) | same RTL | same RTL |
-| Readout latency, uncontended | <= 6 cycles | 5 | 5 | 5 (final netlist) | @ECO_LAT@ |
-| Scan shift | every chain shifts in order | 8 chains, 8,463 registers | 8 chains, 8,755 registers (after the simulation's fix, see run19's record) | same | @ECO_SCAN@ |
+| Readout latency, uncontended | <= 6 cycles | 5 | 5 | 5 (final netlist) | 5 (final netlist) |
+| Scan shift | every chain shifts in order | 8 chains, 8,463 registers | 8 chains, 8,755 registers (after the simulation's fix, see run19's record) | same | 8 chains, 8,755 registers (after the fix) |
 | Cells | about 36,000 | 66,982 at synthesis; 80,745 placed | 66,982 at synthesis; 83,371 placed | | |
-| ECO revision | at most 2,000 cells added or moved | | | 142 added, 80 moved, 222 of 2,000 (plus 316 antenna diodes, which that count leaves out, and 376 buffers removed) | @ECO_CELLS@ |
+| ECO revision | at most 2,000 cells added or moved | | | 142 added, 80 moved, 222 of 2,000 (plus 316 antenna diodes, which that count leaves out, and 376 buffers removed) | 154 added, 80 moved, 234 of 2,000 (plus 312 antenna diodes and 375 buffers removed) |
 | Hand-off views | built and read back for both revisions | within 0.01 ps of the block at each corner | within 0.01 ps | within 0.01 ps | not built |
 | Release bars (`signoff run --release`) | pass | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | not run |
 | CI (`make test`) | about 20 minutes | 16 min 57 s (clean clone of `a2cc057`, empty HOME, beside sign-off runs) | 18 min 57 s (clean clone of `cd63644`, empty HOME, beside run19) | | |
@@ -90,8 +90,13 @@ Stepping A0 (release 1.2) has its flow: `flow/spare_cells.tcl` places 143 spare 
 rule (specification, section Spare cells), the clock-tree check counts the spare flip-flops, and
 `make gds-digests` writes the layer digests that a release commits. Run19 built it from a clean
 clone and both revisions gave SIGNOFF PASS, but the base misses its skew target, so release 1.2 is
-not released. The metal-only ECO flow (`make metal`, `doc/metal_eco.rst`) and its trial change on
-run19's base are in place (record `runs/trial_a0.rst`). Stepping A1 (release 1.3) has its
+not released. The metal-only ECO flow (`make metal`, `doc/metal_eco.rst`) and its trial change
+(`tests/cases/trial_*.tcl`, a parity tree of about 40 spare gates at each end of the strip) are in
+place. On run19's routed base before the repair rounds the trial used 81 spares with no cell
+changed and met slack in both modes at every corner; on run19's final base its sign-off failed one
+item, a pin 0.9 ps over the 0.75 ns slew limit at ss from new coupling beside a rerouted patch net,
+and the trial with patch nets at twice the spacing has not finished, so the trial is not yet
+recorded. Stepping A1 (release 1.3) has its
 specification change as patches in `eco/vzoom` with the copy's function checks in CI
 (`make vzoom-ci`); its layout is not started.
 
@@ -109,13 +114,13 @@ Open:
   layer digest that differs from release 1.2's are not written.
 - The ECO revision's own clock-wire check fails, so the block is not signed off. No clock net's
   wires change, but register arrivals move by over 1 ps at ss (run18: 8,192, up to 66 ps;
-  run19: @ECO_WIRES_SHORT@), since trunk nets along the spine lose the coupling of the readout buffer
+  run19: 8,640, up to 45 ps), since trunk nets along the spine lose the coupling of the readout buffer
   chains that the ECO removes from beside and under them. The check's 1 ps stands. Three attempts
   missed it in release 1.0: the held route of every clock wire (run9), the held clock-wire patches
   (run14) and, in run17, the trunk's long nets kept 1.7 um from other wires on met3 and met4
   (`CLOCK_SPACING=trunk`, off by default, 44 ps on a routed base). The rest comes from readout
   wires on met1 under the met3 trunk, which no spacing rule on the trunk's own layers reaches.
-- Hold at ff is +0.052 ns on run19's base and @ECO_HOLD_FF@ on its ECO revision (run18: +0.056 and
+- Hold at ff is +0.052 ns on run19's base and +0.053 ns on its ECO revision (run18: +0.056 and
   +0.037 ns, the ECO's from a readout input).
 - The ECO's readout timing is judged by the stage on placement estimates.
 - Sign-off's structure check finds nothing on the spare cells and fails an `[[allow]]` entry that
