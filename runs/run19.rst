@@ -248,6 +248,8 @@ shapes, 422 s), kept as ``run19/digest_base.json``. It is not the released A0's,
 What was not run
 ================
 
-- A balancing pass on extracted parasitics after routing, the first attempt at the skew miss.
+- Sign-off of a rebalanced base. A trial of balancing on extracted parasitics on run19's routed
+  base, the first attempt at the skew miss, is recorded in ``run19_rebalance.rst`` (0.366 ns in two
+  rounds, with one antenna violation and hold at ff at +0.037 ns).
 - The ECO revision's views and release bars, and its layer digest.
 - A breakdown of the clock power by cell kind.

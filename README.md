@@ -107,8 +107,10 @@ Open:
 - Release 1.2: in run19 the base's register skew at ss is 0.451 ns against 0.40 ns. The tree
   stage estimated 0.225 ns; extraction made the gated entry registers of banks 0, 2 and 3 up to
   0.20 ns later than in run18 (a more loaded tap and slower trunk stages) and banks 7 to 9 up to
-  0.11 ns earlier. No attempt has been run yet; the first is balancing on extracted parasitics
-  after routing.
+  0.11 ns earlier. A first attempt, balancing on extracted parasitics after routing
+  (`flow/clock_rebalance.tcl`, not yet a flow stage), took run19's routed base to 0.366 ns in two
+  rounds with 19 clock cells changed, but left one antenna violation on a new balancing net and hold
+  at ff at +0.037 ns, and was not signed off (`runs/run19_rebalance.rst`).
 - Release 1.3 is not started in layout: the mapping of VZOOM onto the spares, the A1 sign-off
   configurations (with the second configuration of the ECO revision) and the A1 run's stop on a
   layer digest that differs from release 1.2's are not written.
