@@ -10,14 +10,8 @@ import sys
 
 import odb
 
-
-def read_block(path):
-    if not os.path.isfile(path):
-        print(f"FAIL  {path} is missing")
-        sys.exit(1)
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    return database.getChip().getBlock()
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from check_frozen_layout import read_block  # noqa: E402
 
 
 def cells(block):
