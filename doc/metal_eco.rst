@@ -126,6 +126,8 @@ brackets escaped.
 | ``patch_connect INSTANCE PIN NET``    | Moves the pin from its net (a spare's tie net) to the given net.   |
 |                                       | Both nets are rerouted                                             |
 +---------------------------------------+--------------------------------------------------------------------+
+| ``patch_spacing NET``                 | Gives the net twice the spacing on met1 to met4 and reroutes it    |
++---------------------------------------+--------------------------------------------------------------------+
 
 Nearness is measured between cell centres in Manhattan distance, and a tie goes to the lower cluster
 number. A spare is free while every data input is on its cluster's tie nets and no gate output
@@ -187,7 +189,11 @@ The session sources the flow's ``pre_global_route.tcl`` for the tie-cell padding
 congestion handling, and sets every layer adjustment to zero, as the repair rounds do. The fill
 cells stay in place. Between ``global_route -start_incremental`` and ``-end_incremental`` every
 touched net loses its wires (``odb::dbWire_destroy``). Touched nets are the new nets, the nets that
-gain a load and the tie nets that lose one. Short nets whose new guides leave their pins' box by
+gain a load and the tie nets that lose one. A patch can give a net the non-default rule
+``metal_patch`` (``patch_spacing NET``), which doubles its spacing on met1 to met4, where sign-off
+finds it coupling into a neighbour with little margin. The rule is not given to every patch net,
+because on all 119 nets of the trial detailed routing started from 3,183 violations instead of
+364, moved many untouched nets, and left nine of them over the antenna rule. Short nets whose new guides leave their pins' box by
 more than 20.7 um are given guides over that box (``flow/detours.tcl``). ``detailed_route`` then
 runs with 64 iterations at most, and the session fails if any routing violation is left.
 

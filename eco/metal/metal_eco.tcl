@@ -105,21 +105,6 @@ if {![llength $metal::connected]} {
 puts "metal_eco: [dict size $metal::taken] spares taken, [llength $metal::created] nets created,\
   [llength $metal::connected] pins connected"
 
-# Patch nets keep twice the spacing from other wires on met1 to met4. In
-# the first A0 trial a rerouted register output ran beside an untouched
-# repeater net, whose 1.1 fF of new coupling took a pin 0.9 ps over the
-# 0.75 ns slew limit at ss. Tie nets stay inside their clusters and keep
-# the default rule.
-create_ndr -name metal_patch -width *1 -spacing {li1 *1 met1:met4 *2 met5 *1}
-set rule [$block findNonDefaultRule metal_patch]
-set spaced 0
-foreach name [dict keys $metal::touched] {
-  if {![regexp {^spare_[0-9]+_(low|high)$} $name]} {
-    [metal::net $name] setNonDefaultRule $rule
-    incr spaced
-  }
-}
-puts "metal_eco: $spaced patch nets keep twice the spacing on met1 to met4"
 metal_reroute [dict keys $metal::touched]
 
 # =============================================================================

@@ -225,6 +225,22 @@ proc pin_net {inst_name pin} {
   [$iterm getNet] getName
 }
 
+# A net that must keep clear of its neighbours, such as one that sign-off
+# found beside a victim of its coupling, keeps twice the spacing on met1 to
+# met4 and is rerouted. The rule is set net by net: on all of the first
+# A0 trial's 119 patch nets it moved so many neighbours that nine untouched
+# nets broke the antenna rule.
+proc patch_spacing {net_name} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule metal_patch] eq "NULL"} {
+    create_ndr -name metal_patch -width *1 -spacing {li1 *1 met1:met4 *2 met5 *1}
+  }
+  set net [metal::net $net_name]
+  $net setNonDefaultRule [$block findNonDefaultRule metal_patch]
+  dict set metal::touched [$net getName] 1
+  return [$net getName]
+}
+
 # The pin leaves its net (a spare's tie net) and joins the given one. Both
 # nets are rerouted. A cell's dont_touch is lifted for the change and set
 # again after it, so later repair steps still leave the cell alone.

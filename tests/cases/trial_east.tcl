@@ -13,3 +13,9 @@ foreach bank {8 9} {
   }
 }
 trial_parity trial_east $registers
+
+# In the first run of this trial, bit 2 of bank 8's readout word was routed
+# on the track beside repeater net bank[8].u_bank/net4605 for 28 um of met1,
+# and the 1.1 fF of coupling took _4200_/B from 0.7467 to 0.7509 ns at ss,
+# over the 0.75 ns limit
+patch_spacing [pin_net "bank\[8\].u_bank/readout_word\[2\]\$_DFF_P_" Q]
