@@ -95,8 +95,8 @@ not released. The metal-only ECO flow (`make metal`, `doc/metal_eco.rst`) and it
 place. On run19's routed base before the repair rounds the trial used 81 spares with no cell
 changed and met slack in both modes at every corner; on run19's final base its sign-off failed one
 item, a pin 0.9 ps over the 0.75 ns slew limit at ss from new coupling beside a rerouted patch net,
-and the trial with patch nets at twice the spacing has not finished, so the trial is not yet
-recorded. Stepping A1 (release 1.3) has its
+and the trial with twice the spacing on that net (`patch_spacing`) has not finished, so the trial
+is not yet recorded. Stepping A1 (release 1.3) has its
 specification change as patches in `eco/vzoom` with the copy's function checks in CI
 (`make vzoom-ci`); its layout is not started.
 
