@@ -40,15 +40,15 @@ The steps are listed below, with the files that each one writes in the variant's
 | 3    | The flow's own final report and stream-out (``do-6_report``,     | ``6_final.odb``, ``.def``,      |
 |      | ``do-gds``), as the base's final stage runs them                 | ``.v``, ``.spef``, ``.gds``     |
 +------+------------------------------------------------------------------+---------------------------------+
-| 4    | Cell check against the input database and mask comparison       | ``build/checks/VARIANT/``       |
+| 4    | Cell check against the input database and mask comparison        | ``build/checks/VARIANT/``       |
 |      | against the input GDS                                            |                                 |
 +------+------------------------------------------------------------------+---------------------------------+
 | 5    | ``signoff`` on the variant (``signoff/trac_trial.toml``)         | ``build/signoff/trac_VARIANT/`` |
 +------+------------------------------------------------------------------+---------------------------------+
 
-===========
+==========
 Make usage
-===========
+==========
 
 The fragment ``eco/metal/metal.mk`` is included from the root Makefile. Its targets are listed
 below.
@@ -136,9 +136,9 @@ lifts a cell's ``dont_touch`` for the change and sets it again afterwards, so la
 still leave the spare alone. Flops have no ``dont_touch``. A patch never creates a cell, and the
 session fails if the cell count has changed at its end.
 
-=================
+===========
 Spare cells
-=================
+===========
 
 Each cluster ``spare_NNN_`` holds the cells listed below. The tie cell ``spare_NNN_tie`` drives
 ``spare_NNN_low`` to every gate input, flop D and diode pin, and ``spare_NNN_high`` to the flops'
@@ -163,7 +163,7 @@ either copy.
 | ``diode1``)                |                           |                                                  |
 +----------------------------+---------------------------+--------------------------------------------------+
 | ``dfrtp``, ``dfxtp``       | sdfrtp_2, sdfxtp_2        | On ungated ``core_clk`` leaves, in the scan      |
-|                            |                           | chains, ``RESET_B`` tied high                    |
+|                            |                           | chains, the dfrtp's ``RESET_B`` tied high        |
 +----------------------------+---------------------------+--------------------------------------------------+
 | ``ctl_dfrtp``,             | sdfrtp_2, sdfxtp_2        | On ``ctl_clk``, in clusters near the control     |
 | ``ctl_dfxtp``              |                           | port's registers                                 |
@@ -181,9 +181,9 @@ stands within 150 um, which leaves a fifth for detours. A register output that g
 150 um away carries about 35 fF more, which slows an sdfxtp_4 edge by about 0.15 ns (4.2 ns/pF) and
 an sdfxtp_1 edge by about 0.5 ns, so patch inputs are best taken from strong drivers.
 
-=======================
+====================
 Routing and antennas
-=======================
+====================
 
 The session sources the flow's ``pre_global_route.tcl`` for the tie-cell padding and the
 congestion handling, and sets every layer adjustment to zero, as the repair rounds do. The fill
@@ -251,7 +251,7 @@ inputs are listed below.
 |      | pixel pins                                                  |                               |
 +------+-------------------------------------------------------------+-------------------------------+
 | East | Bits 0 to 9 of the readout word register of banks 8 and 9   | ``tests/cases/trial_east.tcl``|
-|      | (``bank[8]`` and ``bank[9]``, ``u_bank/readout_word``)       |                               |
+|      | (``bank[8]`` and ``bank[9]``, ``u_bank/readout_word``)      |                               |
 +------+-------------------------------------------------------------+-------------------------------+
 
 The tree (``tests/cases/trial_parity.tcl``) halves the registers across the longer side of their
