@@ -52,11 +52,15 @@ $(METAL_RESULTS)/6_1_fill.odb: $(METAL_RESULTS)/6_0_base.odb $(METAL_PATCHES) $(
 	  --base $(METAL_RESULTS)/6_0_base.odb --odb $@ --state $(METAL_REPORTS)/6_metal_state.txt \
 	  | tee $(METAL_REPORTS)/6_metal_patch.txt
 
-# The stock final report and stream-out, as the base's final stage runs them
+# The stock final report and stream-out, as the base's final stage runs them,
+# then the cell check against the input database. A result with a changed
+# cell loses its GDS, so that no later target takes it.
 $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 	$(METAL_ORFS) do-6_report
 	$(METAL_ORFS) do-gds
+	openroad -python -no_splash -exit eco/metal/check_metal_only.py \
+	  --base $(METAL_BASE)/$(METAL_STAGE).odb --odb $(METAL_RESULTS)/6_final.odb || { rm -f $@; exit 1; }
 
 # =============================================================================
 # Checks and reports
