@@ -56,7 +56,7 @@ below.
 +------------------------+-------------------------------------------------------------------------+
 | Target                 | Action                                                                  |
 +========================+=========================================================================+
-| ``metal``              | Steps 1 to 3, up to the variant's ``6_final.gds``                       |
+| ``metal``              | Steps 1 to 3 and the cell check. The GDS is removed if the check fails  |
 +------------------------+-------------------------------------------------------------------------+
 | ``metal-checks``       | Step 4. Fails when a cell was added, removed, moved or resized          |
 +------------------------+-------------------------------------------------------------------------+

@@ -147,6 +147,11 @@ base's register skew from 0.418 to 0.357 ns and the clock network's power from 4
 an ECO on its routed base moved the clock arrivals by up to 68.7 ps (101.1 ps on run15's). The
 breakdowns of both trees are in its record (``run18.rst``).
 
+Trial trial_a0 is the metal-only ECO flow's trial on run19's final base database of stepping A0, at
+``20381d6``. It mapped two 20-input parity trees onto 81 spare cells, changed no cell, and passed
+sign-off's antenna, electrical, corners, parasitics, slack, clocks, frozen, routing, drc and lvs
+checks (record in ``trial_a0.rst``).
+
 Run run14 is a clean ``make signoff SIGNOFF_ARGS=--record`` with the designed clock tree: the
 flow ran in a clean clone of ``9f2f5f5`` and the sign-off at ``8d0e7c9``, whose changes touch no
 flow stage's inputs. Both revisions gave SIGNOFF PASS, and every own check passed except the ECO
