@@ -219,12 +219,12 @@ the checks or runs that cover them are listed below. A case whose run is still t
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | ID  | Failing case                                 | Severity | Fix                                          | Covered by                         |
 +=====+==============================================+==========+==============================================+====================================+
-| E1  | A metal-only change can neither add a diode  | High     | The pitch follows from the spares' drive     | The trial change on A0             |
-|     | nor upsize a cell, and about 800 spares      |          | (150 um, 143 clusters), each cluster holds   | (``make metal signoff-trial``,     |
-|     | would put clusters about 240 um apart,       |          | two diodes and a ``buf_4``, and a trial      | still to be recorded on a released |
-|     | beyond what ``mux2_1`` or ``xor2_1`` drives  |          | change at each end of the strip passes       | A0) and A1's antenna, electrical   |
-|     | at ss.                                       |          | antenna, electrical, timing and frozen       | and frozen checks (release 1.3, to |
-|     |                                              |          | checks on A0 before its release.             | come)                              |
+| E1  | A metal-only change can neither add a diode  | High     | The pitch follows from the spares' drive     | The trial change on run19's A0     |
+|     | nor upsize a cell, and about 800 spares      |          | (150 um, 143 clusters), each cluster holds   | (``runs/trial_a0.rst``, to repeat  |
+|     | would put clusters about 240 um apart,       |          | two diodes and a ``buf_4``, and a trial      | on the released A0) and A1's       |
+|     | beyond what ``mux2_1`` or ``xor2_1`` drives  |          | change at each end of the strip passes       | antenna, electrical and frozen     |
+|     | at ss.                                       |          | antenna, electrical, timing and frozen       | checks (release 1.3, to come)      |
+|     |                                              |          | checks on A0 before its release.             |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | E2  | The A1 run rebuilds A0, which another thread | High     | Release 1.2 commits a digest of each GDS     | ``scripts/gds_digest.py``, seen to |
 |     | count or tool version would change unseen.   |          | layer of both A0 revisions with the tool and | fail on a GDS with one shape       |

@@ -260,5 +260,4 @@ samples because each sample's registers stand near a different cluster, which ke
 register output within about 150 um of its register. All the inputs are driven by sdfxtp_4 cells. Each exclusive-or takes whichever of four forms
 stands nearest: an xor2, a mux2 with an inverter, a nand2 into an o21a, or a nor2 into an a21o with
 an inverter. A cluster holds one of each and so serves four pairs. With 19 exclusive-ors an end
-takes about 38 gates and one flop. The trial's results will be recorded in ``runs/trial_a0.rst``
-once it has passed on a released A0.
+takes about 38 gates and one flop. The results on run19's final base are in ``runs/trial_a0.rst``.

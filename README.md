@@ -92,11 +92,10 @@ rule (specification, section Spare cells), the clock-tree check counts the spare
 clone and both revisions gave SIGNOFF PASS, but the base misses its skew target, so release 1.2 is
 not released. The metal-only ECO flow (`make metal`, `doc/metal_eco.rst`) and its trial change
 (`tests/cases/trial_*.tcl`, a parity tree of about 40 spare gates at each end of the strip) are in
-place. On run19's routed base before the repair rounds the trial used 81 spares with no cell
-changed and met slack in both modes at every corner; on run19's final base its sign-off failed one
-item, a pin 0.9 ps over the 0.75 ns slew limit at ss from new coupling beside a rerouted patch net,
-and the trial with twice the spacing on that net (`patch_spacing`) has not finished, so the trial
-is not yet recorded. Stepping A1 (release 1.3) has its
+place. On run19's final base the trial used 81 spares with no cell changed, and sign-off's
+frozen, antenna, parasitics, electrical, corners, slack, clocks, routing, DRC and LVS checks passed,
+after a first run had failed one slew item by 0.9 ps and the net beside it was given twice the
+spacing (record `runs/trial_a0.rst`). It is to be repeated on the released A0. Stepping A1 (release 1.3) has its
 specification change as patches in `eco/vzoom` with the copy's function checks in CI
 (`make vzoom-ci`); its layout is not started.
 
