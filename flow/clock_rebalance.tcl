@@ -6,7 +6,10 @@
 # The tree stage balances on placement estimates, which put run19's register
 # skew at 0.225 ns against 0.451 ns on the extraction at ss. Only balancing
 # cells on a leaf's own input are edited here, to keep the tree above the
-# leaves as it was built.
+# leaves as it was built. The flow runs this step twice after the last
+# repair round, each on the project's extraction of its input, since the
+# first pass on run19 still left 0.408 ns by that extraction and a second
+# took it to 0.366 ns.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -34,9 +37,11 @@ set rebalance_window 0.18
 set rebalance_passes 2
 set rebalance_spef $::env(RESULTS_DIR)/$::env(ROUND_INPUT).spef
 
-# Estimated delay change of each edit at ss, with a leaf buffer as the load
+# Estimated delay change of each edit at ss, with a leaf buffer as the load.
+# A clkbuf_2 is not swapped for a larger size: on run19 each such swap put
+# its leaf later on the next estimate (more load above it), so late leaves
+# lose a clkbuf_2 instead.
 set rebalance_faster {
-  sky130_fd_sc_hd__clkbuf_2        {sky130_fd_sc_hd__clkbuf_4 0.05 sky130_fd_sc_hd__clkbuf_8 0.07}
   sky130_fd_sc_hd__clkdlybuf4s25_1 {sky130_fd_sc_hd__clkbuf_2 0.33}
   sky130_fd_sc_hd__clkdlybuf4s50_1 {sky130_fd_sc_hd__clkdlybuf4s25_1 0.38}
 }
@@ -324,7 +329,9 @@ rebalance_parasitics $rebalance_spef
 rebalance_summary "legalized estimate" [rebalance_measure $block $registers]
 write_db $::env(RESULTS_DIR)/$::env(ROUND_OUTPUT)_placed.odb
 
-# Only the clock nets that the edits touched lose their wires
+# Only the clock nets that the edits touched lose their wires. Antennas are
+# repaired over the whole block, since run19's trial left one new balancing
+# net over the met3 side-area ratio without it.
 set touched [edit_nets $block $snapshot]
 puts "clock_rebalance: [dict size $touched] nets changed"
-round_route $block $touched clock_rebalance 0
+round_route $block $touched clock_rebalance 3

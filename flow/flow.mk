@@ -39,6 +39,7 @@ FLOW_INPUTS_place     = flow/release_guides.tcl flow/spare_cells.tcl flow/scan_s
 FLOW_INPUTS_cts       = flow/cts.mk flow/pre_cts.tcl flow/sram_clock.tcl flow/clock_repeat.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/keepout.tcl flow/readout_registers.tcl
 FLOW_INPUTS_route     = flow/route.mk flow/pre_global_route.tcl flow/clock_spacing.tcl flow/post_global_route.tcl
 FLOW_INPUTS_eco       = flow/net_names.tcl flow/edits.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/detours.tcl flow/round_route.tcl
+FLOW_INPUTS_balance   = flow/edits.tcl flow/eco_extract.tcl flow/clock_rebalance.tcl flow/detours.tcl flow/round_route.tcl
 FLOW_INPUTS_electrical = flow/edits.tcl flow/eco_extract.tcl flow/electrical_eco.tcl flow/detours.tcl flow/round_route.tcl
 FLOW_INPUTS_final     =
 
@@ -117,10 +118,19 @@ $(FLOW_RESULTS)/5_4_round2.odb: $(FLOW_RESULTS)/5_4_round1.odb
 $(FLOW_RESULTS)/5_4_round3.odb: $(FLOW_RESULTS)/5_4_round2.odb
 	$(call ROUND,5_4_round2,5_4_round3,eco_route.tcl,ROUND_LAST=1)
 
+# The core clock's leaves balanced again on the extraction, in two passes:
+# the tree stage balances on placement estimates, and run19's skew at ss
+# was 0.451 ns on sign-off's extraction against 0.225 ns at the tree stage
+$(FLOW_RESULTS)/5_4_balance1.odb: $(FLOW_RESULTS)/5_4_round3.odb $(FLOW_STAMPS)/balance.sum
+	$(call ROUND,5_4_round3,5_4_balance1,clock_rebalance.tcl)
+
+$(FLOW_RESULTS)/5_4_balance2.odb: $(FLOW_RESULTS)/5_4_balance1.odb
+	$(call ROUND,5_4_balance1,5_4_balance2,clock_rebalance.tcl)
+
 # Repeaters on the nets that the round leaves over a slew or capacitance
 # limit, in two passes, and the database that the final stage reads
-$(FLOW_RESULTS)/5_4_electrical1.odb: $(FLOW_RESULTS)/5_4_round3.odb $(FLOW_STAMPS)/electrical.sum
-	$(call ROUND,5_4_round3,5_4_electrical1,electrical_eco.tcl)
+$(FLOW_RESULTS)/5_4_electrical1.odb: $(FLOW_RESULTS)/5_4_balance2.odb $(FLOW_STAMPS)/electrical.sum
+	$(call ROUND,5_4_balance2,5_4_electrical1,electrical_eco.tcl)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_electrical1.odb
 	$(call ROUND,5_4_electrical1,5_route,electrical_eco.tcl)
