@@ -20,6 +20,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/vzoom/vzoom.mk
+include eco/vzoom/a1.mk
 -include eco/metal/metal.mk
 -include scripts/scan.mk
 -include scripts/checks.mk

@@ -7,12 +7,32 @@ include = "signoff/trac.limits.toml"
 design  = "eco/vzoom/design.json"
 
 # The design description names the patched copy that make vzoom-copy builds.
-# Stepping A1 has no layout yet, so these results do not exist and only the
-# function groups can run.
+# Stepping A1 is stepping A0's final database with specification change 1
+# patched onto its spare cells in metal (eco/vzoom/metal.tcl). Equivalence
+# compares it with the synthesis of the patched RTL. The make fragment
+# passes its own folders with -D.
+[vars]
+start   = "build/flow/results/sky130hd/trac/base/6_final.odb"
+synth   = "build/flow/results/sky130hd/trac/a1_synth"
+results = "build/flow/results/sky130hd/trac/a1"
+views   = "build/flow/views"
+
 [files]
-synth = "build/flow/results/sky130hd/trac/a1/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/trac/a1/6_final.odb"
-gds   = "build/flow/results/sky130hd/trac/a1/6_final.gds"
+synth = "$synth/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Frozen base
+# -----------------------------------------------------------------------------
+
+# A metal-only change: every cell of stepping A0, fill included, keeps its
+# master and place, the clock tree, pins and outline stay, and met5 and
+# via4 keep every shape. Only met1 to met4 and their vias may differ.
+[frozen]
+start  = "$start"
+keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
 
 # -----------------------------------------------------------------------------
 # Memories
@@ -22,7 +42,7 @@ gds   = "build/flow/results/sky130hd/trac/a1/6_final.gds"
 # input an antenna gate area, since the kit's LEF has none
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef   = "$views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["build/vzoom/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # -----------------------------------------------------------------------------

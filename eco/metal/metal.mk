@@ -17,7 +17,9 @@ METAL_SIGNOFF   = $(BUILD)/signoff/trac_$(METAL_VARIANT)
 METAL_SCRIPTS   = eco/metal/metal_eco.tcl eco/metal/patch.tcl eco/metal/patch_report.py \
                   flow/detours.tcl flow/pre_global_route.tcl flow/padding.tcl
 
-# The patch files come as absolute paths, since the flow runs from its own folder
+# The patch files come as absolute paths, since the flow runs from its own
+# folder, under a name of their own: a METAL_PATCHES given on the command
+# line reaches the flow's make through MAKEFLAGS and would override them
 METAL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
@@ -43,7 +45,7 @@ $(METAL_RESULTS)/6_0_base.odb: $(METAL_BASE)/$(METAL_STAGE).odb
 # itself tells whether the patch went through
 $(METAL_RESULTS)/6_1_fill.odb: $(METAL_RESULTS)/6_0_base.odb $(METAL_PATCHES) $(METAL_SOURCES) $(METAL_SCRIPTS)
 	rm -f $@
-	METAL_PATCHES="$(abspath $(METAL_PATCHES))" \
+	METAL_PATCH_PATHS="$(abspath $(METAL_PATCHES))" \
 	  env time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
 	  $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/metal/metal_eco.tcl RUN_LOG_NAME_STEM=6_metal_eco
 	test -s $@

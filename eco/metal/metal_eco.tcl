@@ -41,9 +41,12 @@ proc metal_reroute {nets} {
   puts "metal_eco: [llength $nets] nets rerouted, $detours short ones guided over their pins' box"
 }
 
-# A net over the ratio takes a free diode of the cluster nearest to a gate
-# that it endangers, and the changed nets are routed again. Diodes are the
-# clusters' own, so no cell is added.
+# A net over the ratio takes a free diode of the cluster nearest to each
+# gate that it endangers, and the changed nets are routed again. Diodes are
+# the clusters' own, so no cell is added. With one diode a net, nearest to
+# any of its gates, the first A1 patch's inverted VZOOM net (14 gates over
+# some 400 um) took its diodes beside other gates in three passes and kept
+# its violation at the gate that had it first.
 proc metal_antenna_report {file_name} {
   set count [check_antennas -report_file $file_name]
   set gates [dict create]
@@ -95,7 +98,7 @@ lassign [metal_antenna_report $reports/6_metal_antennas_base.log] count base_ant
 puts "metal_eco: $count antenna nets in the input"
 
 global_route -start_incremental
-foreach patch $::env(METAL_PATCHES) {
+foreach patch $::env(METAL_PATCH_PATHS) {
   puts "metal_eco: patch $patch"
   source $patch
 }
@@ -104,6 +107,14 @@ if {![llength $metal::connected]} {
 }
 puts "metal_eco: [dict size $metal::taken] spares taken, [llength $metal::created] nets created,\
   [llength $metal::connected] pins connected"
+
+# The patched netlist before routing, for a quick equivalence run. With
+# METAL_PATCH_ONLY set the session ends here.
+write_db $::env(RESULTS_DIR)/6_0_patched.odb
+if {[info exists ::env(METAL_PATCH_ONLY)]} {
+  puts "metal_eco: patched netlist written, routing left out"
+  exit
+}
 
 metal_reroute [dict keys $metal::touched]
 
@@ -170,14 +181,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   global_route -start_incremental
   set changed {}
   dict for {net inst_names} $gates {
-    lassign [metal_nearest_diode [expr {[llength $inst_names] ? $inst_names : [list $net]}]] diode near span
-    if {$diode eq ""} {
-      error "metal_eco: no free spare diode is left for $net"
+    foreach group [expr {[llength $inst_names] ? [lmap name $inst_names {list $name}] : [list [list $net]]}] {
+      lassign [metal_nearest_diode $group] diode near span
+      if {$diode eq ""} {
+        error "metal_eco: no free spare diode is left for $net"
+      }
+      dict set metal::taken $diode diode
+      patch_connect $diode DIODE $net
+      lappend changed $net spare_[lindex [dict get $metal::spares $diode] 1]_low
+      puts "metal_eco: $diode on $net, $span um from $near"
     }
-    dict set metal::taken $diode diode
-    patch_connect $diode DIODE $net
-    lappend changed $net spare_[lindex [dict get $metal::spares $diode] 1]_low
-    puts "metal_eco: $diode on $net, $span um from $near"
   }
   metal_reroute [lsort -unique $changed]
   metal_route antenna_$pass

@@ -1,0 +1,159 @@
+# -----------------------------------------------------------------------------
+# trac_eco_a1_frozen.toml
+# Readout ECO's freeze and cell count at stepping A1
+# -----------------------------------------------------------------------------
+
+include = "signoff/trac.limits.toml"
+design  = "eco/vzoom/design.json"
+
+# The same revision as signoff/trac_eco_a1.toml, the ECO revision's A1, with
+# the readout ECO's freeze and its 2,000-cell limit judged against the base
+# revision's A1 as trac_eco.toml judges them against the base at A0. The
+# make fragment passes its own folders with -D.
+[vars]
+start   = "build/flow/results/sky130hd/trac/a1/6_final.odb"
+synth   = "build/flow/results/sky130hd/trac/a1_synth"
+results = "build/flow/results/sky130hd/trac/a1_eco"
+views   = "build/flow/views"
+
+[files]
+synth = "$synth/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Frozen base
+# -----------------------------------------------------------------------------
+
+# The base revision's A1 is the start. The clock tree, the outline and every
+# pin but the readout's stay as they are, and the logic may differ only by
+# buffers and sizes.
+[frozen]
+start  = "$start"
+keep   = ["ports", "logic", "clock_tree", "outline", "pins", "pin_order"]
+except = ["rd_*"]
+reason = "the readout port moves from the east edge to the ECO site on the south edge, below the channel between SRAM columns 1 and 2"
+
+# Cells that the revision adds or moves, against its limit
+[[goal]]
+figure = "eco_cells_placed"
+value  = "cells_added + cells_moved"
+max    = 2000
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+
+# The flow places the SRAM from a run-time copy of its LEF that gives every
+# input an antenna gate area, since the kit's LEF has none
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "$views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["build/vzoom/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["eco/trac_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/trac_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Readout budgets
+# -----------------------------------------------------------------------------
+
+# The top's next floorplan gives the readout 50% of 12.12 ns in and 55% out
+[[timing.port]]
+name      = ["rd_*"]
+modes     = ["func"]
+input_ns  = [0.0, 6.06]
+output_ns = [0.0, 6.67]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Unread inputs
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ctl_wdata[11]", "ctl_wdata[12]", "ctl_wdata[13]", "ctl_wdata[14]", "ctl_wdata[15]",
+          "ctl_wdata[16]", "ctl_wdata[17]", "ctl_wdata[18]", "ctl_wdata[19]", "ctl_wdata[20]",
+          "ctl_wdata[21]", "ctl_wdata[22]", "ctl_wdata[23]", "ctl_wdata[24]", "ctl_wdata[25]",
+          "ctl_wdata[26]", "ctl_wdata[27]", "ctl_wdata[28]", "ctl_wdata[29]", "ctl_wdata[30]",
+          "ctl_wdata[31]"]
+reason = "the register map has no field above bit 10, so write data bits 31 to 11 are not stored"
+
+# -----------------------------------------------------------------------------
+# SRAM pins
+# -----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["bank*/u_sram/u_macro/addr0", "bank*/u_sram/u_macro/addr1"]
+reason = "the SRAM view limits its address pins to 0.04 ns, which no sky130hd cell meets at the slow corner, so they are held to the SDC's 0.75 ns instead"
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# Shift mode, synchronizers bypassed
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ctl_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode passes each reset pin straight to its registers, so in shift the tester drives and times both resets"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.first", "u_core_reset_sync.second",
+          "u_control_port.u_core_state_sync.first", "u_control_port.u_core_state_sync.second"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through two flops in core_clk and again in ctl_clk for the register port"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ctl_rst_n"]
+to     = ["u_ctl_reset_sync.first", "u_ctl_reset_sync.second"]
+modes  = ["func"]
+reason = "control reset, asserted asynchronously and released through two flops in ctl_clk"
+
+# -----------------------------------------------------------------------------
+# Register port
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control_port.request_level"]
+to     = ["u_control_port.u_request_sync.first"]
+reason = "request level of the four-phase handshake, held until the core raises done"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control_port.done_level"]
+to     = ["u_control_port.u_done_sync.first"]
+reason = "done level of the four-phase handshake, held until the request level falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control_port.access_address", "u_control_port.access_write", "u_control_port.access_wdata"]
+reason = "launch registers keep the address, direction and write data unchanged for the whole handshake, and the core reads them only under access_valid"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control_port.read_data"]
+to     = ["u_control_port.ctl_rdata"]
+reason = "the core holds read data while done is high, and ctl_rdata loads it only on the synchronized done"
