@@ -73,15 +73,16 @@ set control_write_n  u_registers/_0430_
 set control_select   u_registers/_0285_
 set control_reset    [pin_net $control_register RESET_B]
 
+# A spare flip-flop keeps its output on the scan link that it drives, so
+# the chain stays whole and the new loads join that net
 set zoom_flop [spare_take dfrtp near $control_register]
-patch_net vzoom
+set zoom      [pin_net $zoom_flop Q]
 patch_net vzoom_next
-patch_connect $zoom_flop Q       vzoom
 patch_connect $zoom_flop RESET_B $control_reset
 patch_connect $zoom_flop D       vzoom_next
-puts [format "vzoom: %-22s %-6s %-20s %6.1f um from its target" vzoom dfrtp $zoom_flop \
+puts [format "vzoom: %-22s %-6s %-20s %6.1f um from its target" $zoom dfrtp $zoom_flop \
   [spare_distance $zoom_flop $control_register]]
-vz_gate mux2 $zoom_flop vzoom_next [list S $control_write_n A0 {access_wdata[3]} A1 vzoom]
+vz_gate mux2 $zoom_flop vzoom_next [list S $control_write_n A0 {access_wdata[3]} A1 $zoom]
 
 # Input pins on a net, as {instance pin} pairs
 proc vz_loads {net_name} {
@@ -101,7 +102,7 @@ if {[llength $read_loads] != 1} {
   error "vzoom: access_rdata\[3\] has [llength $read_loads] loads, not one"
 }
 lassign [lindex $read_loads 0] read_inst read_pin
-vz_gate a21o $read_inst vzoom_read [list A1 $control_select A2 vzoom B1 {access_rdata[3]}]
+vz_gate a21o $read_inst vzoom_read [list A1 $control_select A2 $zoom B1 {access_rdata[3]}]
 patch_connect $read_inst $read_pin vzoom_read
 
 # =============================================================================
@@ -130,7 +131,7 @@ proc vz_carry {net from to out reach} {
 
 # The coordinate unit stands some 1,300 um east of the register file
 set coordinate_unit [lmap k {0 1 2 3 4 5} {format {u_coordinate/vector_%s[%d]$_DFF_P_} u $k}]
-set zoom_east [vz_carry vzoom $zoom_flop $coordinate_unit vzoom_east 600]
+set zoom_east [vz_carry $zoom $zoom_flop $coordinate_unit vzoom_east 600]
 
 # =============================================================================
 # Coordinates
@@ -139,8 +140,8 @@ set zoom_east [vz_carry vzoom $zoom_flop $coordinate_unit vzoom_east 600]
 # coordinate: u (Cb) or v (Cr); sum: the adder's x2 and c2 nets;
 # negative and clamp: the nets of total < 0 and of total < 0 or >= 1024.
 # The names were found by simulating the convert unit's netlist against
-# the RTL's offset and clamp, bit by bit. Returns C[3] to C[9], the nets
-# that feed vector_*[0] to [6] in A0.
+# the RTL's offset and clamp, bit by bit. Returns C[2] to C[9]: the new
+# register's output, then the nets that feed vector_*[0] to [6] in A0.
 proc vz_coordinate {coordinate component x2 c2 negative clamp} {
   set output_register [format {u_convert/chroma_%s[3]$_SDFF_PP0_} $component]
   set load_enable     [pin_net u_convert/u_output_gate/u_cell GATE]
@@ -152,18 +153,22 @@ proc vz_coordinate {coordinate component x2 c2 negative clamp} {
   set c8 [lindex $c 5]
   set p  vzoom_$component
 
-  # Bit 2 of the clamped output, and its register
-  vz_gate xor2 $output_register ${p}2_sum [list A $x2 B $c2]
-  vz_gate inv  $output_register ${p}2_positive [list A $negative]
-  vz_gate o21a $output_register ${p}2_clamped [list A1 $clamp A2 ${p}2_sum B1 ${p}2_positive]
+  # Bit 2 of the clamped output beside the adder, whose nets are weak, and
+  # carried to the output register by the coordinate unit (A0 places that
+  # register some 1,300 um east of the adder, with five wire buffers on
+  # bit 3's next state), where its own register stands
+  set adder [list $x2 $c2 $negative $clamp]
+  vz_gate xor2 $adder ${p}2_sum [list A $x2 B $c2]
+  vz_gate inv  $adder ${p}2_positive [list A $negative]
+  vz_gate o21a $adder ${p}2_clamped_adder [list A1 $clamp A2 ${p}2_sum B1 ${p}2_positive]
+  vz_carry ${p}2_clamped_adder ${p}2_clamped_adder $output_register ${p}2_clamped 600
   set flop [spare_take dfxtp near $output_register]
-  patch_net ${p}2
+  set q2   [pin_net $flop Q]
   patch_net ${p}2_next
-  patch_connect $flop Q ${p}2
   patch_connect $flop D ${p}2_next
-  puts [format "vzoom: %-22s %-6s %-20s %6.1f um from its target" ${p}2 dfxtp $flop \
+  puts [format "vzoom: %-22s %-6s %-20s %6.1f um from its target" $q2 dfxtp $flop \
     [spare_distance $flop $output_register]]
-  vz_gate mux2 $flop ${p}2_next [list S $load_enable A0 ${p}2 A1 ${p}2_clamped]
+  vz_gate mux2 $flop ${p}2_next [list S $load_enable A0 $q2 A1 ${p}2_clamped]
 
   # Selects shared by the six bits, at the middle of their registers. The
   # inverted VZOOM is made here for this coordinate's bits alone: one net
@@ -179,21 +184,21 @@ proc vz_coordinate {coordinate component x2 c2 negative clamp} {
   foreach select {zoom_n magnify top} {
     vz_gate buf $middle ${p}_$select [list A ${p}_${select}_gate]
   }
-  return $c
+  return [linsert $c 0 $q2]
 }
 
 proc vz_register {coordinate k} {
   format {u_coordinate/vector_%s[%d]$_DFF_P_} $coordinate $k
 }
 
-# Next state of vector_*[k]: the mux at the register, the a21o beside it
+# Next state of vector_*[k]: the mux at the register, the a21o beside it.
+# c holds C[2] to C[9].
 proc vz_bit {coordinate component c k} {
   set p vzoom_$component
-  set lower [linsert [lrange $c 0 4] 0 ${p}2]
   set register [vz_register $coordinate $k]
   patch_net ${p}_keep$k
-  vz_gate mux2 $register ${p}_next$k [list S ${p}_magnify A0 ${p}_keep$k A1 [lindex $lower $k]]
-  vz_gate a21o ${p}_next$k ${p}_keep$k [list A1 ${p}_zoom_n A2 [lindex $c $k] B1 ${p}_top]
+  vz_gate mux2 $register ${p}_next$k [list S ${p}_magnify A0 ${p}_keep$k A1 [lindex $c $k]]
+  vz_gate a21o ${p}_next$k ${p}_keep$k [list A1 ${p}_zoom_n A2 [lindex $c [expr {$k + 1}]] B1 ${p}_top]
   patch_connect $register D ${p}_next$k
 }
 
