@@ -71,22 +71,25 @@ below.
 
 The variables are listed below. Every one has a default for the trial on the base's final database.
 
-+--------------------+------------------------------------------------------+----------------------------------------------+
-| Variable           | Meaning                                              | Default                                      |
-+====================+======================================================+==============================================+
-| ``METAL_BASE``     | Results folder of the input                          | ``build/flow/results/sky130hd/trac/base``    |
-+--------------------+------------------------------------------------------+----------------------------------------------+
-| ``METAL_STAGE``    | Stem of the input database and SDC in that folder    | ``6_final``                                  |
-+--------------------+------------------------------------------------------+----------------------------------------------+
-| ``METAL_BASE_GDS`` | GDS of the input, for the mask comparison            | ``$(METAL_BASE)/6_final.gds``                |
-+--------------------+------------------------------------------------------+----------------------------------------------+
-| ``METAL_PATCHES``  | Patch files, applied in order in one session         | ``tests/cases/trial_west.tcl``,              |
-|                    |                                                      | ``tests/cases/trial_east.tcl``               |
-+--------------------+------------------------------------------------------+----------------------------------------------+
-| ``METAL_VARIANT``  | Flow variant of the result                           | ``trial``                                    |
-+--------------------+------------------------------------------------------+----------------------------------------------+
-| ``METAL_CORES``    | Threads of each OpenROAD session                     | 4                                            |
-+--------------------+------------------------------------------------------+----------------------------------------------+
++----------------------+------------------------------------------------------+----------------------------------------------+
+| Variable             | Meaning                                              | Default                                      |
++======================+======================================================+==============================================+
+| ``METAL_BASE``       | Results folder of the input                          | ``build/flow/results/sky130hd/trac/base``    |
++----------------------+------------------------------------------------------+----------------------------------------------+
+| ``METAL_STAGE``      | Stem of the input database and SDC in that folder    | ``6_final``                                  |
++----------------------+------------------------------------------------------+----------------------------------------------+
+| ``METAL_BASE_GDS``   | GDS of the input, for the mask comparison            | ``$(METAL_BASE)/6_final.gds``                |
++----------------------+------------------------------------------------------+----------------------------------------------+
+| ``METAL_PATCHES``    | Patch files, applied in order in one session         | ``tests/cases/trial_west.tcl``,              |
+|                      |                                                      | ``tests/cases/trial_east.tcl``               |
++----------------------+------------------------------------------------------+----------------------------------------------+
+| ``METAL_VARIANT``    | Flow variant of the result                           | ``trial``                                    |
++----------------------+------------------------------------------------------+----------------------------------------------+
+| ``METAL_CORES``      | Threads of each OpenROAD session                     | 4                                            |
++----------------------+------------------------------------------------------+----------------------------------------------+
+| ``METAL_PATCH_ONLY`` | Set in the environment: the session writes           | unset                                        |
+|                      | ``6_0_patched.odb`` after the patches and ends there |                                              |
++----------------------+------------------------------------------------------+----------------------------------------------+
 
 A whole trial on the base's final database is run as follows.
 
@@ -96,7 +99,12 @@ A whole trial on the base's final database is run as follows.
    make signoff-trial metal-timing
 
 Detailed routing takes about 10 GB at 4 threads, so only one patch session should run at a time on
-a developer's machine.
+a developer's machine. Every session also writes the patched database before routing,
+``6_0_patched.odb``, on which sign-off's equivalence and structure checks take about a minute each;
+with ``METAL_PATCH_ONLY`` set in the environment it stops there, and ``make metal`` then fails for
+want of ``6_1_fill.odb``. The patch files reach the session as absolute paths in
+``METAL_PATCH_PATHS``, so that a ``METAL_PATCHES`` given on make's command line, which reaches the
+flow's make through ``MAKEFLAGS``, does not override them.
 
 ===========
 Patch files
@@ -203,9 +211,11 @@ Access vias are not held inside the li1 pins (``-via_in_pin_bottom_layer li1``),
 rule pins of untouched cells lost every access point and the route stopped with DRT-1231.
 
 The antenna check runs on the input first. Its violations stay as they are, unless the patch touches
-the net, and sign-off judges them. After each detailed route, every new violation takes a free
-diode of the cluster nearest to a gate that the net endangers, the net and the diode's tie net are
-routed again, and the check repeats, three passes at most. A violation that is left stops the
+the net, and sign-off judges them. After each detailed route, each gate that a new violation
+endangers takes a free diode of the cluster nearest to it, the net and the diodes' tie nets are
+routed again, and the check repeats, three passes at most. With one diode a net, nearest to any of
+its gates, the first VZOOM patch's inverted VZOOM net (14 gates over some 400 um) took its diodes
+beside other gates in three passes and kept its violation at the gate that had it first. A violation that is left stops the
 session. No diode is ever added.
 
 ======

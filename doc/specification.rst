@@ -1252,9 +1252,48 @@ The RTL, model and testbench of stepping A0 stay frozen, and those of stepping A
 in ``eco/vzoom``. ``make vzoom-copy`` applies them to a copy of ``rtl``, ``tb``, ``model`` and
 ``tests/cases`` in ``build/vzoom``, generates the copy's cases with the patched model, and fails if
 any case of stepping A0 changes. The copy's design description is ``eco/vzoom/design.json`` and its
-sign-off configuration ``signoff/trac_a1.toml``. Stepping A1 has no layout yet, so ``make vzoom-ci``
-runs the unit benches and the function checks of ``signoff`` on the copy, and CI runs it after the
-function checks of stepping A0.
+sign-off configuration ``signoff/trac_a1.toml``. ``make vzoom-ci`` runs the unit benches and the
+function checks of ``signoff`` on the copy, and CI runs it after the function checks of stepping A0.
+
+Mapping onto stepping A0
+------------------------
+
+Stepping A1's layout is each revision's stepping A0 final database with ``eco/vzoom/metal.tcl``
+patched onto its spare cells by the metal-only ECO (Francolin-TRAC Metal-only ECO flow document).
+The patch file takes spares where they stand and joins their pins to A0's nets; it adds, moves or
+resizes no cell. Its nets were found by simulating A0's netlist against the RTL, and each is named in
+the file with the function it carries.
+
+Stepping A0's netlist has no bit 2 of Cb out or Cr out: synthesis dropped the output register bits
+that stepping A0 never reads, and with them the sum bit of the offset adder. The patch builds each
+again from A0's adder: bit 2 of the total is the exclusive-or of the operands' bit 2 (a net of A0)
+and the carry into bit 2 (a net of A0), and the clamped bit is 0 where the total is negative and 1
+where it is 1024 or more, for which A0 holds a net of "negative" and one of "negative or 1024 and
+over". A spare ``sdfxtp`` on an ungated leaf holds the bit, with a spare mux that loads it while the
+output register's clock gate is open, as the output register would. Per coordinate and bit k of
+5:0, with C[2] the new register:
+
+.. code-block:: text
+
+   keep_k = (!VZOOM & C[k+3]) | (VZOOM & C[9] & C[8])     a21o
+   next_k = (VZOOM & (C[9] ^ C[8])) ? C[k+2] : keep_k     mux2
+
+With VZOOM at 1 and C[9] equal to C[8], keep_k is C[9], the clamped value. VZOOM's register is a
+spare ``sdfrtp`` by the register file, loaded through a spare mux from the CONTROL write enable
+of A0 and reset by A0's core reset tree; an a21o ORs it into ``access_rdata[3]`` at address 0.
+
+The adder and the register file stand at the west end, the chroma output registers and the
+coordinate registers some 1,300 um east of them, so VZOOM and each new bit 2 are carried east by
+spare buffers (one at the source and one about every 600 um), and each coordinate's three shared
+selects reach their six bits through a spare buffer of their own. The spare flip-flops keep their
+outputs on the scan links that they drive, so that the chains stay whole.
+
+``make signoff-a1`` (``eco/vzoom/a1.mk``) rebuilds stepping A0, stops unless every GDS layer of
+both revisions matches release 1.2's digests, patches both revisions and runs the three sign-off
+configurations: ``signoff/trac_a1.toml`` and ``signoff/trac_eco_a1.toml`` judge each revision's A1
+against its own A0 (metal only) and against the synthesis of the patched RTL, and
+``signoff/trac_eco_a1_frozen.toml`` judges the readout ECO's freeze and its 2,000-cell limit on
+A1, against the base revision's A1.
 
 The testbench of stepping A1 adds the run vzoom to the eleven runs of section `Runs`_. VZOOM is
 written with ENABLE at 0, and the gains and offsets keep their defaults, so Cb out and Cr out equal
