@@ -10,6 +10,9 @@ METAL_VARIANT  ?= trial
 METAL_PATCHES  ?= tests/cases/trial_west.tcl tests/cases/trial_east.tcl
 METAL_SOURCES  ?= tests/cases/trial_parity.tcl
 METAL_CORES    ?= 4
+# 1: the first antenna pass moves violating stretches to higher layers
+# before any spare diode is taken (eco/metal/metal_eco.tcl)
+export METAL_JUMPERS ?= 0
 METAL_RESULTS   = $(FLOW_WORK)/results/sky130hd/trac/$(METAL_VARIANT)
 METAL_REPORTS   = $(FLOW_WORK)/reports/sky130hd/trac/$(METAL_VARIANT)
 METAL_CHECKS    = $(BUILD)/checks/$(METAL_VARIANT)

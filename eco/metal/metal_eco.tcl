@@ -171,10 +171,24 @@ metal_route route
 # Antennas
 # =============================================================================
 
+# With METAL_JUMPERS=1 the first pass changes layers before it takes any
+# diode: the router's antenna repair with jumpers only moves a stretch of
+# each violating net to a higher layer and adds no cell.
+set jumpers [expr {[info exists ::env(METAL_JUMPERS)] && $::env(METAL_JUMPERS) eq "1"}]
 for {set pass 1} {$pass <= 3} {incr pass} {
   lassign [metal_antenna_report $reports/6_metal_antennas_$pass.log] count gates
   set gates [metal_new_antennas $gates $base_antennas]
   puts "metal_eco: antenna pass $pass, $count nets, [dict size $gates] of them new"
+  if {$jumpers && $pass == 1 && [dict size $gates]} {
+    if {[catch {repair_antennas -jumper_only -allow_congestion} message]} {
+      puts "metal_eco: jumper repair stopped: $message"
+    } else {
+      metal_route antenna_jumpers
+      lassign [metal_antenna_report $reports/6_metal_antennas_jumpers.log] count gates
+      set gates [metal_new_antennas $gates $base_antennas]
+      puts "metal_eco: after jumpers, $count nets, [dict size $gates] of them new"
+    }
+  }
   if {![dict size $gates]} {
     break
   }

@@ -32,11 +32,11 @@ a1-synth: vzoom-copy
 # Each revision's A1 from its own A0 final database
 a1-metal:
 	$(MAKE) --no-print-directory metal metal-checks METAL_VARIANT=a1 METAL_BASE=$(A1_BASE_A0) \
-	  METAL_PATCHES=$(A1_PATCH) METAL_SOURCES=
+	  METAL_PATCHES=$(A1_PATCH) METAL_SOURCES= METAL_JUMPERS=1
 
 a1-metal-eco:
 	$(MAKE) --no-print-directory metal metal-checks METAL_VARIANT=a1_eco METAL_BASE=$(A1_ECO_A0) \
-	  METAL_PATCHES=$(A1_PATCH) METAL_SOURCES=
+	  METAL_PATCHES=$(A1_PATCH) METAL_SOURCES= METAL_JUMPERS=1
 
 # =============================================================================
 # Sign-off
