@@ -219,26 +219,29 @@ the checks or runs that cover them are listed below. A case whose run is still t
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | ID  | Failing case                                 | Severity | Fix                                          | Covered by                         |
 +=====+==============================================+==========+==============================================+====================================+
-| E1  | A metal-only change can neither add a diode  | High     | The pitch follows from the spares' drive     | The trial change on run19's A0     |
-|     | nor upsize a cell, and about 800 spares      |          | (150 um, 143 clusters), each cluster holds   | (``runs/trial_a0.rst``, to repeat  |
-|     | would put clusters about 240 um apart,       |          | two diodes and a ``buf_4``, and a trial      | on the released A0) and A1's       |
+| E1  | A metal-only change can neither add a diode  | High     | The pitch follows from the spares' drive     | The trial change on run19's A0 and |
+|     | nor upsize a cell, and about 800 spares      |          | (150 um, 143 clusters), each cluster holds   | again on release 1.2's A0          |
+|     | would put clusters about 240 um apart,       |          | two diodes and a ``buf_4``, and a trial      | (``runs/trial_a0.rst``), and A1's  |
 |     | beyond what ``mux2_1`` or ``xor2_1`` drives  |          | change at each end of the strip passes       | antenna, electrical and frozen     |
 |     | at ss.                                       |          | antenna, electrical, timing and frozen       | checks (release 1.3, to come)      |
 |     |                                              |          | checks on A0 before its release.             |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | E2  | The A1 run rebuilds A0, which another thread | High     | Release 1.2 commits a digest of each GDS     | ``scripts/gds_digest.py``, seen to |
 |     | count or tool version would change unseen.   |          | layer of both A0 revisions with the tool and | fail on a GDS with one shape       |
-|     |                                              |          | kit versions, and the A1 run stops on a      | moved, and the A1 run (to come)    |
-|     |                                              |          | difference.                                  |                                    |
+|     |                                              |          | kit versions, and the A1 run stops on a      | moved; ``signoff/digests`` from    |
+|     |                                              |          | difference.                                  | run20, which a second build at 8   |
+|     |                                              |          |                                              | threads matched on the base; the   |
+|     |                                              |          |                                              | A1 run (to come)                   |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | E3  | The change written into ``rtl/``, ``tb/``    | High     | The change is a set of patches in            | A0's function checks at every      |
 |     | and ``model/`` would make the base           |          | ``eco/vzoom/`` that make applies to a copy   | commit, and the copy's function    |
 |     | synthesize A1's logic and fail A0's checks   |          | in the build folder, with its own design     | checks beside them in CI           |
 |     | on CONTROL bit 3.                            |          | description.                                 |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
-| E4  | One frozen table cannot judge both the       | Medium   | A second configuration runs sign-off's       | The A1 run's record (to come), with|
-|     | metal-only rule and the readout ECO's freeze |          | frozen check and cell-count goal of A1       | the count against 2,000            |
-|     | on A1 ``trac_eco``.                          |          | ``trac_eco`` against A1 ``trac``.            |                                    |
+| E4  | One frozen table cannot judge both the       | Medium   | A second configuration runs sign-off's       | ``signoff/trac_eco_a1_frozen.toml``|
+|     | metal-only rule and the readout ECO's freeze |          | frozen check and cell-count goal of A1       | (written, not yet run) and the A1  |
+|     | on A1 ``trac_eco``.                          |          | ``trac_eco`` against A1 ``trac``.            | run's record (to come), with the   |
+|     |                                              |          |                                              | count against 2,000                |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | E5  | u leaves 0 at Cb 260 and reaches 127 at 764, | Medium   | Every Cb and Cr code is run with VZOOM at 1  | The copy's magnification run on    |
 |     | so tests at the clamp codes 256 and 768      |          | against the model, and the codes 259, 260,   | the patched RTL, and gate          |

@@ -32,7 +32,8 @@ listed below.
 | Macros        | Ten sky130_sram_2kbyte_1rw1r_32x512_8, five in a north row (R0) and    |
 |               | five in a south row (MX)                                               |
 +---------------+------------------------------------------------------------------------+
-| Cells         | 72,911 placed before the clock tree, 80,745 in the final base (run18)  |
+| Cells         | 83,367 in the final base (run20, release 1.2), 2,008 of them spare     |
+|               | cells in 143 clusters                                                  |
 +---------------+------------------------------------------------------------------------+
 | Clocks        | ``core_clk`` at 82.5 MHz, ``ctl_clk`` at 25 MHz, asynchronous to each  |
 |               | other                                                                  |
@@ -109,28 +110,32 @@ Both resets are synchronized inside the block, so the top may drive them from an
 The clock trees are inside the block, and the Liberty model carries their insertion delay. In scan
 shift both clocks run at 40 ns.
 
-The ``core_clk`` tree's insertion delay and register skew at each corner, from run18's final
-database of each revision (release 1.1) with sign-off's extracted parasitics, are listed below.
-The top balances its own clocks against the mean insertion delay. The tree is frozen by the ECO,
-but the revision's arrivals differ from the base's by up to 66 ps at ss, since the removed readout
-nets no longer couple into the trunks along the spine. Release 1.0 (run14) had 6.43, 3.64 and 2.42
-ns of mean insertion on the base at ss, tt and ff, with 0.42, 0.21 and 0.15 ns of skew.
+The ``core_clk`` tree's insertion delay and register skew at each corner, from run20's final
+database of each revision (release 1.2, stepping A0) with sign-off's extracted parasitics, are
+listed below. The top balances its own clocks against the mean insertion delay. The tree is frozen
+by the ECO, but the revision's arrivals differ from the base's by up to 44 ps at ss, since the
+removed readout nets no longer couple into the trunks along the spine. Release 1.1 (run18) had
+4.79, 2.72 and 1.81 ns of mean insertion on the base at ss, tt and ff, with 0.36, 0.20 and 0.14 ns
+of skew; release 1.0 (run14) 6.43, 3.64 and 2.42 ns with 0.42, 0.21 and 0.15 ns.
 
 +----------+--------------+---------------------+--------------------+-------------------------+
 | Revision | Corner       | Mean insertion (ns) | Register skew (ns) | SRAM pins from the mean |
 +==========+==============+=====================+====================+=========================+
-| Base     | ss_100C_1v60 | 4.79                | 0.36               | -0.16 ns                |
+| Base     | ss_100C_1v60 | 4.86                | 0.37               | +0.16 ns                |
 +----------+--------------+---------------------+--------------------+-------------------------+
-| Base     | tt_025C_1v80 | 2.72                | 0.20               | -0.08 ns                |
+| Base     | tt_025C_1v80 | 2.75                | 0.23               | +0.09 ns                |
 +----------+--------------+---------------------+--------------------+-------------------------+
-| Base     | ff_n40C_1v95 | 1.81                | 0.14               | -0.05 ns                |
+| Base     | ff_n40C_1v95 | 1.83                | 0.15               | +0.05 ns                |
 +----------+--------------+---------------------+--------------------+-------------------------+
-| ECO      | ss_100C_1v60 | 4.78                | 0.38               | -0.14 ns                |
+| ECO      | ss_100C_1v60 | 4.86                | 0.38               | +0.17 ns                |
 +----------+--------------+---------------------+--------------------+-------------------------+
-| ECO      | tt_025C_1v80 | 2.72                | 0.21               | -0.08 ns                |
+| ECO      | tt_025C_1v80 | 2.75                | 0.24               | -0.10 ns                |
 +----------+--------------+---------------------+--------------------+-------------------------+
-| ECO      | ff_n40C_1v95 | 1.81                | 0.14               | -0.05 ns                |
+| ECO      | ff_n40C_1v95 | 1.83                | 0.15               | +0.06 ns                |
 +----------+--------------+---------------------+--------------------+-------------------------+
+
+The SRAM column gives the pin farthest from the register mean, early or late: at tt on the ECO
+revision that is bank 9's ``clk0`` (-0.095 ns), at every other corner bank 2's ``clk1``.
 
 The tree builder's tree (``CLOCK_TREE=builder``) is still available but fails the specification's
 skew at ss (1.23 ns on run12c), so a top must not take the block built with it.

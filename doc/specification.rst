@@ -673,6 +673,22 @@ FIFO's gated entries (1,291) and gated bank entries in the spine (845). The regi
 from 4.621 to 4.978 ns (mean 4.789 ns): the balancing was set on placement estimates, on which the
 spread was 0.214 ns, and extraction moves each leaf by up to about 0.15 ns.
 
+From release 1.2 the flow balances the leaves again on the routed base. With the spare cells'
+flip-flops on the ungated leaves, run19's base read 0.451 ns of register skew at ss on sign-off's
+extraction against 0.225 ns on placement estimates at the tree stage: the gated entry registers
+of banks 0, 2 and 3 came out up to 0.20 ns later than in release 1.1 and banks 7 to 9 up to
+0.11 ns earlier. After the third repair round, ``flow/clock_rebalance.tcl`` reads the project's
+ss extraction of the routed database, takes each leaf's registers at the mean of their early and
+late arrivals, and moves the leaves outside 0.18 ns of the register mean by editing only the
+balancing cells on a leaf's own input: a late leaf loses a ``clkbuf_2`` or has a delay cell
+swapped for a faster one, an early leaf has a ``clkbuf_2`` swapped for ``clkdlybuf4s25_1`` or
+gains a ``clkbuf_2``. The changed cells are legalized with every other cell locked, only the
+changed clock nets are rerouted, and antennas are repaired over the block. It runs twice
+(``5_4_balance1`` and ``5_4_balance2``), since the first pass balances on placement estimates of
+its own edits. In run20 (release 1.2) the two passes made 19 edits (6 swaps, 9 removals, 4 additions) and took the
+base's skew at ss to 0.366 ns with the mean insertion unchanged (4.865 ns); hold at ff fell from
++0.052 to +0.038 ns, on a scan path of bank 8 whose capture leaf was delayed.
+
 Most of the power saved is internal power of the leaf buffers (clkbuf_8 where the load allows),
 the balancing cells (fewer, and clkbuf_2 rather than delay cells), the repeaters (stages aligned to
 the load limit) and the ahead buffers (clkbuf_4).
@@ -793,8 +809,8 @@ spares (their outputs have no net), and it refuses an ``[[allow]]`` entry that m
 so the configuration lists none for them.
 
 In run19 the rule placed 143 clusters of 2,008 cells (2.4% of the final base's 83,371 cells), 292 of them
-flip-flops, 286 on ``core_clk`` and 6 in three clusters on ``ctl_clk``. The clusters' places are shown
-below in red, over the other cells in grey and the SRAMs in blue.
+flip-flops, 286 on ``core_clk`` and 6 in three clusters on ``ctl_clk``; run20 (release 1.2) placed the
+same clusters. The clusters' places are shown below in red, over the other cells in grey and the SRAMs in blue.
 
 .. figure:: ../runs/run19/spares.png
    :width: 100%

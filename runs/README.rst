@@ -146,6 +146,18 @@ taps and SRAMs over the core.
 |         | signoff|              |         |          |          |           |           |                   |
 |         | )      |              |         |          |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run20   | b8c7e91| sign-off,    | +0.555  | 0        | +0.038   | 0         | 0 (DRC    | 45.46% placed,    |
+|         | (clean | release 1.2, |         |          |          |           | and LVS   | 46.51% final      |
+|         | make   | stepping A0  |         |          |          |           | pass)     |                   |
+|         | signoff|              |         |          |          |           |           |                   |
+|         | )      |              |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run run20 is release 1.2, stepping A0: one clean ``make signoff SIGNOFF_ARGS=--record`` at
+``b8c7e91``, run19's flow with the core clock's leaves balanced again on the extraction after the
+repair rounds. The base's register skew at ss fell from 0.451 to 0.366 ns, both revisions gave
+SIGNOFF PASS, views and release bars passed on both, and the ECO's clock arrivals (8,601 over 1 ps,
+up to 44 ps) stay the listed miss (record in ``run20.rst``).
 
 Run run19 is the first run of stepping A0: one clean ``make signoff SIGNOFF_ARGS=--record`` at
 ``f7af371`` with 143 spare clusters (2,008 cells). Both revisions gave SIGNOFF PASS, but the base's
@@ -161,7 +173,9 @@ breakdowns of both trees are in its record (``run18.rst``).
 Trial trial_a0 is the metal-only ECO flow's trial on run19's final base database of stepping A0, at
 ``20381d6``. It mapped two 20-input parity trees onto 81 spare cells, changed no cell, and passed
 sign-off's antenna, electrical, corners, parasitics, slack, clocks, frozen, routing, drc and lvs
-checks (record in ``trial_a0.rst``).
+checks (record in ``trial_a0.rst``). It was repeated on release 1.2's base layout at ``ddd0323``
+(81 spare gates and flip-flops and 3 spare diodes, no cell changed; antenna, electrical, corners,
+parasitics, slack, clocks and frozen pass).
 
 Run run14 is a clean ``make signoff SIGNOFF_ARGS=--record`` with the designed clock tree: the
 flow ran in a clean clone of ``9f2f5f5`` and the sign-off at ``8d0e7c9``, whose changes touch no

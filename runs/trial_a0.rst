@@ -241,6 +241,58 @@ Not run or failed
 * The slew at ``bank[8].u_bank/_4200_/B`` is 1.6 ps under its limit. A later patch near bank 8 can
   push it over again, and only sign-off shows it.
 
+Repeat on release 1.2's A0
+==========================
+
+The trial was repeated on the final base of release 1.2 with the scripts of commit ``ddd0323``
+(``METAL_JUMPERS`` at its default 0, so the antenna passes take diodes only, one for each
+endangered gate). The input was the final base of the scratch build that checked the flow's
+rebalancing stage before run20 (run19's build up to the third repair round, then commit
+``b8c7e91``'s later stages at 8 threads). Its GDS has the same 51 layer digests, 105,374,894 shapes,
+as run20's base in ``signoff/digests/base.json``, so it is release 1.2's base layout. The targets:
+
+.. code-block:: sh
+
+   make metal metal-checks METAL_BASE=BASE
+   make signoff-trial METAL_BASE=BASE
+   make metal-timing METAL_BASE=BASE
+
+The patch took 81 gates and flip-flops, as many of each kind as on run19, and three spare diodes
+for two new antenna violations: ``net7235`` (a readout word bit that the east patch extends, two
+diodes of cluster 014, 65 and 72 um from its gates) and, in the next pass, ``u_input/_0017_`` (one
+diode of cluster 013, 32 um away). The third check found none. The 121 patch nets carry 16,422 um
+of wire (6,914 um more than before), spares joining base cells stand 5.7 to 182.1 um from them,
+and no cell was added, removed, moved or resized (692,833 placements). The masks that differ are li1 (via
+pads only, 0.639 um² in 104 slivers), mcon, met1, via, met2, via2, met3, via3 and met4; met5, via4
+and the pin layers are unchanged.
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 131 s
+   PASS  frozen       9 of 9 items passed, 156 s
+   PASS  parasitics   3 of 3 items passed, 419 s
+   PASS  electrical   19 of 19 items passed, 419 s
+   PASS  corners      12 of 12 items passed, 420 s
+   PASS  slack        45 of 45 items passed, 420 s
+   PASS  clocks       16 of 16 items passed, 678 s
+   SIGNOFF PARTIAL trac_trial (not signed off): 7 passed; not run: lock, design, bench, ...
+
+The frozen check's nets_rerouted is 188. The worst slacks equal the base's (setup +0.555 ns and
+hold +0.282 ns at ss, hold +0.038 ns at ff). The patched paths at the two capture flops:
+
++-------------------+-------------------------------+---------------+--------------+---------------+--------------+
+| Endpoint          | Registers                     | Setup ss (ns) | Hold ss (ns) | Setup ff (ns) | Hold ff (ns) |
++===================+===============================+===============+==============+===============+==============+
+| spare_010_dfrtp/D | u_input/pin_data              | +5.473        | +2.696       | +9.873        | +0.799       |
++-------------------+-------------------------------+---------------+--------------+---------------+--------------+
+| spare_127_dfrtp/D | bank[8], bank[9] readout_word | +6.501        | +2.176       | +10.229       | +0.661       |
++-------------------+-------------------------------+---------------+--------------+---------------+--------------+
+
+The patch session took 38 min 42 s (10.4 GB), beside run20 and another patch session, and
+detailed routing converged in each of its three routes (431 violations to 0, 21 to 0, 9 to 0). Sign-off
+on 3 cores took about 12 minutes. The layout checks (routing, DRC, LVS) and ``metal-check-moved``
+were not run again on this repeat.
+
 .. figure:: trial_a0/layout.png
 
    The trial's final database by unit. The spare clusters are the grey cells of the unit "other".
