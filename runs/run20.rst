@@ -264,4 +264,5 @@ What was not run
 - The layout checks (routing, DRC, LVS) and the moved-cell check of the metal trial's repeat; they
   passed on run19's trial.
 - Stepping A1 on this base. The VZOOM mapping was developed on run19's final base; a patch session
-  on run20's base was still running when this record was written (README, Open).
+  on run20's base with ``METAL_JUMPERS=1`` stopped on one antenna net after three passes (README,
+  Open).

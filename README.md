@@ -22,7 +22,7 @@ SIGNOFF_ARGS=--record`, and can be rebuilt from it. The table lists them.
 |---|---|---|---|---|
 | 1.0 | | `536e710` | `8d0e7c9`, run14 (`runs/run14.rst`) | base and ECO revisions signed off |
 | 1.1 | | `7b6e112` | `a2cc057`, run18 (`runs/run18.rst`) | the core clock tree revised, nothing else |
-| 1.2 | A0 | the commit that adds run20's records and `signoff/digests` | `b8c7e91`, run20 (`runs/run20.rst`) | spare cells in both revisions, the core clock's leaves balanced again on the extraction |
+| 1.2 | A0 | `7fceb4f` | `b8c7e91`, run20 (`runs/run20.rst`) | spare cells in both revisions, the core clock's leaves balanced again on the extraction |
 | 1.3 | A1 | not yet released | | specification change 1 (VZOOM) in metal only |
 
 Release 1.2 (stepping A0) adds 143 spare-cell clusters to both revisions (specification, section
@@ -120,7 +120,7 @@ Open:
   second version left `vzoom_cr2_clamped` (nearest free diode 181 um away, since nearer clusters'
   diodes had gone to other patch nets); on release 1.2's base the third version, with
   `METAL_JUMPERS=1`, found 10 new antenna nets after its first route, the router's jumper repair
-  changed none of them, and in its second diode pass the nearest free diode of `vzoom_cr_next4` stood 241 um from its gate (the session was still running at this commit). Electrical and timing of a routed mapping have not been
+  changed none of them, and three diode passes (10, 4 and 1 nets, one spare diode beside each endangered gate) left `vzoom_cr2_clamped`, whose last diode stood 169 um from its gate (64 min, 10.7 GB). Next: jumpers on the global route before detailed routing, and diodes kept near the registers that the long patch nets end on. Electrical and timing of a routed mapping have not been
   judged, and the A1 run (`make signoff-a1` at the A1 commit, with the digest stop) has not been
   made.
 - The ECO revision's own clock-wire check fails, so the block is not signed off. No clock net's
