@@ -7,7 +7,7 @@ SHELL  := /bin/bash
 BUILD  := build
 export TMPDIR := /tmp
 
-.PHONY: all test ci ci-function ci-flow units model flow signoff signoff-base clean bench function
+.PHONY: all test ci ci-function ci-flow units model flow signoff signoff-a0 signoff-base clean bench function
 
 all: test
 
@@ -69,14 +69,22 @@ check-placed:
 early-placed:
 	signoff run signoff/trac.toml --early $(CI_PLACED) --out $(BUILD)/signoff/early
 
-# The whole sign-off: the flow to GDS, the command, then the project's own checks,
-# for the base and then the ECO revision. The ECO stage needs only the base's
-# final database, so it is built beside the base's sign-off, and its own
-# sign-off follows the base's. Both sets always run, and the target fails if
-# either does. SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
+# The whole sign-off is stepping A1's (eco/vzoom/a1.mk): stepping A0 of both
+# revisions is rebuilt and checked against release 1.2's layer digests, then
+# specification change 1 is patched onto both in metal and the three A1
+# configurations are signed off. SIGNOFF_ARGS=--record writes their figures
+# to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: final
+signoff:
+	$(MAKE) --no-print-directory signoff-a1 A1_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+
+# Stepping A0's sign-off (release 1.2): the flow to GDS, the command, then
+# the project's own checks, for the base and then the ECO revision. The ECO
+# stage needs only the base's final database, so it is built beside the
+# base's sign-off, and its own sign-off follows the base's. Both sets always
+# run, and the target fails if either does.
+signoff-a0: final
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-base eco || status=1; \
 	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \

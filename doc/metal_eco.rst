@@ -213,10 +213,20 @@ rule pins of untouched cells lost every access point and the route stopped with 
 The antenna check runs on the input first. Its violations stay as they are, unless the patch touches
 the net, and sign-off judges them. After each detailed route, each gate that a new violation
 endangers takes a free diode of the cluster nearest to it, the net and the diodes' tie nets are
-routed again, and the check repeats, three passes at most. With one diode a net, nearest to any of
+routed again, and the check repeats, four passes at most. With one diode a net, nearest to any of
 its gates, the first VZOOM patch's inverted VZOOM net (14 gates over some 400 um) took its diodes
-beside other gates in three passes and kept its violation at the gate that had it first. A violation that is left stops the
-session. No diode is ever added.
+beside other gates in three passes and kept its violation at the gate that had it first. A violation
+that is left stops the session. No diode is ever added. A diode raises the side-area allowance of
+met2 and met3 from 400 to about 2,950 and a second one little more, so a patch keeps its long nets
+in stretches that one diode covers, and may join a cluster's diodes to the nets that it knows to be
+long before the first route (``eco/vzoom/metal.tcl`` does).
+
+With ``METAL_JUMPERS=1`` the first pass runs the router's antenna repair with jumpers only before it
+takes a diode. On the third VZOOM mapping it changed none of ten violations after detailed routing,
+and on the global route of the same patch it counted the same ten and changed no guide; no patch sets
+it. The global route's own count (``repair_antennas`` after ``global_route -end_incremental``, some
+four minutes on the full block) named ten nets on that mapping, seven of them among the ten that
+the detailed route's check named, so mappings were judged there before a full route.
 
 ======
 Checks

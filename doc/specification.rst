@@ -1285,24 +1285,45 @@ that stepping A0 never reads, and with them the sum bit of the offset adder. The
 again from A0's adder: bit 2 of the total is the exclusive-or of the operands' bit 2 (a net of A0)
 and the carry into bit 2 (a net of A0), and the clamped bit is 0 where the total is negative and 1
 where it is 1024 or more, for which A0 holds a net of "negative" and one of "negative or 1024 and
-over". A spare ``sdfxtp`` on an ungated leaf holds the bit, with a spare mux that loads it while the
-output register's clock gate is open, as the output register would. Per coordinate and bit k of
-5:0, with C[2] the new register:
+over". A spare ``sdfxtp`` near the coordinate's bit 0 register holds the bit, with a spare mux of
+its own cluster that loads it while the output register's clock gate is open, as the output
+register would.
+
+Per coordinate, three selects are shared by the six bits: zoom_n = !VZOOM, magnify = VZOOM &
+(C[9] ^ C[8]) and top = VZOOM & C[9] & C[8]. Each cluster has one mux2 and one a21o, and the twelve
+bits' registers stand within some 320 um of each other, so a cluster serves two bits, the second
+made of its other kinds. Per bit k of 5:0, with C[2] the new register:
 
 .. code-block:: text
 
-   keep_k = (!VZOOM & C[k+3]) | (VZOOM & C[9] & C[8])     a21o
-   next_k = (VZOOM & (C[9] ^ C[8])) ? C[k+2] : keep_k     mux2
+   form a   keep_k = (zoom_n & C[k+3]) | top                          a21o
+            next_k = magnify ? C[k+2] : keep_k                        mux2
+   form b   next_k = (magnify & C[k+2]) | (zoom_n & C[k+3]) | top
+            o21a (C[k+2] | C[k+2]) & magnify; nand2 and inv for the second
+            term; xor2 of the two; nor2 with top; inv
 
-With VZOOM at 1 and C[9] equal to C[8], keep_k is C[9], the clamped value. VZOOM's register is a
-spare ``sdfrtp`` by the register file, loaded through a spare mux from the CONTROL write enable
-of A0 and reset by A0's core reset tree; an a21o ORs it into ``access_rdata[3]`` at address 0.
+With VZOOM at 1 and C[9] equal to C[8], top is C[9], the clamped value. Form b's three terms exclude
+each other (magnify and top need VZOOM at 1 and zoom_n needs it at 0, and top needs C[9] equal to
+C[8]), so its xor2 is their OR. The bits take their clusters first, each the nearest to its
+register that can make either form (form a first), the two coordinates bit by bit in turn; then the
+selects take theirs, and then each bit 2 its flip-flop and mux. VZOOM's register is a spare ``sdfrtp`` by the register file, loaded
+through a spare mux from the CONTROL write enable of A0 and reset by A0's core reset tree; an a21o
+ORs it into ``access_rdata[3]`` at address 0.
 
 The adder and the register file stand at the west end, the chroma output registers and the
 coordinate registers some 1,300 um east of them, so VZOOM and each new bit 2 are carried east by
-spare buffers (one at the source and one about every 600 um), and each coordinate's three shared
-selects reach their six bits through a spare buffer of their own. The spare flip-flops keep their
-outputs on the scan links that they drive, so that the chains stay whole.
+spare buffers, one at the source and then at most 250 um apart, each buffer after the first with a
+diode of its own cluster on its input, and so has each bit 2 mux and one of VZOOM's select gates.
+Each select's gate and its buffer come from one cluster, the nearest to the middle of the
+coordinate's registers that has both free, and the buffer drives the six bits. No other diode is
+taken before routing, so that the clusters among the registers keep theirs for the antenna passes. The spare flip-flops
+keep their outputs on the scan links that they drive, so that the chains stay whole.
+
+The spacing follows from the antenna rule. The second mapping carried nets in stretches of 600 um;
+where the router brought a stretch down to its gate on met3 over some 450 um, the side-area ratio
+was 4,400 against the 400 that the rule allows without a diode and the 2,950 that one diode
+allows, and a second diode raised the allowance little. The mappings that led to this one are
+recorded in runs/a1_mapping.rst.
 
 ``make signoff-a1`` (``eco/vzoom/a1.mk``) rebuilds stepping A0, stops unless every GDS layer of
 both revisions matches release 1.2's digests, patches both revisions and runs the three sign-off

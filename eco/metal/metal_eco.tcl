@@ -175,7 +175,7 @@ metal_route route
 # diode: the router's antenna repair with jumpers only moves a stretch of
 # each violating net to a higher layer and adds no cell.
 set jumpers [expr {[info exists ::env(METAL_JUMPERS)] && $::env(METAL_JUMPERS) eq "1"}]
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 4} {incr pass} {
   lassign [metal_antenna_report $reports/6_metal_antennas_$pass.log] count gates
   set gates [metal_new_antennas $gates $base_antennas]
   puts "metal_eco: antenna pass $pass, $count nets, [dict size $gates] of them new"

@@ -20,7 +20,8 @@ A1_RESULTS    := $(FLOW_WORK)/results/sky130hd/trac/a1
 A1_ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/trac/a1_eco
 A1_SIGNOFF_ARGS ?=
 
-.PHONY: a1-synth a1-metal a1-metal-eco a1-digests signoff-a1 signoff-a1-base signoff-a1-eco
+.PHONY: a1-synth a1-metal a1-metal-eco a1-digests signoff-a1 signoff-a1-base signoff-a1-eco signoff-a1-frozen \
+        a1-views a1-checks a1-clock-wires a1-timing a1-scan-sim
 
 # =============================================================================
 # Synthesis of the patched RTL and the two patches
@@ -32,11 +33,11 @@ a1-synth: vzoom-copy
 # Each revision's A1 from its own A0 final database
 a1-metal:
 	$(MAKE) --no-print-directory metal metal-checks METAL_VARIANT=a1 METAL_BASE=$(A1_BASE_A0) \
-	  METAL_PATCHES=$(A1_PATCH) METAL_SOURCES= METAL_JUMPERS=1
+	  METAL_PATCHES=$(A1_PATCH) METAL_SOURCES=
 
 a1-metal-eco:
 	$(MAKE) --no-print-directory metal metal-checks METAL_VARIANT=a1_eco METAL_BASE=$(A1_ECO_A0) \
-	  METAL_PATCHES=$(A1_PATCH) METAL_SOURCES= METAL_JUMPERS=1
+	  METAL_PATCHES=$(A1_PATCH) METAL_SOURCES=
 
 # =============================================================================
 # Sign-off
@@ -52,20 +53,58 @@ signoff-a1-base: a1-synth
 	  -D start=$(A1_BASE_A0)/6_final.odb -D synth=$(A1_SYNTH) -D results=$(A1_RESULTS)
 
 signoff-a1-eco: a1-synth
-	status=0; \
 	signoff run signoff/trac_eco_a1.toml --out $(BUILD)/signoff/trac_eco_a1 $(A1_SIGNOFF_ARGS) \
-	  -D start=$(A1_ECO_A0)/6_final.odb -D synth=$(A1_SYNTH) -D results=$(A1_ECO_RESULTS) || status=1; \
+	  -D start=$(A1_ECO_A0)/6_final.odb -D synth=$(A1_SYNTH) -D results=$(A1_ECO_RESULTS)
+
+signoff-a1-frozen: a1-synth
 	signoff run signoff/trac_eco_a1_frozen.toml --out $(BUILD)/signoff/trac_eco_a1_frozen $(A1_SIGNOFF_ARGS) \
-	  -D start=$(A1_RESULTS)/6_final.odb -D synth=$(A1_SYNTH) -D results=$(A1_ECO_RESULTS) || status=1; \
+	  -D start=$(A1_RESULTS)/6_final.odb -D synth=$(A1_SYNTH) -D results=$(A1_ECO_RESULTS)
+
+# The project's records of each A1 against its A0, after the sign-off runs,
+# whose parasitics they read: clock wires and register arrivals, the
+# patched paths at ss and ff, and the scan chains shifted through the
+# patched netlist (the spare flip-flops that the patch loads keep their
+# scan links)
+A1_CHECKS = a1-clock-wires a1-timing a1-scan-sim
+
+a1-checks:
+	@failed=""; \
+	for check in $(A1_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  A1 checks:$$failed"; exit 1; fi; \
+	echo "PASS  A1 checks"
+
+a1-clock-wires:
+	status=0; \
+	python3 scripts/check_clock_wires.py --base $(A1_BASE_A0)/6_final.odb --odb $(A1_RESULTS)/6_final.odb \
+	  --views $(FLOW_WORK)/views --build $(BUILD)/checks/a1/clock_wires || status=1; \
+	python3 scripts/check_clock_wires.py --base $(A1_ECO_A0)/6_final.odb --odb $(A1_ECO_RESULTS)/6_final.odb \
+	  --views $(FLOW_WORK)/views --build $(BUILD)/checks/a1_eco/clock_wires || status=1; \
 	exit $$status
 
-# The whole of stepping A1: A0 and its digest check, both patches, then
-# the three sign-off runs. Every sign-off runs, and the target fails if any
-# does.
+a1-timing:
+	$(MAKE) --no-print-directory metal-timing METAL_VARIANT=a1 METAL_SIGNOFF=$(BUILD)/signoff/trac_a1
+	$(MAKE) --no-print-directory metal-timing METAL_VARIANT=a1_eco METAL_SIGNOFF=$(BUILD)/signoff/trac_eco_a1
+
+a1-scan-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_RESULTS=$(A1_RESULTS) SCAN_BUILD=$(BUILD)/scan/a1
+	$(MAKE) --no-print-directory scan-sim SCAN_RESULTS=$(A1_ECO_RESULTS) SCAN_BUILD=$(BUILD)/scan/a1_eco
+
+# Hand-off views of both A1s, each read back against its own database
+a1-views:
+	$(MAKE) --no-print-directory views VIEWS_REVISION=trac_a1 VIEWS_RESULTS=$(A1_RESULTS)
+	$(MAKE) --no-print-directory views VIEWS_REVISION=trac_eco_a1 VIEWS_RESULTS=$(A1_ECO_RESULTS) \
+	  VIEWS_FUNC_SDC=eco/trac_eco_func.sdc
+
+# The whole of stepping A1: A0 and its digest check, both patches beside
+# the synthesis of the patched RTL, then the three sign-off runs (the two
+# revisions' side by side with their views, then the second ECO
+# configuration beside the records). Every sign-off runs, and the target
+# fails if any does.
 signoff-a1: a1-digests
-	$(MAKE) --no-print-directory a1-metal
-	$(MAKE) --no-print-directory a1-metal-eco
+	$(MAKE) --no-print-directory -k -j3 a1-metal a1-metal-eco a1-synth
 	status=0; \
-	$(MAKE) --no-print-directory signoff-a1-base || status=1; \
-	$(MAKE) --no-print-directory signoff-a1-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-a1-base signoff-a1-eco a1-views || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-a1-frozen a1-checks || status=1; \
 	exit $$status

@@ -104,25 +104,20 @@ layout (`runs/trial_a0.rst`).
 Stepping A1 (release 1.3) has its specification change as patches in `eco/vzoom` with the copy's
 function checks in CI (`make vzoom-ci`), the mapping of VZOOM onto A0's spare cells
 (`eco/vzoom/metal.tcl`, specification section Mapping onto stepping A0), its make fragment
-(`make signoff-a1`, `eco/vzoom/a1.mk`) and its three sign-off configurations
-(`signoff/trac_a1.toml`, `signoff/trac_eco_a1.toml`, `signoff/trac_eco_a1_frozen.toml`). On run19's
-final base the mapping's patched netlist passed sign-off's equivalence against the synthesis of the
-patched RTL and its structure check, before routing. Routed, no version of the mapping has yet
-passed the metal ECO's antenna passes (see Open), so no A1 layout has been signed off and release
-1.3 is not released.
+(`eco/vzoom/a1.mk`, now what `make signoff` runs) and its three sign-off configurations
+(`signoff/trac_a1.toml`, `signoff/trac_eco_a1.toml`, `signoff/trac_eco_a1_frozen.toml`). The
+sixth version of the mapping passed the metal ECO's antenna passes on release 1.2's base in a
+scratch build (8 nets after the first route, none after one diode pass, 29 min), with no cell
+changed and only met1 to met4, their vias and li1 via pads differing from A0; the fifth passed on
+release 1.2's ECO revision (`runs/a1_mapping.rst`). No A1 run has been made, so release 1.3 is not
+released.
 
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit. Stepping A1's change stays in `eco/vzoom`.
 
 Open:
-- Release 1.3 (stepping A1) is not released. The routed mapping stops on antenna violations of
-  patch nets whose nearest free spare diode stands too far from the gate: on run19's base the
-  second version left `vzoom_cr2_clamped` (nearest free diode 181 um away, since nearer clusters'
-  diodes had gone to other patch nets); on release 1.2's base the third version, with
-  `METAL_JUMPERS=1`, found 10 new antenna nets after its first route, the router's jumper repair
-  changed none of them, and three diode passes (10, 4 and 1 nets, one spare diode beside each endangered gate) left `vzoom_cr2_clamped`, whose last diode stood 169 um from its gate (64 min, 10.7 GB). Next: jumpers on the global route before detailed routing, and diodes kept near the registers that the long patch nets end on. Electrical and timing of a routed mapping have not been
-  judged, and the A1 run (`make signoff-a1` at the A1 commit, with the digest stop) has not been
-  made.
+- Release 1.3 (stepping A1) is not released: the A1 run (`make signoff` at the A1 commit, which
+  rebuilds A0 and stops on a layer that differs from `signoff/digests`) has not been made.
 - The ECO revision's own clock-wire check fails, so the block is not signed off. No clock net's
   wires change, but register arrivals move by over 1 ps at ss (run18: 8,192, up to 66 ps;
   run20: 8,601, up to 44 ps), since trunk nets along the spine lose the coupling of the readout buffer
@@ -162,9 +157,10 @@ from `signoff` counts as signed off.
 | `make vzoom-ci` | stepping A1 (release 1.3, specification change 1, VZOOM): the copy in `build/vzoom` patched from `eco/vzoom` (`make vzoom-copy`), its unit benches (`make vzoom-units`) and the `signoff` function checks of `signoff/trac_a1.toml` (`make vzoom-function`) |
 | `make final` | the flow to GDS (several hours) |
 | `make formal` | the formal proofs of the mutants that survive the testbench |
-| `make signoff` | rebuild from a clean checkout, then `signoff` and the project's own checks for the base while the ECO revision is built, then the ECO revision's `signoff` and checks (`make signoff-eco`) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); this builds stepping A0 |
-| `make signoff CLOCK_TREE=builder` | the same with the tree builder's tree for the core clock (run10c, run12c) in place of the designed tree of `flow/clock_tree.tcl`, which is the default (`CLOCK_TREE=designed`, run13, run14) |
-| `make signoff CLOCK_SPACING=trunk` | the same with the upper clock tree's long nets kept 1.7 um from other wires on met3 and met4 (run17, not signed off) |
+| `make signoff` | stepping A1 (`make signoff-a1`, `SIGNOFF_ARGS` passed to its three `signoff` runs; `--record` renews their rows of `runs/signoff.csv`) |
+| `make signoff-a0` | stepping A0: rebuild from a clean checkout, then `signoff` and the project's own checks for the base while the ECO revision is built, then the ECO revision's `signoff` and checks (`make signoff-eco`) (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); releases 1.2 and earlier were made with this recipe under the name `make signoff` |
+| `make signoff-a0 CLOCK_TREE=builder` | the same with the tree builder's tree for the core clock (run10c, run12c) in place of the designed tree of `flow/clock_tree.tcl`, which is the default (`CLOCK_TREE=designed`, run13, run14) |
+| `make signoff-a0 CLOCK_SPACING=trunk` | the same with the upper clock tree's long nets kept 1.7 um from other wires on met3 and met4 (run17, not signed off) |
 | `python3 scripts/clock_breakdown.py --odb DB [--spef SS.spef] [--power-table T \| --activity A]` | the core clock tree's stages, balancing and power by cell kind (run18's record) |
 | `make readout-hold` | the worst hold and setup path from each group of readout inputs at ss and ff, for both revisions on sign-off's parasitics (`build/reports/readout_hold_base.txt`, `readout_hold_eco.txt`) |
 | `make gds-digests` | a digest of every layer of both revisions' final GDS, with the tools' versions, in `signoff/digests/base.json` and `eco.json`, written for a release |
@@ -172,6 +168,6 @@ from `signoff` counts as signed off.
 | `make views` | hand-off views of the base from its final database (`VIEWS_REVISION=trac_eco` and its results for the ECO revision) |
 | `make metal metal-checks` | metal-only ECO of `METAL_PATCHES` on the spare cells of the base's final database as flow variant `trial`, then the cell and mask comparisons with the input (`doc/metal_eco.rst`) |
 | `make signoff-trial metal-timing` | `signoff` of that variant with the checks of a metal-only change, then the slack of the patched paths at ss and ff |
-| `make signoff-a1` | stepping A1: A0 from this checkout, its GDS against `signoff/digests` (stops on a difference), the synthesis of the patched RTL (`make a1-synth`), `eco/vzoom/metal.tcl` patched onto both revisions (`make a1-metal a1-metal-eco`), then `signoff` of `trac_a1`, `trac_eco_a1` and `trac_eco_a1_frozen` |
+| `make signoff-a1` | stepping A1: A0 from this checkout, its GDS against `signoff/digests` (stops on a difference), `eco/vzoom/metal.tcl` patched onto both revisions (`make a1-metal a1-metal-eco`) beside the synthesis of the patched RTL (`make a1-synth`), then `signoff` of `trac_a1` and `trac_eco_a1` beside both A1s' views (`make a1-views`), then `signoff` of `trac_eco_a1_frozen` beside the records (`make a1-checks`: clock wires and arrivals against A0, patched paths at ss and ff, scan chains) |
 
 The test command is `make test`.
