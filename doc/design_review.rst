@@ -221,10 +221,13 @@ the checks or runs that cover them are listed below. A case whose run is still t
 +=====+==============================================+==========+==============================================+====================================+
 | E1  | A metal-only change can neither add a diode  | High     | The pitch follows from the spares' drive     | The trial change on run19's A0 and |
 |     | nor upsize a cell, and about 800 spares      |          | (150 um, 143 clusters), each cluster holds   | again on release 1.2's A0          |
-|     | would put clusters about 240 um apart,       |          | two diodes and a ``buf_4``, and a trial      | (``runs/trial_a0.rst``), and A1's  |
-|     | beyond what ``mux2_1`` or ``xor2_1`` drives  |          | change at each end of the strip passes       | antenna, electrical and frozen     |
-|     | at ss.                                       |          | antenna, electrical, timing and frozen       | checks (release 1.3, to come)      |
-|     |                                              |          | checks on A0 before its release.             |                                    |
+|     | would put clusters about 240 um apart,       |          | two diodes and a ``buf_4``, and a trial      | (``runs/trial_a0.rst``). A1 in     |
+|     | beyond what ``mux2_1`` or ``xor2_1`` drives  |          | change at each end of the strip passes       | scratch builds                     |
+|     | at ss.                                       |          | antenna, electrical, timing and frozen       | (``runs/a1_mapping.rst``): antenna |
+|     |                                              |          | checks on A0 before its release.             | and frozen pass, electrical fails  |
+|     |                                              |          |                                              | (A0's weak drivers and the 150 um  |
+|     |                                              |          |                                              | pitch round the coordinate         |
+|     |                                              |          |                                              | registers); release 1.3 to come    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | E2  | The A1 run rebuilds A0, which another thread | High     | Release 1.2 commits a digest of each GDS     | ``scripts/gds_digest.py``, seen to |
 |     | count or tool version would change unseen.   |          | layer of both A0 revisions with the tool and | fail on a GDS with one shape       |
@@ -244,7 +247,8 @@ the checks or runs that cover them are listed below. A case whose run is still t
 |     |                                              |          |                                              | count against 2,000                |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | E5  | u leaves 0 at Cb 260 and reaches 127 at 764, | Medium   | Every Cb and Cr code is run with VZOOM at 1  | The copy's magnification run on    |
-|     | so tests at the clamp codes 256 and 768      |          | against the model, and the codes 259, 260,   | the patched RTL, and gate          |
-|     | cannot see a wrong threshold or rounding.    |          | 763 and 764 are named.                       | simulation of A1's final netlist   |
-|     |                                              |          |                                              | (to come)                          |
+|     | so tests at the clamp codes 256 and 768      |          | against the model, and the codes 259, 260,   | the patched RTL; gate simulation   |
+|     | cannot see a wrong threshold or rounding.    |          | 763 and 764 are named.                       | of the fifth and sixth mappings'   |
+|     |                                              |          |                                              | routed A1s passed in their scratch |
+|     |                                              |          |                                              | sign-offs (not released)           |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+

@@ -58,6 +58,11 @@ below.
 +========================+=========================================================================+
 | ``metal``              | Steps 1 to 3 and the cell check. The GDS is removed if the check fails  |
 +------------------------+-------------------------------------------------------------------------+
+| ``metal-estimate``     | The patch and its global route only (``METAL_ESTIMATE``): the router's  |
+|                        | antenna count on the global route, and the slew and capacitance         |
+|                        | violators at ss on its parasitics in ``6_metal_estimate.rpt``, some     |
+|                        | five minutes on the full block                                          |
++------------------------+-------------------------------------------------------------------------+
 | ``metal-checks``       | Step 4. Fails when a cell was added, removed, moved or resized          |
 +------------------------+-------------------------------------------------------------------------+
 | ``metal-check-moved``  | Moves one cell in a copy of the result and passes only if the cell      |
@@ -226,7 +231,9 @@ takes a diode. On the third VZOOM mapping it changed none of ten violations afte
 and on the global route of the same patch it counted the same ten and changed no guide; no patch sets
 it. The global route's own count (``repair_antennas`` after ``global_route -end_incremental``, some
 four minutes on the full block) named ten nets on that mapping, seven of them among the ten that
-the detailed route's check named, so mappings were judged there before a full route.
+the detailed route's check named, so mappings were judged there before a full route. The same
+session's slew estimate on the global route's parasitics gave 146 pins over the limit on the fifth
+VZOOM mapping (worst 2.19 ns), where sign-off's routed extraction gave 154 (worst 2.17 ns).
 
 ======
 Checks
@@ -243,8 +250,8 @@ merged, and where they differ the whole mask is compared over that area, cells i
 pad that lies inside a cell's pin does not count as a change of li1. The top cell's own shapes (the
 wires) are compared apart. The check fails when a library cell placement differs, when a mask
 outside mcon, met1 to met4 and via to via3 differs, or when li1 differs through a wire of its own
-(``METAL_MASKS``, ``METAL_PAD_MASKS``). The script is the project's own minimal comparison, since no
-GDS digest script is on the main branch.
+(``METAL_MASKS``, ``METAL_PAD_MASKS``). The script is the project's own minimal comparison; it
+overlaps ``scripts/gds_digest.py``, which digests each layer for a release.
 
 ``signoff/trac_trial.toml`` judges the result with ``[frozen]`` starting from the input database. It
 keeps the ports, the placement, the base layers, the clock tree, the pins, their order and the

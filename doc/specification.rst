@@ -1282,17 +1282,24 @@ the file with the function it carries.
 
 Stepping A0's netlist has no bit 2 of Cb out or Cr out: synthesis dropped the output register bits
 that stepping A0 never reads, and with them the sum bit of the offset adder. The patch builds each
-again from A0's adder: bit 2 of the total is the exclusive-or of the operands' bit 2 (a net of A0)
-and the carry into bit 2 (a net of A0), and the clamped bit is 0 where the total is negative and 1
-where it is 1024 or more, for which A0 holds a net of "negative" and one of "negative or 1024 and
-over". A spare ``sdfxtp`` near the coordinate's bit 0 register holds the bit, with a spare mux of
-its own cluster that loads it while the output register's clock gate is open, as the output
-register would.
+again beside A0's adder: bit 2 of the total is the exclusive-or of the operands' bit 2 and the carry
+into bit 2, and the clamped bit is 0 where the total is negative and 1 where it is 1024 or more,
+for which A0 holds a net of "negative" and one of "negative or 1024 and over". For Cr the sum is
+the xor2 of A0's two nets of the operands' exclusive-or and the carry. For Cb, whose adder nets come
+from an xor2_1 and an o21ai_1 that cannot take a load 50 to 110 um away within the slew limit, the
+exclusive-or is made again from the two operand registers and the carry as the complement of an
+o21a of the o21ai's three inputs, and "negative" is taken after A0's buffer on it. A spare
+``sdfxtp`` near the coordinate's bit 0 holds the bit, with a spare mux of its own cluster that
+loads it while the output register's clock gate is open, as the output register would.
+
+Each chroma output register is an sdfxtp_1 whose net A0's sign-off left little room, so each of
+C[3] to C[8] is taken by one driver in the cluster beside its register (buf_4, an o21a or a21o or
+mux2 wired as a buffer, or two inverting gates in a row), at most six a cluster, and the driver
+feeds the bits. C[9] reaches only the selects' xor2 and nand2.
 
 Per coordinate, three selects are shared by the six bits: zoom_n = !VZOOM, magnify = VZOOM &
-(C[9] ^ C[8]) and top = VZOOM & C[9] & C[8]. Each cluster has one mux2 and one a21o, and the twelve
-bits' registers stand within some 320 um of each other, so a cluster serves two bits, the second
-made of its other kinds. Per bit k of 5:0, with C[2] the new register:
+(C[9] ^ C[8]) and top = VZOOM & C[9] & C[8]. Each cluster has one mux2 and one a21o, so a cluster
+serves two bits, the second made of its other kinds. Per bit k of 5:0, with C[2] the new register:
 
 .. code-block:: text
 
@@ -1304,26 +1311,37 @@ made of its other kinds. Per bit k of 5:0, with C[2] the new register:
 
 With VZOOM at 1 and C[9] equal to C[8], top is C[9], the clamped value. Form b's three terms exclude
 each other (magnify and top need VZOOM at 1 and zoom_n needs it at 0, and top needs C[9] equal to
-C[8]), so its xor2 is their OR. The bits take their clusters first, each the nearest to its
-register that can make either form (form a first), the two coordinates bit by bit in turn; then the
-selects take theirs, and then each bit 2 its flip-flop and mux. VZOOM's register is a spare ``sdfrtp`` by the register file, loaded
-through a spare mux from the CONTROL write enable of A0 and reset by A0's core reset tree; an a21o
-ORs it into ``access_rdata[3]`` at address 0.
+C[8]), so its xor2 is their OR. Each coordinate's bits take three clusters that can make both
+forms, the base coordinate's in the row north of its registers; bits 0 and 1, 2 and 3, and 4 and 5
+share a cluster. Each select's buffer is the free buf_4 nearest to the middle of the coordinate's
+bit clusters, its gate the nearest free one to the buffer.
+
+VZOOM's register is a spare ``sdfrtp`` by the register file, loaded through a spare mux whose select
+is a spare nand2 of the register file's buffered address-0 and write-strobe nets (the nand2 that
+gives A0's own CONTROL write enable is a nand2_1 with eleven loads), from a spare buffer beside the
+write-data register, and reset by A0's core reset tree; an a21o beside it ORs it into
+``access_rdata[3]`` at address 0.
 
 The adder and the register file stand at the west end, the chroma output registers and the
 coordinate registers some 1,300 um east of them, so VZOOM and each new bit 2 are carried east by
 spare buffers, one at the source and then at most 250 um apart, each buffer after the first with a
 diode of its own cluster on its input, and so has each bit 2 mux and one of VZOOM's select gates.
-Each select's gate and its buffer come from one cluster, the nearest to the middle of the
-coordinate's registers that has both free, and the buffer drives the six bits. No other diode is
-taken before routing, so that the clusters among the registers keep theirs for the antenna passes. The spare flip-flops
-keep their outputs on the scan links that they drive, so that the chains stay whole.
+No other diode is taken before routing, so that the clusters among the registers keep theirs for
+the antenna passes. The spare flip-flops keep their outputs on the scan links that they drive, so
+that the chains stay whole.
 
-The spacing follows from the antenna rule. The second mapping carried nets in stretches of 600 um;
-where the router brought a stretch down to its gate on met3 over some 450 um, the side-area ratio
-was 4,400 against the 400 that the rule allows without a diode and the 2,950 that one diode
-allows, and a second diode raised the allowance little. The mappings that led to this one are
-recorded in runs/a1_mapping.rst.
+The spacing of the carries follows from the antenna rule. The second mapping carried nets in
+stretches of 600 um; where the router brought a stretch down to its gate on met3 over some 450 um,
+the side-area ratio was 4,400 against the 400 that the rule allows without a diode and the 2,950
+that one diode allows, and a second diode raised the allowance little.
+
+The mapping does not yet meet the slew limit. The sixth version passed the antenna passes on both
+revisions and sign-off of the base's A1 in every check but electrical (130 pins over 0.75 ns at
+ss). The twelfth, the one in ``eco/vzoom/metal.tcl``, passes equivalence on the patched netlist,
+and the global route's estimate (``make metal-estimate``) gives 37 pins over the limit, worst 1.49
+ns: the spares' drive-2 gates reach too far, since the clusters around the coordinate registers
+stand 150 um apart and the three among them go to the chroma drivers. The versions are recorded in
+runs/a1_mapping.rst.
 
 ``make signoff-a1`` (``eco/vzoom/a1.mk``) rebuilds stepping A0, stops unless every GDS layer of
 both revisions matches release 1.2's digests, patches both revisions and runs the three sign-off

@@ -177,6 +177,12 @@ checks (record in ``trial_a0.rst``). It was repeated on release 1.2's base layou
 (81 spare gates and flip-flops and 3 spare diodes, no cell changed; antenna, electrical, corners,
 parasitics, slack, clocks and frozen pass).
 
+The A1 mapping trials (``a1_mapping.rst``) patched specification change 1 onto release 1.2's
+layouts in scratch builds. The sixth mapping passed the metal ECO's antenna passes on both
+revisions and sign-off of the base's A1 in every check but electrical (130 pins over the slew
+limit at ss) and the record row; the twelfth, in the repository, passes equivalence on its patched
+netlist and was judged on the global route only (37 pins over the limit in the estimate).
+
 Run run14 is a clean ``make signoff SIGNOFF_ARGS=--record`` with the designed clock tree: the
 flow ran in a clean clone of ``9f2f5f5`` and the sign-off at ``8d0e7c9``, whose changes touch no
 flow stage's inputs. Both revisions gave SIGNOFF PASS, and every own check passed except the ECO

@@ -4,16 +4,18 @@
    Versions of stepping A1's mapping onto A0's spare cells
    -----------------------------------------------------------------------------
 
-###############################################
+################################################
 Stepping A1: mapping VZOOM onto A0's spare cells
-###############################################
+################################################
 
 Stepping A1's patch file (``eco/vzoom/metal.tcl``, specification section Mapping onto stepping A0)
-went through six versions before one passed the metal ECO's antenna passes on both revisions. Each
-was judged on stepping A0's final databases: run19's base for the first two, release 1.2's (run20,
-whose layers ``signoff/digests`` holds) for the rest. Every metal ECO session ran on 4 threads.
-Antenna figures are sky130's side-area ratio on met2 or met3: 400 without a diode, about 2,950 with
-one, and little more with a second.
+went through twelve versions. The sixth passed the metal ECO's antenna passes on both revisions and
+every sign-off check but the electrical one; versions 7 to 12 work on that check and were judged
+on the global route only. Each was judged on stepping A0's final databases: run19's base for the
+first two, release 1.2's (run20, whose layers ``signoff/digests`` holds) for the rest, copied into
+scratch build folders. Every metal ECO session ran on 4 threads and sign-off on 4. Antenna figures
+are sky130's side-area ratio on met2 or met3: 400 without a diode, about 2,950 with one, and little
+more with a second. Slews are at ss_100C_1v60 against the SDC's 0.75 ns.
 
 Versions
 ========
@@ -50,10 +52,41 @@ Versions
 +---------+------------------------------------+------------------------------------------------+
 | 6       | bits take their clusters first,    | global route: 7 nets; routed base: passes 8,   |
 |         | then the selects, then bit 2; no   | 0, masks and cells pass (29 min, 10.1 GB);     |
-|         | diode before routing in the        | routed ECO revision: see below                 |
-|         | clusters among the registers but   |                                                |
-|         | one on VZOOM                       |                                                |
+|         | diode before routing in the        | routed ECO revision: passes 7, 0 (29 min,      |
+|         | clusters among the registers but   | 10.1 GB); sign-off of the base's A1: every     |
+|         | one on VZOOM                       | check passes but electrical (below)            |
 +---------+------------------------------------+------------------------------------------------+
+| 7       | one driver per chroma bit beside   | global route estimate: 81 pins over the slew   |
+|         | its register; Cb's bit 2 made      | limit (146 for version 5), worst 3.47 ns at an |
+|         | again from the adder's inputs;     | xor2_2 used as a driver (its output allows 81  |
+|         | VZOOM's write enable made from the | fF); no chroma register over                   |
+|         | register file's buffered nets      |                                                |
++---------+------------------------------------+------------------------------------------------+
+| 8       | no xor2 driver but as the seventh; | 53 pins, worst 2.23 ns (the seventh driver of  |
+|         | each coordinate's bits in three    | the cluster by the registers, an xor2)         |
+|         | clusters; selects' buffers at      |                                                |
+|         | their middle                       |                                                |
++---------+------------------------------------+------------------------------------------------+
+| 9       | at most six drivers a cluster; u's | 53 pins, worst 1.58 ns (a nor2_2 driver 300 um |
+|         | bits in the row of clusters north  | from its loads)                                |
+|         | of its registers                   |                                                |
++---------+------------------------------------+------------------------------------------------+
+| 10      | bits 0 and 1, 2 and 3, 4 and 5 in  | 49 pins, worst 1.45 ns                         |
+|         | one cluster                        |                                                |
++---------+------------------------------------+------------------------------------------------+
+| 11      | the buffer to the driver whose     | 45 pins, worst 1.28 ns; patched netlist passes |
+|         | loads stand farthest; each         | equivalence and structure                      |
+|         | select's gate by its buffer        |                                                |
++---------+------------------------------------+------------------------------------------------+
+| 12      | no driver for C[9]: the selects'   | 37 pins, worst 1.49 ns; 7 antenna nets on the  |
+|         | xor2 and nand2 take its register's | global route; patched netlist passes           |
+|         | net                                | equivalence and structure (the version in the  |
+|         |                                    | repository)                                    |
++---------+------------------------------------+------------------------------------------------+
+
+A thirteenth version (at most five drivers a cluster, the selects' second gates by their first)
+gave 53 pins on the global route, since the o21a and nor2 nearest to the first gates had gone to
+drivers, and was not kept.
 
 What the versions showed:
 
@@ -68,7 +101,17 @@ What the versions showed:
   detailed routing or on the global route.
 - The global route's antenna count, about four minutes on the full block (``repair_antennas`` in a
   session that stops before detailed routing), named seven of the ten nets that version 3's first
-  detailed route named, and ranked versions 4 to 6 before their full routes.
+  detailed route named, and ranked versions 4 to 6 before their full routes. The same session's
+  slew estimate on the global route's parasitics (``make metal-estimate``) gave 146 pins over the
+  limit for version 5, worst 2.19 ns, where sign-off's routed extraction gave 154, worst 2.17 ns.
+- Electrically the patch is bound by A0's cells, not by the spares. The chroma output registers
+  are sdfxtp_1 cells, and A0's sign-off left their nets little room: with each net taken to two or
+  three bit gates up to 350 um away, all fourteen read 0.96 to 2.17 ns (version 5). The adder's
+  xor2_1 and o21ai_1, the register file's write-enable nand2_1 and the write-data sdfxtp_1 broke
+  the limit when loaded 50 to 300 um away. From version 7 each chroma bit has a driver in the
+  cluster beside its register and no chroma register is over; what is left is the reach of the
+  spares' own drive-2 gates, whose clusters stand 150 um apart around the coordinate registers, of
+  which the three among them go to the drivers.
 
 Version 6 on release 1.2's base
 ===============================
@@ -81,3 +124,35 @@ inv 14, mux2 10, nand2 7, nor2 7, o21a 9, xor2 9), 117 patch nets with 22,923 um
 joining base cells at 24.5 to 609.4 um from them (the longest: the output register's clock-gate
 enable to the bit 2 mux of Cr). Cells: 692,833 placements, none changed. Masks that differ from A0:
 li1 (via pads only), mcon, met1, via, met2, via2, met3, via3, met4.
+
+Sign-off of version 5 and 6 A1s
+===============================
+
+Both runs were ``signoff run`` of the A1 configurations on the scratch results, with ``-j 4``.
+
++-------------------------------+--------------------------------------+--------------------------------------+
+| Item                          | ECO revision's A1, version 5         | Base's A1, version 6                 |
+|                               | (``trac_eco_a1``)                    | (``trac_a1``)                        |
++===============================+======================================+======================================+
+| Result                        | SIGNOFF FAIL: 29 passed; electrical  | SIGNOFF FAIL: electrical failed,     |
+|                               | failed, record error                 | record error, every other check      |
+|                               |                                      | passed                               |
++-------------------------------+--------------------------------------+--------------------------------------+
+| Electrical at ss              | 154 pins over the slew limit (worst  | 130 pins over (worst 2.39 ns); 4     |
+|                               | 2.17 ns); 8 chroma register outputs  | over capacitance (to 164 fF)         |
+|                               | over capacitance (to 149 fF against  |                                      |
+|                               | 102.5)                               |                                      |
++-------------------------------+--------------------------------------+--------------------------------------+
+| Record                        | runs/signoff.csv has no row for the  | the same for trac_a1                 |
+|                               | configuration: only a ``--record``   |                                      |
+|                               | run writes one                       |                                      |
++-------------------------------+--------------------------------------+--------------------------------------+
+| Passed, among others          | frozen (metal only against A0),      | the same                             |
+|                               | equiv, rtl, bench, gatesim, antenna, |                                      |
+|                               | drc, lvs, slack, corners, clocks     |                                      |
++-------------------------------+--------------------------------------+--------------------------------------+
+| Time, largest process         | 52 min, 11.0 GB                      | 46 min, 11.9 GB                      |
++-------------------------------+--------------------------------------+--------------------------------------+
+
+The second ECO configuration (``trac_eco_a1_frozen.toml``) and the A1 records (``make
+a1-checks``, ``make a1-views``) have not been run.

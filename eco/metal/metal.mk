@@ -31,7 +31,7 @@ METAL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   TRAC_DESIGN=$(FLOW_DESIGN) \
   $(FLOW_ARGS)
 
-.PHONY: metal metal-checks metal-check-moved metal-timing signoff-trial
+.PHONY: metal metal-estimate metal-checks metal-check-moved metal-timing signoff-trial
 
 # =============================================================================
 # Patch
@@ -56,6 +56,17 @@ $(METAL_RESULTS)/6_1_fill.odb: $(METAL_RESULTS)/6_0_base.odb $(METAL_PATCHES) $(
 	set -o pipefail; openroad -python -no_splash -exit eco/metal/patch_report.py \
 	  --base $(METAL_RESULTS)/6_0_base.odb --odb $@ --state $(METAL_REPORTS)/6_metal_state.txt \
 	  | tee $(METAL_REPORTS)/6_metal_patch.txt
+
+# The patch and its global route only, with the router's antenna count and
+# the slew and capacitance violators at ss on the global route's parasitics
+# (METAL_ESTIMATE in eco/metal/metal_eco.tcl). The flow's run target drops
+# the session's exit status, so the report tells whether it went through.
+metal-estimate: $(METAL_RESULTS)/6_0_base.odb $(METAL_PATCHES) $(METAL_SOURCES) $(METAL_SCRIPTS)
+	rm -f $(METAL_REPORTS)/6_metal_estimate.rpt
+	METAL_ESTIMATE=1 METAL_PATCH_PATHS="$(abspath $(METAL_PATCHES))" \
+	  $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/metal/metal_eco.tcl RUN_LOG_NAME_STEM=6_metal_estimate
+	test -s $(METAL_REPORTS)/6_metal_estimate.rpt
+	@echo "$$(grep -c VIOLATED $(METAL_REPORTS)/6_metal_estimate.rpt) pins over a limit at ss: $(METAL_REPORTS)/6_metal_estimate.rpt"
 
 # The stock final report and stream-out, as the base's final stage runs them,
 # then the cell check against the input database. A result with a changed

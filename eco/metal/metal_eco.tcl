@@ -118,6 +118,26 @@ if {[info exists ::env(METAL_PATCH_ONLY)]} {
 
 metal_reroute [dict keys $metal::touched]
 
+# With METAL_ESTIMATE set the session ends after the global route, with the
+# router's antenna count on it and the slew and capacitance violators at
+# the slow corner on its parasitics, some five minutes on the full block.
+# On the fifth VZOOM mapping the estimate gave 146 pins over the slew limit
+# (worst 2.19 ns) where sign-off's routed extraction gave 154 (2.17 ns).
+if {[info exists ::env(METAL_ESTIMATE)]} {
+  utl::teeStringBegin
+  set failed [catch {repair_antennas -jumper_only -allow_congestion} message]
+  set output [utl::teeStringEnd]
+  if {$failed || ![regexp {Found (\d+) antenna violations} $output - count]} {
+    error "metal_eco: no antenna count from the global route: $message"
+  }
+  puts "metal_eco: global route, $count antenna violations"
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -max_capacitance -violators -digits 3 -corner slow \
+    > $reports/6_metal_estimate.rpt
+  puts "metal_eco: estimate written to $reports/6_metal_estimate.rpt"
+  exit
+}
+
 # =============================================================================
 # Detailed routing
 # =============================================================================

@@ -19,6 +19,11 @@ A1_ECO_A0     := $(FLOW_WORK)/results/sky130hd/trac/eco
 A1_RESULTS    := $(FLOW_WORK)/results/sky130hd/trac/a1
 A1_ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/trac/a1_eco
 A1_SIGNOFF_ARGS ?=
+# Two sign-off runs go side by side. The scratch sign-offs of A1 at -j 4
+# peaked at 11 to 12 GB in their largest process and some 20 GB with the
+# decks and timing sessions beside it, so the cores are shared between the
+# two and nothing else runs beside them
+A1_SIGNOFF_CORES ?= 6
 
 .PHONY: a1-synth a1-metal a1-metal-eco a1-digests signoff-a1 signoff-a1-base signoff-a1-eco signoff-a1-frozen \
         a1-views a1-checks a1-clock-wires a1-timing a1-scan-sim
@@ -49,15 +54,15 @@ a1-digests: final eco
 	$(MAKE) --no-print-directory gds-digests-check
 
 signoff-a1-base: a1-synth
-	signoff run signoff/trac_a1.toml --out $(BUILD)/signoff/trac_a1 $(A1_SIGNOFF_ARGS) \
+	signoff run signoff/trac_a1.toml -j $(A1_SIGNOFF_CORES) --out $(BUILD)/signoff/trac_a1 $(A1_SIGNOFF_ARGS) \
 	  -D start=$(A1_BASE_A0)/6_final.odb -D synth=$(A1_SYNTH) -D results=$(A1_RESULTS)
 
 signoff-a1-eco: a1-synth
-	signoff run signoff/trac_eco_a1.toml --out $(BUILD)/signoff/trac_eco_a1 $(A1_SIGNOFF_ARGS) \
+	signoff run signoff/trac_eco_a1.toml -j $(A1_SIGNOFF_CORES) --out $(BUILD)/signoff/trac_eco_a1 $(A1_SIGNOFF_ARGS) \
 	  -D start=$(A1_ECO_A0)/6_final.odb -D synth=$(A1_SYNTH) -D results=$(A1_ECO_RESULTS)
 
 signoff-a1-frozen: a1-synth
-	signoff run signoff/trac_eco_a1_frozen.toml --out $(BUILD)/signoff/trac_eco_a1_frozen $(A1_SIGNOFF_ARGS) \
+	signoff run signoff/trac_eco_a1_frozen.toml -j $(A1_SIGNOFF_CORES) --out $(BUILD)/signoff/trac_eco_a1_frozen $(A1_SIGNOFF_ARGS) \
 	  -D start=$(A1_RESULTS)/6_final.odb -D synth=$(A1_SYNTH) -D results=$(A1_ECO_RESULTS)
 
 # The project's records of each A1 against its A0, after the sign-off runs,

@@ -105,19 +105,28 @@ Stepping A1 (release 1.3) has its specification change as patches in `eco/vzoom`
 function checks in CI (`make vzoom-ci`), the mapping of VZOOM onto A0's spare cells
 (`eco/vzoom/metal.tcl`, specification section Mapping onto stepping A0), its make fragment
 (`eco/vzoom/a1.mk`, now what `make signoff` runs) and its three sign-off configurations
-(`signoff/trac_a1.toml`, `signoff/trac_eco_a1.toml`, `signoff/trac_eco_a1_frozen.toml`). The
-sixth version of the mapping passed the metal ECO's antenna passes on release 1.2's base in a
-scratch build (8 nets after the first route, none after one diode pass, 29 min), with no cell
-changed and only met1 to met4, their vias and li1 via pads differing from A0; the fifth passed on
-release 1.2's ECO revision (`runs/a1_mapping.rst`). No A1 run has been made, so release 1.3 is not
-released.
+(`signoff/trac_a1.toml`, `signoff/trac_eco_a1.toml`, `signoff/trac_eco_a1_frozen.toml`). In
+scratch builds on release 1.2's layouts (`runs/a1_mapping.rst`), the sixth version of the mapping
+passed the metal ECO's antenna passes on both revisions with no cell changed and only met1 to met4,
+their vias and li1 via pads differing from A0, and sign-off of the base's A1 passed every check but
+electrical (130 pins over the 0.75 ns slew limit at ss) and the record row that only a `--record`
+run writes; the fifth version's ECO revision gave the same (154 pins). The mapping in the
+repository (the twelfth) gives each chroma register a driver beside it and passes equivalence on
+its patched netlist; its global route's estimate (`make metal-estimate`) still has 37 pins over the
+limit, worst 1.49 ns. No A1 layout meets sign-off, so release 1.3 is not released.
 
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit. Stepping A1's change stays in `eco/vzoom`.
 
 Open:
-- Release 1.3 (stepping A1) is not released: the A1 run (`make signoff` at the A1 commit, which
-  rebuilds A0 and stops on a layer that differs from `signoff/digests`) has not been made.
+- Release 1.3 (stepping A1) is not released. The mapping misses sign-off's slew limit: A0's
+  chroma output registers (sdfxtp_1), adder and register-file gates have almost no room for the
+  patch's loads, and the spares' drive-2 gates stand in clusters 150 um apart around the coordinate
+  registers, so the twelfth version's global route still shows 37 pins over 0.75 ns at ss (worst
+  1.49 ns, at the magnify select's o21a fed by an xor2 some 400 um away). The twelfth version has
+  not been routed. The A1 run (`make signoff` at the A1 commit, which rebuilds A0 and stops on a
+  layer that differs from `signoff/digests`) has not been made; the second ECO configuration, the
+  A1 views and the A1 records (`make a1-checks`) have not been run.
 - The ECO revision's own clock-wire check fails, so the block is not signed off. No clock net's
   wires change, but register arrivals move by over 1 ps at ss (run18: 8,192, up to 66 ps;
   run20: 8,601, up to 44 ps), since trunk nets along the spine lose the coupling of the readout buffer
@@ -167,6 +176,7 @@ from `signoff` counts as signed off.
 | `make gds-digests-check` | both revisions' final GDS against the committed digests, naming each layer that differs (fails when a digest is missing) |
 | `make views` | hand-off views of the base from its final database (`VIEWS_REVISION=trac_eco` and its results for the ECO revision) |
 | `make metal metal-checks` | metal-only ECO of `METAL_PATCHES` on the spare cells of the base's final database as flow variant `trial`, then the cell and mask comparisons with the input (`doc/metal_eco.rst`) |
+| `make metal-estimate` | the patch and its global route only, with the router's antenna count and the slew and capacitance violators at ss on the global route's parasitics, some five minutes (`doc/metal_eco.rst`) |
 | `make signoff-trial metal-timing` | `signoff` of that variant with the checks of a metal-only change, then the slack of the patched paths at ss and ff |
 | `make signoff-a1` | stepping A1: A0 from this checkout, its GDS against `signoff/digests` (stops on a difference), `eco/vzoom/metal.tcl` patched onto both revisions (`make a1-metal a1-metal-eco`) beside the synthesis of the patched RTL (`make a1-synth`), then `signoff` of `trac_a1` and `trac_eco_a1` beside both A1s' views (`make a1-views`), then `signoff` of `trac_eco_a1_frozen` beside the records (`make a1-checks`: clock wires and arrivals against A0, patched paths at ss and ff, scan chains) |
 
