@@ -1340,8 +1340,9 @@ revisions and sign-off of the base's A1 in every check but electrical (130 pins 
 ss). The twelfth, the one in ``eco/vzoom/metal.tcl``, passes equivalence on the patched netlist,
 and the global route's estimate (``make metal-estimate``) gives 37 pins over the limit, worst 1.49
 ns: the spares' drive-2 gates reach too far, since the clusters around the coordinate registers
-stand 150 um apart and the three among them go to the chroma drivers. The versions are recorded in
-runs/a1_mapping.rst.
+stand 150 um apart and the three among them go to the chroma drivers. Routed on release 1.2's
+base, it stopped in the antenna passes on the last stretch of Cr's bit 2 carry, which had found no
+free buffer within its spacing. The versions are recorded in runs/a1_mapping.rst.
 
 ``make signoff-a1`` (``eco/vzoom/a1.mk``) rebuilds stepping A0, stops unless every GDS layer of
 both revisions matches release 1.2's digests, patches both revisions and runs the three sign-off

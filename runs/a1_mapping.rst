@@ -81,12 +81,24 @@ Versions
 | 12      | no driver for C[9]: the selects'   | 37 pins, worst 1.49 ns; 7 antenna nets on the  |
 |         | xor2 and nand2 take its register's | global route; patched netlist passes           |
 |         | net                                | equivalence and structure (the version in the  |
-|         |                                    | repository)                                    |
+|         |                                    | repository); routed base: passes 9, 3, 1, 1,   |
+|         |                                    | stopped on ``vzoom_cr2_clamped_5`` (48 min,    |
+|         |                                    | 10.4 GB)                                       |
 +---------+------------------------------------+------------------------------------------------+
 
 A thirteenth version (at most five drivers a cluster, the selects' second gates by their first)
 gave 53 pins on the global route, since the o21a and nor2 nearest to the first gates had gone to
-drivers, and was not kept.
+drivers, and was not kept. A fourteenth (four drivers in the cluster by each C[9] register, which
+makes all four select gates) gave 45 pins, worst 1.05 ns: the top select's nor2_2 driving its
+buffer some 300 um away, and the v coordinate's select nets over its three clusters (about 600
+um). It was not kept either.
+
+Version 12's routed stop: the last stretch of Cr's bit 2 carry ran from a buffer in cluster 041,
+270 um from the point that the 250 um spacing asked for, to the bit 2 mux's cluster 056, some 730
+um, since the free buffers nearer that point had gone to the chroma drivers and the selects; the
+diode that the patch joined beside the mux did not count, and the antenna passes found free diodes
+only 140 to 163 um from the gate. A carry must take its buffers before the drivers and selects, or
+stop where no buffer stands within its spacing.
 
 What the versions showed:
 

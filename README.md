@@ -123,8 +123,10 @@ Open:
   chroma output registers (sdfxtp_1), adder and register-file gates have almost no room for the
   patch's loads, and the spares' drive-2 gates stand in clusters 150 um apart around the coordinate
   registers, so the twelfth version's global route still shows 37 pins over 0.75 ns at ss (worst
-  1.49 ns, at the magnify select's o21a fed by an xor2 some 400 um away). The twelfth version has
-  not been routed. The A1 run (`make signoff` at the A1 commit, which rebuilds A0 and stops on a
+  1.49 ns, at the magnify select's o21a fed by an xor2 some 400 um away). Routed on release 1.2's
+  base in a scratch build, the twelfth version stopped in the antenna passes on one net, the last
+  stretch of Cr's bit 2 carry (some 730 um, since the buffers nearer had gone to the chroma drivers
+  and selects). The A1 run (`make signoff` at the A1 commit, which rebuilds A0 and stops on a
   layer that differs from `signoff/digests`) has not been made; the second ECO configuration, the
   A1 views and the A1 records (`make a1-checks`) have not been run.
 - The ECO revision's own clock-wire check fails, so the block is not signed off. No clock net's
