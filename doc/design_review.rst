@@ -233,8 +233,10 @@ the checks or runs that cover them are listed below. A case whose run is still t
 |     | count or tool version would change unseen.   |          | layer of both A0 revisions with the tool and | fail on a GDS with one shape       |
 |     |                                              |          | kit versions, and the A1 run stops on a      | moved; ``signoff/digests`` from    |
 |     |                                              |          | difference.                                  | run20, which a second build at 8   |
-|     |                                              |          |                                              | threads matched on the base; the   |
-|     |                                              |          |                                              | A1 run (to come)                   |
+|     |                                              |          |                                              | threads matched on the base, and   |
+|     |                                              |          |                                              | run21 (a rebuild in a clean clone) |
+|     |                                              |          |                                              | on both revisions; the A1 run (to  |
+|     |                                              |          |                                              | come)                              |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | E3  | The change written into ``rtl/``, ``tb/``    | High     | The change is a set of patches in            | A0's function checks at every      |
 |     | and ``model/`` would make the base           |          | ``eco/vzoom/`` that make applies to a copy   | commit, and the copy's function    |

@@ -152,6 +152,15 @@ taps and SRAMs over the core.
 |         | signoff|              |         |          |          |           |           |                   |
 |         | )      |              |         |          |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run21   | 3c0b3fd| A0 rebuilt,  | n/a     | n/a      | n/a      | n/a       | n/a       | n/a (both GDS     |
+|         | (clean | digest check |         |          |          |           |           | match release     |
+|         | clone) |              |         |          |          |           |           | 1.2's digests)    |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run run21 rebuilt stepping A0 of both revisions from an empty build folder at ``3c0b3fd`` (release
+1.2's flow) with ``make a1-digests``; a full disk stopped the base's final report, and the same
+command, given again, reran only that stage. Both revisions' GDS matched release 1.2's digests on
+all 51 layers (record in ``run21.rst``).
 
 Run run20 is release 1.2, stepping A0: one clean ``make signoff SIGNOFF_ARGS=--record`` at
 ``b8c7e91``, run19's flow with the core clock's leaves balanced again on the extraction after the

@@ -91,7 +91,11 @@ gave 53 pins on the global route, since the o21a and nor2 nearest to the first g
 drivers, and was not kept. A fourteenth (four drivers in the cluster by each C[9] register, which
 makes all four select gates) gave 45 pins, worst 1.05 ns: the top select's nor2_2 driving its
 buffer some 300 um away, and the v coordinate's select nets over its three clusters (about 600
-um). It was not kept either.
+um). It was not kept either. A fifteenth (VZOOM's and both bit 2 carries taking their buffers
+before the drivers and selects, with the drivers' clusters held back) gave 45 pins: the three
+carries share the row of clusters between the west end and the coordinate unit, some sixteen
+buffers for eighteen stretches, so Cr's carry still took buffers 150 to 280 um from the points
+that its spacing asked for. It was not kept.
 
 Version 12's routed stop: the last stretch of Cr's bit 2 carry ran from a buffer in cluster 041,
 270 um from the point that the 250 um spacing asked for, to the bit 2 mux's cluster 056, some 730

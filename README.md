@@ -107,13 +107,15 @@ function checks in CI (`make vzoom-ci`), the mapping of VZOOM onto A0's spare ce
 (`eco/vzoom/a1.mk`, now what `make signoff` runs) and its three sign-off configurations
 (`signoff/trac_a1.toml`, `signoff/trac_eco_a1.toml`, `signoff/trac_eco_a1_frozen.toml`). In
 scratch builds on release 1.2's layouts (`runs/a1_mapping.rst`), the sixth version of the mapping
-passed the metal ECO's antenna passes on both revisions with no cell changed and only met1 to met4,
+(commit `5bb186a`) passed the metal ECO's antenna passes on both revisions with no cell changed and only met1 to met4,
 their vias and li1 via pads differing from A0, and sign-off of the base's A1 passed every check but
 electrical (130 pins over the 0.75 ns slew limit at ss) and the record row that only a `--record`
 run writes; the fifth version's ECO revision gave the same (154 pins). The mapping in the
-repository (the twelfth) gives each chroma register a driver beside it and passes equivalence on
+repository (the twelfth, commit `b567d8b`) gives each chroma register a driver beside it and passes equivalence on
 its patched netlist; its global route's estimate (`make metal-estimate`) still has 37 pins over the
-limit, worst 1.49 ns. No A1 layout meets sign-off, so release 1.3 is not released.
+limit, worst 1.49 ns. No A1 layout meets sign-off, so release 1.3 is not released. Run21 rebuilt
+A0 of both revisions from an empty build folder at `3c0b3fd` with `make a1-digests`, and both GDS
+matched release 1.2's digests on all 51 layers (`runs/run21.rst`).
 
 RTL freeze: the RTL is frozen at commit `5fbe714`. A later RTL change needs a reason from a report,
 a review or a failing test, given in its commit. Stepping A1's change stays in `eco/vzoom`.
