@@ -1295,7 +1295,9 @@ loads it while the output register's clock gate is open, as the output register 
 Each chroma output register is an sdfxtp_1 whose net A0's sign-off left little room, so each of
 C[3] to C[8] is taken by one driver in the cluster beside its register (buf_4, an o21a or a21o or
 mux2 wired as a buffer, or two inverting gates in a row), at most six a cluster, and the driver
-feeds the bits. C[9] reaches only the selects' xor2 and nand2.
+feeds the bits, at most six a cluster and three in the cluster beside each C[9] register, which
+makes that coordinate's select gates (C[9] ^ C[8], the nand2 of the two, magnify's o21a and top's
+mux2) and which C[9] alone reaches.
 
 Per coordinate, three selects are shared by the six bits: zoom_n = !VZOOM, magnify = VZOOM &
 (C[9] ^ C[8]) and top = VZOOM & C[9] & C[8]. Each cluster has one mux2 and one a21o, so a cluster
@@ -1314,7 +1316,7 @@ each other (magnify and top need VZOOM at 1 and zoom_n needs it at 0, and top ne
 C[8]), so its xor2 is their OR. Each coordinate's bits take three clusters that can make both
 forms, the base coordinate's in the row north of its registers; bits 0 and 1, 2 and 3, and 4 and 5
 share a cluster. Each select's buffer is the free buf_4 nearest to the middle of the coordinate's
-bit clusters, its gate the nearest free one to the buffer.
+bit clusters, and the inverted VZOOM's inverter the nearest free one to its buffer.
 
 VZOOM's register is a spare ``sdfrtp`` by the register file, loaded through a spare mux whose select
 is a spare nand2 of the register file's buffered address-0 and write-strobe nets (the nand2 that
@@ -1337,12 +1339,12 @@ that one diode allows, and a second diode raised the allowance little.
 
 The mapping does not yet meet the slew limit. The sixth version passed the antenna passes on both
 revisions and sign-off of the base's A1 in every check but electrical (130 pins over 0.75 ns at
-ss). The twelfth, the one in ``eco/vzoom/metal.tcl``, passes equivalence on the patched netlist,
-and the global route's estimate (``make metal-estimate``) gives 37 pins over the limit, worst 1.49
-ns: the spares' drive-2 gates reach too far, since the clusters around the coordinate registers
-stand 150 um apart and the three among them go to the chroma drivers. Routed on release 1.2's
-base, it stopped in the antenna passes on the last stretch of Cr's bit 2 carry, which had found no
-free buffer within its spacing. The versions are recorded in runs/a1_mapping.rst.
+ss). The sixteenth, the one in ``eco/vzoom/metal.tcl``, passes equivalence on the patched
+netlist, and the global route's estimate (``make metal-estimate``) gives 40 pins over the limit,
+worst 1.06 ns: the spares' drive-2 gates reach too far, since the clusters around the coordinate
+registers stand 150 um apart and the three among them go to the chroma drivers and the selects.
+It has not been routed; the twelfth, routed on release 1.2's base, stopped in the antenna passes
+on the last stretch of Cr's bit 2 carry, which had found no free buffer within its spacing. The versions are recorded in runs/a1_mapping.rst.
 
 ``make signoff-a1`` (``eco/vzoom/a1.mk``) rebuilds stepping A0, stops unless every GDS layer of
 both revisions matches release 1.2's digests, patches both revisions and runs the three sign-off

@@ -189,8 +189,9 @@ parasitics, slack, clocks and frozen pass).
 The A1 mapping trials (``a1_mapping.rst``) patched specification change 1 onto release 1.2's
 layouts in scratch builds. The sixth mapping passed the metal ECO's antenna passes on both
 revisions and sign-off of the base's A1 in every check but electrical (130 pins over the slew
-limit at ss) and the record row; the twelfth, in the repository, passes equivalence on its patched
-netlist and was judged on the global route only (37 pins over the limit in the estimate).
+limit at ss) and the record row; the sixteenth, in the repository, passes equivalence on its
+patched netlist and was judged on the global route only (40 pins over the limit in the estimate,
+worst 1.06 ns).
 
 Run run14 is a clean ``make signoff SIGNOFF_ARGS=--record`` with the designed clock tree: the
 flow ran in a clean clone of ``9f2f5f5`` and the sign-off at ``8d0e7c9``, whose changes touch no

@@ -9,9 +9,9 @@ Stepping A1: mapping VZOOM onto A0's spare cells
 ################################################
 
 Stepping A1's patch file (``eco/vzoom/metal.tcl``, specification section Mapping onto stepping A0)
-went through twelve versions. The sixth passed the metal ECO's antenna passes on both revisions and
-every sign-off check but the electrical one; versions 7 to 12 work on that check and were judged
-on the global route only. Each was judged on stepping A0's final databases: run19's base for the
+went through sixteen versions. The sixth passed the metal ECO's antenna passes on both revisions
+and every sign-off check but the electrical one; versions 7 to 16 work on that check and were
+judged on the global route, the twelfth also routed. Each was judged on stepping A0's final databases: run19's base for the
 first two, release 1.2's (run20, whose layers ``signoff/digests`` holds) for the rest, copied into
 scratch build folders. Every metal ECO session ran on 4 threads and sign-off on 4. Antenna figures
 are sky130's side-area ratio on met2 or met3: 400 without a diode, about 2,950 with one, and little
@@ -80,8 +80,8 @@ Versions
 +---------+------------------------------------+------------------------------------------------+
 | 12      | no driver for C[9]: the selects'   | 37 pins, worst 1.49 ns; 7 antenna nets on the  |
 |         | xor2 and nand2 take its register's | global route; patched netlist passes           |
-|         | net                                | equivalence and structure (the version in the  |
-|         |                                    | repository); routed base: passes 9, 3, 1, 1,   |
+|         | net                                | equivalence and structure; routed base: passes |
+|         |                                    | 9, 3, 1, 1,                                    |
 |         |                                    | stopped on ``vzoom_cr2_clamped_5`` (48 min,    |
 |         |                                    | 10.4 GB)                                       |
 +---------+------------------------------------+------------------------------------------------+
@@ -96,6 +96,16 @@ before the drivers and selects, with the drivers' clusters held back) gave 45 pi
 carries share the row of clusters between the west end and the coordinate unit, some sixteen
 buffers for eighteen stretches, so Cr's carry still took buffers 150 to 280 um from the points
 that its spacing asked for. It was not kept.
+
+The sixteenth version, the one in the repository, is the fourteenth with three drivers in the
+cluster by each C[9] register, which makes all four select gates there, top's as a mux2 (VZOOM
+where the nand2 of C[9] and C[8] is low, else the tie) in place of the nor2_2. Its global route
+gives 40 pins over the slew limit, worst 1.06 ns, and 6.0 ns of excess slew summed over the pins,
+against 36 pins, worst 1.49 ns and 9.9 ns for the twelfth (both estimates on the same base); 6
+antenna nets on the global route. Its patched netlist passes equivalence and structure (137 spares,
+114 new nets, 353 pins). It has not been routed. The worst pins left: an inverter-pair driver by
+the coordinate registers reaching v's bit cluster some 450 um east, top's buffer some 300 um from
+its mux2, and VZOOM's last carry stretch to its six select gates.
 
 Version 12's routed stop: the last stretch of Cr's bit 2 carry ran from a buffer in cluster 041,
 270 um from the point that the 250 um spacing asked for, to the bit 2 mux's cluster 056, some 730

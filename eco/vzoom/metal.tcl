@@ -364,10 +364,12 @@ proc vz_chroma {coordinate} {
 # the bits. A cluster gives six drivers: its buf_4, o21a (both A inputs,
 # B1 on the cluster's high tie), a21o (B1), mux2 (A0), its two inverters in
 # a row, and its nand2 (B high) and nor2 (B low) in a row, taken in that
-# order, the buffer for the highest bit (C[9] and C[8] also reach the
-# selects). Its xor2 is no driver: its output allows 81 fF at ss, and as a
-# driver in the seventh mapping's global route it read 3.5 ns. A chroma
-# bit whose nearest cluster is full takes the buffer of the next.
+# order, the buffer for the bit whose loads stand farthest. The cluster
+# nearest to each C[9] register gives three (buf_4, a21o, inverters) and
+# keeps its xor2, nand2, o21a and mux2 for the selects. An xor2 is no
+# driver: its output allows 81 fF at ss, and as a driver in the seventh
+# mapping's global route it read 3.5 ns. A chroma bit whose nearest
+# cluster is full takes a driver of the next.
 proc vz_driver {cluster net out near} {
   set kind [lindex $::vz_driver_kinds 0]
   set ::vz_driver_kinds [lrange $::vz_driver_kinds 1 end]
@@ -390,9 +392,9 @@ proc vz_driver {cluster net out near} {
 }
 
 # Drivers by cluster: each chroma bit goes to the cluster nearest to its
-# register, at most six a cluster, the registers nearest to a cluster
-# first. C[9] has none: it reaches only the selects' xor2 and nand2, which
-# stand beside its register. Returns a dict of cluster to its chroma bits,
+# register, at most six a cluster (three in a C[9] register's cluster),
+# the registers nearest to a cluster first. C[9] has none: it reaches only
+# the selects' xor2 and nand2, which stand beside its register. Returns a dict of cluster to its chroma bits,
 # each as component, bit (0 for C[3]), net and register.
 proc vz_driver_plan {} {
   set order {}
@@ -409,13 +411,21 @@ proc vz_driver_plan {} {
     lassign $entry - component k net register
     foreach cluster [vz_clusters_near $register] {
       set members [expr {[dict exists $load $cluster] ? [dict get $load $cluster] : {}}]
-      if {[llength $members] < 6 && [vz_has $cluster {buf a21o mux2 o21a inv inv nand2 nor2}]} {
+      set room [expr {$cluster in $::vz_select_clusters ? 3 : 6}]
+      if {[llength $members] < $room && [vz_has $cluster {buf a21o mux2 o21a inv inv nand2 nor2}]} {
         break
       }
     }
     dict lappend load $cluster [list $component $k $net $register]
   }
   return $load
+}
+
+# The cluster nearest to each C[9] register, which keeps its xor2, nand2,
+# o21a and mux2 for the coordinate's selects
+set vz_select_clusters {}
+foreach component {cb cr} {
+  lappend vz_select_clusters [lindex [vz_clusters_near [format {u_convert/chroma_%s[9]$_SDFF_PP0_} $component]] 0]
 }
 
 # The drivers of a plan. reach gives, for each component and bit, the
@@ -427,7 +437,7 @@ proc vz_driver_plan {} {
 proc vz_chroma_drivers {plan reach} {
   set driven [dict create]
   dict for {cluster members} $plan {
-    set ::vz_driver_kinds {buf o21a a21o mux2 inv nand2}
+    set ::vz_driver_kinds [expr {$cluster in $::vz_select_clusters ? {buf a21o inv} : {buf o21a a21o mux2 inv nand2}}]
     set ranked [lmap member $members {
       lassign $member component k
       list [dict get $reach $component $k] $member
@@ -521,36 +531,34 @@ proc vz_bit {coordinate component c k form gates} {
   patch_connect $register D ${p}_next$k
 }
 
-# Selects shared by a coordinate's six bits. C[9] ^ C[8] and the nand2 of
-# the two are made beside C[9]'s register, which they alone read. The
-# inverted VZOOM is made for each coordinate's bits alone. Each select's
-# buffer is the free buf_4
-# nearest to the middle of the coordinate's bit clusters, so that it drives
-# its six loads over the shortest span, and its gates come from the
-# cluster nearest to the buffer: in the ninth mapping's global route a
-# nor2_2 300 um from its buffer read 1.08 ns.
+# Selects shared by a coordinate's six bits. C[9] ^ C[8], the nand2 of the
+# two, magnify's o21a and top's mux2 (VZOOM where the nand2 is low, else the
+# tie) are made in the cluster beside C[9]'s register, which they alone
+# read: made apart from it in the twelfth mapping, the xor2 fed an o21a
+# some 400 um away (1.49 ns at ss in the global route), and a nor2_2 for
+# top read 1.05 ns into its buffer in the fourteenth. The inverted VZOOM is
+# made for each coordinate's bits alone, by its buffer. Each select's
+# buffer is the free buf_4 nearest to the middle of the coordinate's bit
+# clusters, so that it drives its six loads over the shortest span.
 proc vz_selects {component c8 c9 clusters} {
   set p vzoom_$component
   set middle [lmap cluster $clusters {lmap value [dict get $::vz_clusters $cluster] {ord::dbu_to_microns $value}}]
   set middle [list [expr {([lindex $middle 0 0] + [lindex $middle 1 0] + [lindex $middle 2 0]) / 3.0}] \
                    [expr {([lindex $middle 0 1] + [lindex $middle 1 1] + [lindex $middle 2 1]) / 3.0}]]
   set register [format {u_convert/chroma_%s[9]$_SDFF_PP0_} $component]
-  lassign [vz_take_near $register {xor2 nand2}] xor2 nand2
+  set cluster [lindex [vz_clusters_near $register] 0]
+  lassign [lmap kind {xor2 nand2 o21a mux2} {vz_take_in $kind $cluster}] xor2 nand2 o21a mux2
   vz_use $xor2  $register ${p}_inside [list A $c9 B $c8]
   vz_use $nand2 $register ${p}_top_n [list A $c9 B $c8]
+  vz_use $o21a  $register ${p}_magnify_gate [list A1 $::zoom_east A2 $::zoom_east B1 ${p}_inside]
   set buf [spare_take buf near $middle]
   lassign [vz_take_near $buf {inv}] inv
   vz_use $inv $buf ${p}_zoom_n_gate [list A $::zoom_east]
   vz_use $buf $middle ${p}_zoom_n [list A ${p}_zoom_n_gate]
   vz_diode $inv $::zoom_east
-  set buf [spare_take buf near $middle]
-  lassign [vz_take_near $buf {o21a}] o21a
-  vz_use $o21a $buf ${p}_magnify_gate [list A1 $::zoom_east A2 $::zoom_east B1 ${p}_inside]
-  vz_use $buf  $middle ${p}_magnify [list A ${p}_magnify_gate]
-  set buf [spare_take buf near $middle]
-  lassign [vz_take_near $buf {nor2}] nor2
-  vz_use $nor2  $buf ${p}_top_gate [list A ${p}_top_n B ${p}_zoom_n]
-  vz_use $buf   $middle ${p}_top [list A ${p}_top_gate]
+  vz_use $mux2  $register ${p}_top_gate [list S ${p}_top_n A0 $::zoom_east]
+  vz_gate buf $middle ${p}_magnify [list A ${p}_magnify_gate]
+  vz_gate buf $middle ${p}_top [list A ${p}_top_gate]
 }
 
 # The chroma drivers take the clusters beside the output registers first;

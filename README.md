@@ -111,9 +111,10 @@ scratch builds on release 1.2's layouts (`runs/a1_mapping.rst`), the sixth versi
 their vias and li1 via pads differing from A0, and sign-off of the base's A1 passed every check but
 electrical (130 pins over the 0.75 ns slew limit at ss) and the record row that only a `--record`
 run writes; the fifth version's ECO revision gave the same (154 pins). The mapping in the
-repository (the twelfth, commit `b567d8b`) gives each chroma register a driver beside it and passes equivalence on
-its patched netlist; its global route's estimate (`make metal-estimate`) still has 37 pins over the
-limit, worst 1.49 ns. No A1 layout meets sign-off, so release 1.3 is not released. Run21 rebuilt
+repository (the sixteenth, at the commit that follows `e1feaf6`) gives each chroma register a
+driver beside it and passes equivalence on its patched netlist; its global route's estimate (`make
+metal-estimate`) still has 40 pins over the limit, worst 1.06 ns (the twelfth, commit `b567d8b`:
+37 pins, worst 1.49 ns, and routed in a scratch build it stopped in the antenna passes). No A1 layout meets sign-off, so release 1.3 is not released. Run21 rebuilt
 A0 of both revisions from an empty build folder at `3c0b3fd` with `make a1-digests`, and both GDS
 matched release 1.2's digests on all 51 layers (`runs/run21.rst`).
 
@@ -124,11 +125,11 @@ Open:
 - Release 1.3 (stepping A1) is not released. The mapping misses sign-off's slew limit: A0's
   chroma output registers (sdfxtp_1), adder and register-file gates have almost no room for the
   patch's loads, and the spares' drive-2 gates stand in clusters 150 um apart around the coordinate
-  registers, so the twelfth version's global route still shows 37 pins over 0.75 ns at ss (worst
-  1.49 ns, at the magnify select's o21a fed by an xor2 some 400 um away). Routed on release 1.2's
-  base in a scratch build, the twelfth version stopped in the antenna passes on one net, the last
-  stretch of Cr's bit 2 carry (some 730 um, since the buffers nearer had gone to the chroma drivers
-  and selects). The A1 run (`make signoff` at the A1 commit, which rebuilds A0 and stops on a
+  registers, so the sixteenth version's global route still shows 40 pins over 0.75 ns at ss (worst
+  1.06 ns, an inverter-pair driver reaching a bit cluster some 450 um away). It has not been routed.
+  Routed on release 1.2's base in a scratch build, the twelfth version stopped in the antenna
+  passes on one net, the last stretch of Cr's bit 2 carry (some 730 um, since the buffers nearer
+  had gone to the chroma drivers and selects). The A1 run (`make signoff` at the A1 commit, which rebuilds A0 and stops on a
   layer that differs from `signoff/digests`) has not been made; the second ECO configuration, the
   A1 views and the A1 records (`make a1-checks`) have not been run.
 - The ECO revision's own clock-wire check fails, so the block is not signed off. No clock net's
