@@ -111,7 +111,7 @@ scratch builds on release 1.2's layouts (`runs/a1_mapping.rst`), the sixth versi
 their vias and li1 via pads differing from A0, and sign-off of the base's A1 passed every check but
 electrical (130 pins over the 0.75 ns slew limit at ss) and the record row that only a `--record`
 run writes; the fifth version's ECO revision gave the same (154 pins). The mapping in the
-repository (the sixteenth, at the commit that follows `e1feaf6`) gives each chroma register a
+repository (the sixteenth, commit `69fbc80`) gives each chroma register a
 driver beside it and passes equivalence on its patched netlist; its global route's estimate (`make
 metal-estimate`) still has 40 pins over the limit, worst 1.06 ns (the twelfth, commit `b567d8b`:
 37 pins, worst 1.49 ns, and routed in a scratch build it stopped in the antenna passes). No A1 layout meets sign-off, so release 1.3 is not released. Run21 rebuilt
