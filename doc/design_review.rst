@@ -244,9 +244,10 @@ the checks or runs that cover them are listed below. A case whose run is still t
 |     | on CONTROL bit 3.                            |          | description.                                 |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | E4  | One frozen table cannot judge both the       | Medium   | A second configuration runs sign-off's       | ``signoff/trac_eco_a1_frozen.toml``|
-|     | metal-only rule and the readout ECO's freeze |          | frozen check and cell-count goal of A1       | (written, not yet run) and the A1  |
-|     | on A1 ``trac_eco``.                          |          | ``trac_eco`` against A1 ``trac``.            | run's record (to come), with the   |
-|     |                                              |          |                                              | count against 2,000                |
+|     | metal-only rule and the readout ECO's freeze |          | frozen check and cell-count goal of A1       | on the sixth mapping's scratch A1s:|
+|     | on A1 ``trac_eco``.                          |          | ``trac_eco`` against A1 ``trac``.            | frozen passes, 234 of 2,000 cells  |
+|     |                                              |          |                                              | (``runs/a1_mapping.rst``); the A1  |
+|     |                                              |          |                                              | run's record (to come)             |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | E5  | u leaves 0 at Cb 260 and reaches 127 at 764, | Medium   | Every Cb and Cr code is run with VZOOM at 1  | The copy's magnification run on    |
 |     | so tests at the clamp codes 256 and 768      |          | against the model, and the codes 259, 260,   | the patched RTL; gate simulation   |

@@ -180,5 +180,9 @@ Both runs were ``signoff run`` of the A1 configurations on the scratch results, 
 | Time, largest process         | 52 min, 11.0 GB                      | 46 min, 11.9 GB                      |
 +-------------------------------+--------------------------------------+--------------------------------------+
 
-The second ECO configuration (``trac_eco_a1_frozen.toml``) and the A1 records (``make
-a1-checks``, ``make a1-views``) have not been run.
+The second ECO configuration (``trac_eco_a1_frozen.toml``) ran on version 6's two scratch A1s
+(the ECO revision's A1 against the base's A1, ``-j 6``, 31 min, largest process 11.7 GB): SIGNOFF
+FAIL with 29 passed, electrical failed as above and the record row missing; its frozen check
+passed (ports, logic, clock tree, outline, and every pin but the readout's) and its goal counted
+154 cells added and 80 moved, 234 of 2,000, as at A0. The A1 records (``make a1-checks``) and views
+(``make a1-views``) have not been run.

@@ -130,8 +130,10 @@ Open:
   Routed on release 1.2's base in a scratch build, the twelfth version stopped in the antenna
   passes on one net, the last stretch of Cr's bit 2 carry (some 730 um, since the buffers nearer
   had gone to the chroma drivers and selects). The A1 run (`make signoff` at the A1 commit, which rebuilds A0 and stops on a
-  layer that differs from `signoff/digests`) has not been made; the second ECO configuration, the
-  A1 views and the A1 records (`make a1-checks`) have not been run.
+  layer that differs from `signoff/digests`) has not been made; the A1 views and the A1 records
+  (`make a1-checks`) have not been run. The second ECO configuration ran on the sixth mapping's
+  scratch A1s: its frozen check and 2,000-cell goal passed (234 cells), electrical failed as in
+  the other two.
 - The ECO revision's own clock-wire check fails, so the block is not signed off. No clock net's
   wires change, but register arrivals move by over 1 ps at ss (run18: 8,192, up to 66 ps;
   run20: 8,601, up to 44 ps), since trunk nets along the spine lose the coupling of the readout buffer
