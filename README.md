@@ -81,7 +81,7 @@ it is an estimate.
 | Release bars (`signoff run --release`) | pass | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
 | Layer digests (`make gds-digests`) | committed with the release (A0) | | 51 layers, 105,374,894 shapes | | 51 layers, 105,350,921 shapes |
 | Metal trial (`runs/trial_a0.rst`) | antenna, electrical, timing and frozen pass with no cell added (A0) | | pass on release 1.2's base layout: 81 spares and 3 diodes, no cell changed | | |
-| CI (`make test`) | about 20 minutes | 16 min 57 s (clean clone of `a2cc057`, empty HOME, beside sign-off runs) | 23 min 48 s (clean clone of `4e5a88e`, empty HOME, nothing beside it); 23 min 44 s at `ddd0323` beside the ECO release bars and a patch session | | |
+| CI (`make test`) | about 20 minutes | 16 min 57 s (clean clone of `a2cc057`, empty HOME, beside sign-off runs) | 23 min 48 s (clean clone of `4e5a88e`, empty HOME, nothing beside it); 23 min 44 s at `ddd0323` beside the ECO release bars and a patch session; 17 min 53 s at `e1feaf6` beside an A1 sign-off | | |
 
 ## Status
 
