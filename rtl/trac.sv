@@ -86,8 +86,6 @@ module trac #(
     .ctl_reset_n    (ctl_reset_n),
     .core_clk       (core_clk),
     .core_reset_n   (core_reset_n),
-    .core_rst_n     (core_rst_n),
-    .scan_mode      (scan_mode),
     .ctl_req        (ctl_req),
     .ctl_ack        (ctl_ack),
     .ctl_write      (ctl_write),

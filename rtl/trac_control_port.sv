@@ -5,11 +5,12 @@
 
 module trac_control_port (
   input  logic        ctl_clk,
+  // ctl_reset_n clears the port's outputs at once and is sampled by port_run
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        ctl_reset_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        core_clk,
   input  logic        core_reset_n,
-  input  logic        core_rst_n,
-  input  logic        scan_mode,
   input  logic        ctl_req,
   output logic        ctl_ack,
   input  logic        ctl_write,
@@ -26,11 +27,27 @@ module trac_control_port (
   // ===========================================================================
   // Control clock side
   // ===========================================================================
+  //
+  // Every input of the front end's decisions (start, finish and the loads of
+  // the launch registers and ctl_rdata) changes only at ctl_clk edges. The
+  // state that decides (request_state, ack_state, port_run, done_sync) is held
+  // in flops without an asynchronous reset. The control reset reaches it
+  // through port_run, which samples ctl_reset_n at two edges, on assertion as
+  // well as on release. The core reset reaches it only as the fall of the
+  // core's done level through the done synchronizer. The flops that the
+  // control reset clears at once (request_level, ctl_ack, ctl_rdata) feed only
+  // the core's request synchronizer and the ports.
 
+  logic [1:0]  port_run;
+  logic        port_up;
+  logic        request_state;
+  logic        ack_state;
+  logic        request_next;
+  logic        ack_next;
   logic        request_level;
   logic        done_level;
+  logic        done_first;
   logic        done_sync;
-  logic        core_ready;
   logic        start;
   logic        finish;
   logic        launch_write;
@@ -38,38 +55,40 @@ module trac_control_port (
   logic [31:0] launch_wdata;
   logic [31:0] read_data;
 
-  // Core reset seen in ctl_clk, asserted at once and released after two edges
-  trac_reset_sync u_core_state_sync (
-    .clk       (ctl_clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_ready)
-  );
+  // Control reset seen in ctl_clk: the port stops two edges after ctl_reset_n
+  // falls and starts again two edges after it rises
+  always_ff @(posedge ctl_clk) begin
+    port_run <= {port_run[0], ctl_reset_n};
+  end
 
-  // The done synchronizer is reset with the core and not by the control reset.
-  // done_sync therefore stays low from the start of a core reset until the core
-  // has performed an access after it, and after a control reset the port waits
-  // for the core to drop done before it starts again.
-  trac_sync u_done_sync (
-    .clk   (ctl_clk),
-    .rst_n (core_ready),
-    .d     (done_level),
-    .q     (done_sync)
-  );
+  assign port_up = port_run[1];
 
-  assign start  = ~request_level & ~ctl_ack & ctl_req & ~done_sync;
-  assign finish = request_level & ~ctl_ack & done_sync;
+  // Done synchronizer without reset. A core reset clears done_level at once,
+  // and done_sync follows it at ctl_clk edges.
+  always_ff @(posedge ctl_clk) begin
+    done_first <= done_level;
+    done_sync  <= done_first;
+  end
 
-  // A core reset clears done_sync asynchronously. The request level drops one
-  // edge after ctl_ack rises, from ctl_ack, so that a reset arriving at an edge
-  // cannot leave the acknowledge and the request level disagreeing.
+  assign start        = port_up & ~request_state & ~ack_state & ctl_req & ~done_sync;
+  assign finish       = request_state & ~ack_state & done_sync;
+  assign request_next = port_up & (start | (request_state & ~ack_state & ~done_sync));
+  assign ack_next     = port_up & (finish | (ack_state & ctl_req));
+
+  always_ff @(posedge ctl_clk) begin
+    request_state <= request_next;
+    ack_state     <= ack_next;
+  end
+
+  // Copies of the state for the core and the master, low at once in a
+  // control reset. The request level drops at the edge at which ctl_ack rises.
   always_ff @(posedge ctl_clk or negedge ctl_reset_n) begin
     if (!ctl_reset_n) begin
       request_level <= 1'b0;
       ctl_ack       <= 1'b0;
     end else begin
-      request_level <= start | (request_level & ~ctl_ack);
-      ctl_ack       <= finish | (ctl_ack & ctl_req);
+      request_level <= request_next;
+      ctl_ack       <= ack_next;
     end
   end
 

@@ -116,17 +116,16 @@ reason = "scan_mode passes each reset pin straight to its registers, so in shift
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.first", "u_core_reset_sync.second",
-          "u_control_port.u_core_state_sync.first", "u_control_port.u_core_state_sync.second"]
+to     = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
 modes  = ["func"]
-reason = "core reset, asserted asynchronously and released through two flops in core_clk and again in ctl_clk for the register port"
+reason = "core reset: its assertion clears u_core_reset_sync and, through core_reset_n, every core register at once, with no clock edge; its release passes u_core_reset_sync's two flops in core_clk. It reaches ctl_clk only as the fall of u_control_port.done_level through the done synchronizer (u_control_port.done_first, done_sync), whose flops have no reset"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ctl_rst_n"]
 to     = ["u_ctl_reset_sync.first", "u_ctl_reset_sync.second"]
 modes  = ["func"]
-reason = "control reset, asserted asynchronously and released through two flops in ctl_clk"
+reason = "control reset: its assertion clears u_ctl_reset_sync and, through ctl_reset_n, u_control_port.request_level, ctl_ack and ctl_rdata at once, which feed only the core's request synchronizer and the ports; its release passes u_ctl_reset_sync's two flops in ctl_clk. The front end's deciding flops (request_state, ack_state, done_first, done_sync, the launch registers) have no reset and see the assertion and the release of ctl_reset_n through u_control_port.port_run, two more flops in ctl_clk"
 
 # -----------------------------------------------------------------------------
 # Register port
@@ -141,7 +140,7 @@ reason = "request level of the four-phase handshake, held until the core raises 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_control_port.done_level"]
-to     = ["u_control_port.u_done_sync.first"]
+to     = ["u_control_port.done_first"]
 reason = "done level of the four-phase handshake, held until the request level falls"
 
 [[crossing]]
@@ -153,4 +152,4 @@ reason = "launch registers keep the address, direction and write data unchanged 
 scheme = "qualified"
 from   = ["u_control_port.read_data"]
 to     = ["u_control_port.ctl_rdata"]
-reason = "the core holds read data while done is high, and ctl_rdata loads it only on the synchronized done"
+reason = "the core holds read data while done is high, and ctl_rdata loads it only on finish, which is decided at ctl_clk edges from flops without reset, the synchronized done (done_sync) among them"

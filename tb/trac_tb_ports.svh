@@ -106,6 +106,8 @@ logic [31:0] access_data;
 longint      access_start_cycle;
 int          access_start_resets;
 longint      ack_expected;
+longint      pre_reset_read;
+bit          pre_reset_open;
 bit          ack_doubtful;
 
 function automatic void init_bench();
@@ -174,6 +176,8 @@ function automatic void init_bench();
   access_start_cycle = 0;
   access_start_resets = 0;
   ack_expected       = 0;
+  pre_reset_read     = -1;
+  pre_reset_open     = 0;
   ack_doubtful       = 0;
 endfunction
 
@@ -586,8 +590,18 @@ end
 
 // A write takes effect, and a read takes its expected value, at the edge where
 // ctl_ack rises, ahead of any reset asserted before the next sample
+// An acknowledge at one of the first two ctl_clk edges after core_rst_n fell
+// is of an access that the core performed before the reset: a read returns
+// the value from before it, and the reset has wiped a write.
+realtime last_ack_rise = 0;
+
 always @(posedge ctl_ack) begin
-  if (checks_on && ctl_rst_n && access_open) begin
+  last_ack_rise = $realtime;
+  if (checks_on && ctl_rst_n && access_open && pre_reset_open &&
+      $realtime <= core_assert_time + 80.0) begin
+    ack_expected = access_write ? 0 : pre_reset_read;
+    ack_doubtful = 0;
+  end else if (checks_on && ctl_rst_n && access_open) begin
     ack_expected = model.read_value(access_address);
     ack_doubtful = int'(access_address) == model.doubtful_address;
     if (access_write) begin
@@ -669,9 +683,11 @@ function automatic void ctl_sample();
     fail("ctl_ack rose without a request");
   end
   if (rise) begin
-    // The rising edge was 21 ns ago, and the core reset must have ended before
-    // the edge two cycles earlier
-    if (core_assert_time <= $realtime - 21.0 && (!core_rst_n || core_release_time >= $realtime - 101.0)) begin
+    // The rising edge was 21 ns ago. Unless it is one of the first two edges
+    // after core_rst_n fell, at which a done level from before the reset may
+    // still raise ctl_ack, the core reset must have ended before the edge two
+    // cycles earlier
+    if (core_assert_time <= $realtime - 21.0 - 80.0 && (!core_rst_n || core_release_time >= $realtime - 101.0)) begin
       fail($sformatf("ctl_ack rose at %0.1f ns while the core was in reset (released at %0.1f ns)", $realtime - 21.0,
                      core_release_time));
     end
@@ -697,6 +713,7 @@ function automatic void ctl_sample();
     access_address      = ctl_addr;
     access_data         = ctl_wdata;
     access_start_cycle  = cycle;
+    pre_reset_open      = 0;
     access_start_resets = core_resets;
   end
   ctl_prev_ack   = ctl_ack;
@@ -789,6 +806,8 @@ endtask
 // Called at the moment of assertion
 function automatic void note_core_reset();
   core_resets++;
+  pre_reset_open = access_open;
+  pre_reset_read = access_open ? model.read_value(access_address) : -1;
   model.core_reset();
   if (model_mode == MODEL_UNKNOWN) begin
     model.forget();

@@ -973,6 +973,10 @@ task automatic handshake_case(input int kind, input bit write, input int step);
       endcase
     end
   join
+  // An acknowledge at the first two ctl_clk edges after core_rst_n fell is of
+  // an access that the core performed before the reset
+  ack_at_reset = ack_at_reset || (kind == 0 && completed && last_ack_rise > core_assert_time &&
+                                  last_ack_rise <= core_assert_time + 80.0);
   if (kind == 0 && !write && data != (ack_at_reset ? previous : 32'h100)) begin
     fail($sformatf("core reset in cycle %0d of a read: the read returned 0x%08h", step, data));
   end

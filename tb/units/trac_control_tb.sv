@@ -10,7 +10,11 @@ module trac_control_tb;
   localparam real        CTL_HALF     = 20.003;
   localparam real        CTL_PERIOD   = 2.0 * CTL_HALF;
   localparam real        RESET_LENGTH = 160.0;
-  localparam real        RESET_SHORT  = 25.0;
+  // The shortest resets that the port needs: a control reset must be seen at
+  // one ctl_clk edge; a core reset must outlast the two ctl_clk edges at which
+  // a done level from before it may still raise ctl_ack, less the core's release
+  localparam real        RESET_SHORT       = 25.0;
+  localparam real        RESET_SHORT_CORE  = 100.0;
   localparam int         TIMEOUT      = 40;
   localparam logic [7:0] TARGET       = 8'h0A;
   localparam logic [7:0] OTHER        = 8'h13;
@@ -78,8 +82,6 @@ module trac_control_tb;
     .ctl_reset_n    (ctl_reset_n),
     .core_clk       (core_clk),
     .core_reset_n   (core_reset_n),
-    .core_rst_n     (core_rst_n),
-    .scan_mode      (scan_mode),
     .ctl_req        (ctl_req),
     .ctl_ack        (ctl_ack),
     .ctl_write      (ctl_write),
@@ -241,16 +243,31 @@ module trac_control_tb;
   // ===========================================================================
 
   realtime     ack_rise [$];
+  int          ack_rise_edges [$];
   logic        request_at_edge;
   logic        ack_at_negedge;
   logic        request_at_negedge;
   logic [31:0] rdata_at_negedge;
   bit          ctl_reset_seen = 1'b0;
 
+  // ctl_clk edges since core_rst_n last fell.
+  // The done level falls at once in a core reset and reaches ctl_clk through
+  // two flops, so ctl_ack may still rise at the first two edges after the fall.
+  int core_reset_edges = 0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_edges = 0;
+  end
+
+  always @(posedge ctl_clk) begin
+    core_reset_edges = core_reset_edges + 1;
+  end
+
   always @(posedge ctl_ack) begin
     ack_rise.push_back($realtime);
-    if (!core_rst_n || !core_reset_n) begin
-      fail("ctl_ack rose while the core was in reset");
+    ack_rise_edges.push_back(core_reset_edges);
+    if ((!core_rst_n || !core_reset_n) && core_reset_edges > 2) begin
+      fail($sformatf("ctl_ack rose at ctl_clk edge %0d after core_rst_n fell, with the core in reset", core_reset_edges));
     end
   end
 
@@ -459,6 +476,7 @@ module trac_control_tb;
   realtime reset_end;
   bit      reset_over;
   int      outcome_acknowledged = 0;
+  int      outcome_early        = 0;
   int      outcome_pending      = 0;
   int      outcome_taken        = 0;
   int      outcome_dropped      = 0;
@@ -495,6 +513,8 @@ module trac_control_tb;
     realtime     a_raised;
     realtime     b_raised;
     realtime     a_ack;
+    int          a_ack_edges;
+    bit          early;
     realtime     start;
     realtime     finish;
     int          a_before;
@@ -533,12 +553,17 @@ module trac_control_tb;
 
     // Acknowledge of A
     a_ack = 0.0;
+    a_ack_edges = 0;
     foreach (ack_rise[index]) begin
       if (a_ack == 0.0 && ack_rise[index] > a_raised) begin
         a_ack = ack_rise[index];
+        a_ack_edges = ack_rise_edges[index];
       end
     end
-    acknowledged = a_ack != 0.0 && a_ack < reset_start;
+    // A core reset lets ctl_ack rise at the first two ctl_clk edges after
+    // core_rst_n falls, for an access that the core performed before it
+    early        = kind == 1 && a_ack != 0.0 && a_ack > reset_start && a_ack_edges <= 2;
+    acknowledged = a_ack != 0.0 && (a_ack < reset_start || early);
 
     // Performs
     a_before = performs(write, TARGET, a_data, start, reset_start);
@@ -566,7 +591,9 @@ module trac_control_tb;
       fail($sformatf("case %0d/%0d/%0d: completed access performed %0d times", kind, write, slot, a_before + a_after));
     end
 
-    if (acknowledged) begin
+    if (early) begin
+      outcome_early++;
+    end else if (acknowledged) begin
       outcome_acknowledged++;
     end else if (a_done) begin
       outcome_pending++;
@@ -688,7 +715,7 @@ module trac_control_tb;
         for (int write = 0; write < 2; write++) begin
           for (int slot = -1; slot <= 12; slot++) begin
             reset_case(kind, 1'(write), slot, phases[phase], RESET_LENGTH);
-            reset_case(kind, 1'(write), slot, phases[phase], RESET_SHORT);
+            reset_case(kind, 1'(write), slot, phases[phase], (kind == 2) ? RESET_SHORT : RESET_SHORT_CORE);
             cases += 2;
           end
         end
@@ -696,8 +723,8 @@ module trac_control_tb;
     end
 
     $display("accesses %0d, reset cases %0d", perform_time.size(), cases);
-    $display("access under reset: %0d acknowledged before, %0d completed after, %0d abandoned and performed, %0d abandoned",
-             outcome_acknowledged, outcome_pending, outcome_taken, outcome_dropped);
+    $display("access under reset: %0d acknowledged before, %0d acknowledged in the reset's first two ctl_clk edges, %0d completed after, %0d abandoned and performed, %0d abandoned",
+             outcome_acknowledged, outcome_early, outcome_pending, outcome_taken, outcome_dropped);
     if (errors != 0) begin
       $fatal(1, "trac_control_tb FAIL with %0d errors", errors);
     end
