@@ -43,15 +43,17 @@ Francolin-TRAC Specification, section Verification.
 |     | hits behind the clear walker, so the FIFO    |          | it, and an enable written during it takes    | clear                              |
 |     | overflowed or the clear erased counted hits. |          | effect at its end.                           |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
-| R3  | A read was performed by the core at one edge | High     | ``ctl_ack`` cannot rise while the core is in | Register port resets run, with     |
-|     | and ``core_rst_n`` fell 5 ns later. The done |          | reset, through the core reset state          | each reset asserted in every       |
-|     | level was already in the ``ctl_clk``         |          | synchronized into ``ctl_clk``, and an access | ``ctl_clk`` cycle of a read and of |
-|     | synchronizer, so ``ctl_ack`` rose up to 80   |          | pending then is performed after the reset. A | a write                            |
-|     | ns into the reset with reset data. With      |          | control reset returns the port to idle, and  |                                    |
-|     | ``ctl_rst_n`` alone, a write that had        |          | a write already passed to the core may still |                                    |
-|     | reached the core was still performed,        |          | land, never with other data.                 |                                    |
-|     | although the draft said the access was       |          |                                              |                                    |
-|     | abandoned.                                   |          |                                              |                                    |
+| R3  | A read was performed by the core at one edge | High     | In a core reset ``ctl_ack`` rises only at    | Register port resets run, with     |
+|     | and ``core_rst_n`` fell 5 ns later. The done |          | its first ``ctl_clk`` edges, for an access   | each reset asserted in every       |
+|     | level was already in the ``ctl_clk``         |          | that the core performed before it and with   | ``ctl_clk`` cycle of a read and of |
+|     | synchronizer, so ``ctl_ack`` rose up to 80   |          | that read's data: the reset clears no        | a write; the reset-crossing check  |
+|     | ns into the reset with reset data. With      |          | ``ctl_clk`` flop, and the done level,        | on the RTL (``make                 |
+|     | ``ctl_rst_n`` alone, a write that had        |          | cleared at once, reaches the front end       | reset-crossings``)                 |
+|     | reached the core was still performed,        |          | through its synchronizer. An access pending  |                                    |
+|     | although the draft said the access was       |          | then is performed after the reset. A control |                                    |
+|     | abandoned.                                   |          | reset returns the port to idle, and a write  |                                    |
+|     |                                              |          | already passed to the core may still land,   |                                    |
+|     |                                              |          | never with other data.                       |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | R4  | Word W holds 9 and a hit to W is queued      | Medium   | The Francolin-TRAC Interface states that a   | Exact plane comparison with the    |
 |     | behind another word when a readout of W      |          | readout returns every operation issued to    | sweep stopped, readout beats       |

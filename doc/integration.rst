@@ -105,6 +105,8 @@ The clocks and resets that the top must supply are listed below.
 |                |                 |                    | released at any time                               |
 +----------------+-----------------+--------------------+----------------------------------------------------+
 
+Outside a reset either clock may stop, and the logic that it clocks waits for it.
+
 Both resets are synchronized inside the block, so the top may drive them from any source. While
 ``scan_mode`` is 1 the synchronizers are bypassed and the tester times the release of the resets.
 The clock trees are inside the block, and the Liberty model carries their insertion delay. In scan

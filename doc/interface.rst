@@ -198,8 +198,9 @@ A request is accepted at a rising edge at which ``rd_req_valid`` and ``rd_req_re
 ``rd_req_plane`` and ``rd_req_index`` are sampled at that edge only, so a request that has not been
 accepted may be changed or withdrawn. ``rd_req_ready`` does not depend on ``rd_req_valid`` in the
 same clock. At most one request is accepted a clock. ``rd_req_ready`` is low during reset and clear,
-while a request waits for its pair, and whenever the output buffer could not hold every request in
-flight plus a new one.
+in the clock after an edge at which the oldest accepted request waited for its pair, and whenever the
+output buffer could not hold every request in flight plus a new one. At most two accepted requests
+wait for their pair at once.
 
 A beat is taken at a rising edge at which ``rd_valid`` and ``rd_ready`` are both high. While
 ``rd_ready`` is low, ``rd_valid`` and ``rd_data`` hold, and no beat is lost. ``rd_ready`` may change
@@ -251,7 +252,8 @@ Readout latency
 ---------------
 
 A request is uncontended when no earlier request waits for its pair, both banks of its pair allow a
-sweep in the clock after it is accepted, and the compositor has taken every earlier beat. A bank
+sweep in the clock after it is accepted, and the compositor has taken every earlier beat by this
+request's E4. A bank
 allows a sweep while fewer than two operations are queued in it and its queue is not asking for a
 freeze, so every request is uncontended while the pixel input is idle and the queues have drained.
 The edges of an uncontended request are listed below, counted from the accepting edge E0.
@@ -291,9 +293,9 @@ Every access follows the four-phase handshake below.
    ``ctl_clk`` edge at which ``ctl_req`` is first sampled high, and holds them and ``ctl_req``
    until it samples ``ctl_ack`` high.
 #. The port performs the access in the core and raises ``ctl_ack``. After a read, ``ctl_rdata`` is
-   valid while ``ctl_ack`` is high. At other times it holds its last value, which has no meaning.
-#. The master lowers ``ctl_req``. ``ctl_ack`` falls at the first edge after ``ctl_req`` is sampled
-   low.
+   valid while ``ctl_ack`` is high. At other times it holds its last value, or 0 after a control
+   reset, which has no meaning.
+#. The master lowers ``ctl_req``. ``ctl_ack`` falls at the edge that samples ``ctl_req`` low.
 #. The master may raise a new request once it samples ``ctl_ack`` low.
 
 An access takes about six ``ctl_clk`` periods from the request to the acknowledge, and longer while
@@ -305,7 +307,7 @@ Register map
 ============
 
 ``ctl_addr`` is a word index. The registers are listed below, and their fields in the subsections
-that follow. Unused bits read 0, and write data above bit 10 is ignored, since no field is wider than 11 bits. Unmapped addresses read 0 and ignore writes. Reads have no side
+that follow. Unused bits read 0, and write data above bit 10 is ignored, since no writable field is wider than 11 bits. Unmapped addresses read 0 and ignore writes. Reads have no side
 effects, and writes to read-only registers are ignored. A core reset restores every default, and a
 control reset changes no register.
 
@@ -611,9 +613,11 @@ least 160 ns with both clocks running.
 |               | the assertion until the clear ends. Accepted |                                              |
 |               | requests not yet returned are lost.          |                                              |
 +---------------+----------------------------------------------+----------------------------------------------+
-| Register port | ``ctl_ack`` does not rise until the core has | ``ctl_ack`` low, port idle until two         |
-|               | left reset. Accesses are acknowledged        | ``ctl_clk`` edges after the release          |
-|               | normally during the clear.                   |                                              |
+| Register port | ``ctl_ack`` rises only at the first edges    | ``ctl_ack`` low at once, port idle until     |
+|               | after the assertion, for an access performed | four ``ctl_clk`` edges after the release     |
+|               | before it, until the core has left reset     | (two with ``scan_mode`` at 1)                |
+|               | (section `Requests that meet`_). Accesses    |                                              |
+|               | are acknowledged normally during the clear.  |                                              |
 +---------------+----------------------------------------------+----------------------------------------------+
 | Registers     | Defaults restored, STATUS.CLEARING 1 until   | No effect                                    |
 |               | the clear ends                               |                                              |
@@ -671,19 +675,24 @@ Every case in which two requests meet on one address or resource has the outcome
 | Two readouts of one word           | They issue in request order. The second returns the decayed counts written back  |
 |                                    | by the first, plus the hits applied between them.                                |
 +------------------------------------+----------------------------------------------------------------------------------+
-| A register access against a core   | ``ctl_ack`` does not rise while the core is in reset. Once high it stays high    |
-| reset                              | until ``ctl_req`` falls, and that access is not performed again. An access       |
-|                                    | pending when the reset is asserted (``ctl_req`` high, ``ctl_ack`` not yet high)  |
+| A register access against a core   | ``ctl_ack`` may still rise at the first two ``ctl_clk`` edges after              |
+| reset                              | ``core_rst_n`` falls (the first three when the fall comes inside the first       |
+|                                    | edge's capture window), for an access that the core performed before the reset:  |
+|                                    | a read then returns the value from before the reset, and the reset wipes a       |
+|                                    | write's effect. From then until the core has left reset it does not rise. Once   |
+|                                    | high it stays high until ``ctl_req`` falls, and that access is not performed     |
+|                                    | again. An access still pending then (``ctl_req`` high, ``ctl_ack`` not yet high) |
 |                                    | is performed exactly once after the core leaves reset. A write then lands on the |
 |                                    | defaults and a read returns post-reset values. The access may also have been     |
 |                                    | performed before the reset, and the reset wipes its effect.                      |
 +------------------------------------+----------------------------------------------------------------------------------+
 | A register access against a        | The port returns to idle with ``ctl_ack`` low. A write that the core has already |
 | control reset                      | taken may still take effect, always with the address and data of that access. A  |
-|                                    | write that the core has not yet taken is dropped. This includes a write held     |
-|                                    | through a core reset when the control reset comes in the first core cycle after  |
-|                                    | the core leaves reset, before the request has passed the core's synchronizer. A  |
-|                                    | ``ctl_req`` still high when the port leaves reset starts a new access.           |
+|                                    | write is taken once the first flop of the core's request synchronizer has        |
+|                                    | captured its request. A write that the core has not yet taken is dropped. This   |
+|                                    | includes a write held through a core reset when the control reset comes in the   |
+|                                    | first core cycle after the core leaves reset. A ``ctl_req`` still high when the  |
+|                                    | port leaves reset starts a new access.                                           |
 +------------------------------------+----------------------------------------------------------------------------------+
 | A readout against the clear        | No request is accepted during the reset or the clear. A request accepted before  |
 |                                    | the reset and not yet returned is lost.                                          |

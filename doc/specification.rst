@@ -113,7 +113,7 @@ signed off at ss_100C_1v60 with 5% OCV, and hold is also checked at the fast cor
 Data crosses between the domains only under the register port handshake. The core reads the
 ``ctl_clk`` launch registers only after it has seen the synchronized request, and the front end
 captures the core's held read-data register only after it has seen the synchronized done level. The
-only synchronized single bits are the request level, the done level and the core reset state.
+only synchronized single bits are the request level and the done level, besides the resets.
 
 Modes
 -----
@@ -147,9 +147,10 @@ readout ports, but not for the register port. The effect of each reset alone is 
 |                | SRAM contents are not reset.                                                               |
 +----------------+--------------------------------------------------------------------------------------------+
 |                | When the core leaves reset, the sweep unit clears all 5,120 words, every bank in parallel, |
-|                | one address a clock. The 512 clear writes and the drain of the bank pipeline take about    |
-|                | 516 clocks (6.3 us). STATUS.CLEARING reads 1 from the end of the reset until the last      |
-|                | clear write.                                                                               |
+|                | one address a clock. The 512 clear writes and the drain of the bank pipeline end, and      |
+|                | ``rd_req_ready`` first rises, after the 515th ``core_clk`` edge after the core leaves      |
+|                | reset, which is the 517th edge after ``core_rst_n`` rises (two fewer with ``scan_mode`` at |
+|                | 1), 6.3 us. STATUS.CLEARING reads 1 from the end of the reset until the last clear write.  |
 +----------------+--------------------------------------------------------------------------------------------+
 |                | During the reset and the clear ``rd_req_ready`` is low, and pixel beats are discarded      |
 |                | without being counted in DROPPED. The register port works normally during the clear.       |
@@ -157,12 +158,17 @@ readout ports, but not for the register port. The effect of each reset alone is 
 |                | After the reset no sample is counted until a beat with a start flag (SOL or SOF) has been  |
 |                | accepted, whatever ENABLE is.                                                              |
 +----------------+--------------------------------------------------------------------------------------------+
-|                | The ``ctl_clk`` front end keeps its state. ``ctl_ack`` cannot rise while the core is in    |
-|                | reset, and an acknowledge that is already high stays high.                                 |
+|                | The ``ctl_clk`` front end keeps its state, and an acknowledge that is already high stays   |
+|                | high. The core reset clears no ``ctl_clk`` flop. It clears the core's done level at once,  |
+|                | which the front end sees through its done synchronizer, so ``ctl_ack`` may still rise at   |
+|                | the first two ``ctl_clk`` edges after the assertion (three when the assertion comes inside |
+|                | the first edge's capture window), for an access that the core performed before the reset   |
+|                | and with that read's data, and does not rise from then until the core has left reset.      |
 +----------------+--------------------------------------------------------------------------------------------+
 | ``ctl_rst_n``  | The register port returns to idle with ``ctl_ack`` low. A write that the core has already  |
-|                | taken may still take effect, but never with other data. The core, the register values and  |
-|                | accumulation are not affected.                                                             |
+|                | taken may still take effect, but never with other data. A write is taken once the first    |
+|                | flop of the core's request synchronizer has captured its request. The core, the register   |
+|                | values and accumulation are not affected.                                                  |
 +----------------+--------------------------------------------------------------------------------------------+
 
 With both resets asserted, both effects apply. The outcome for each port and for a register access
@@ -182,9 +188,13 @@ for two edges of its own clock, and up to one more period can pass before the fi
 because the clocks are asynchronous, so flushing it takes three periods of its clock. When a reset
 drops the level on one side, the far side must see the drop, and the near side must then see the far
 side's answer, before the port may start a new access. That round trip is three ``core_clk`` periods
-(36.4 ns) and three ``ctl_clk`` periods (120 ns), 156.4 ns in all, which fits in 160 ns. The rest of
-the core is reset asynchronously and needs no clock edge. The two edges that each reset synchronizer
-adds after the release are margin and are not counted.
+(36.4 ns) and three ``ctl_clk`` periods (120 ns), 156.4 ns in all, which fits in 160 ns. A core
+reset must also outlast the ``ctl_clk`` edges at which a done level from before it may still raise
+``ctl_ack`` and lower the request level (at most three periods, 120 ns), less the two ``core_clk``
+edges of the core's release, so that the core does not take that request again: that is 96 ns, and
+160 ns covers it. The rest of the core is reset asynchronously and needs no clock edge. The edges
+that the reset synchronizers and the front end's ``port_run`` add after the release are margin and
+are not counted.
 
 Register port crossing
 ----------------------
@@ -195,19 +205,29 @@ state machine with three states.
 * IDLE. When ``ctl_req`` is high and the synchronized done level is low, ``ctl_write``,
   ``ctl_addr`` and ``ctl_wdata`` are captured into launch registers and the request level is raised.
   A new access is never started while the done level is still seen high.
-* BUSY. When the synchronized done level is high and the core is not in reset, ``ctl_rdata`` is
-  captured from the core's read-data register, ``ctl_ack`` is raised and the request level is
-  lowered.
+* BUSY. When the synchronized done level is high, ``ctl_rdata`` is captured from the core's
+  read-data register (for a read), and at the same edge ``ctl_ack`` is raised and the request level
+  is lowered.
 * ACK. When ``ctl_req`` is low, ``ctl_ack`` is lowered and the port returns to IDLE.
 
 In the core the request level passes a two-flop synchronizer. On the rising edge of the synchronized
 level the core performs the access once, either writing the register or capturing the read data into
 a held register. The done level is high while the access has been performed and the request is still
-high, and it falls when the synchronized request falls. The core reset state reaches ``ctl_clk``
-through its own synchronizer, asserted at once from ``core_rst_n`` and released after two
-``ctl_clk`` edges, and it holds the front end in BUSY. The launch registers are data registers
-without reset, so a control reset cannot change a write that the core is taking. An access takes
-about six ``ctl_clk`` periods.
+high, and it falls when the synchronized request falls.
+
+Every input of the front end's decisions (the start of an access, its finish, and the loads of the
+launch registers and ``ctl_rdata``) changes only at ``ctl_clk`` edges. The state that decides (the
+request and acknowledge states, the done synchronizer and the launch registers) is held in flops
+without an asynchronous reset. The control reset reaches it through ``port_run``, two flops that
+sample the synchronized control reset on its assertion and on its release. At its assertion the
+control reset clears at once only the request level, ``ctl_ack`` and ``ctl_rdata``, which drive only
+the core's request synchronizer and the ports. The core reset clears no ``ctl_clk`` flop: it drops
+the core's done level at once, and the front end sees the drop through the done synchronizer. The
+launch registers are data registers without reset, so a control reset cannot change a write that
+the core is taking. The project's reset-crossing check (``make reset-crossings``) holds the rule on
+the RTL: every ``ctl_clk`` register that a reset clears at once feeds only ``ctl_clk`` registers that
+the same reset clears, ``port_run``'s first flop excepted. An access takes about six ``ctl_clk``
+periods.
 
 ==============
 Front pipeline
@@ -343,7 +363,8 @@ turn.
 
 An output buffer behind the output register keeps every beat while ``rd_ready`` is low. The sweep
 unit raises ``rd_req_ready`` only when the buffer can hold every request in flight plus a new one
-and no request waits for its pair, so backpressure never drops a beat.
+and the request register did not hold a waiting request at the last edge. The skid holds the one
+request accepted behind a waiting one. So backpressure never drops a beat.
 
 The clear walker runs when the core leaves reset. It raises go on every pair with clear operations
 at addresses 0 to 511, one a clock, and drops ``clearing`` once the last clear write has been made.
@@ -1014,7 +1035,9 @@ below.
 
 The workload run sends 36 lines of 1,222 clocks, each with 960 active beats spread over 1,066 clocks
 as nine beats in ten clocks followed by blanking. Twelve lines each carry colour bars, ramps and
-synthetic camera content from a seeded generator of the project's own. Parade mode and the
+camera content. The camera lines are 12 rows of a synthetic outdoor scene: a sky gradient, grass with
+texture of ±70 codes (±220 in the left 500 pixels), 24 coloured shapes, a picket fence of 2-pixel
+posts and noise of ±12 codes, from seed 0x7A5C0DE5. Parade mode and the
 vectorscope are on, and the compositor requests a readout beat on every clock. The run also prints
 the peak FIFO occupancy from FIFO_PEAK, and its activity is used for power. The capacity run sends
 the same 36 lines with the same settings, back to back. The 32 beats that the FIFO can hold at the

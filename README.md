@@ -181,7 +181,7 @@ from `signoff` counts as signed off.
 | `make readout-hold` | the worst hold and setup path from each group of readout inputs at ss and ff, for both revisions on sign-off's parasitics (`build/reports/readout_hold_base.txt`, `readout_hold_eco.txt`) |
 | `make gds-digests` | a digest of every layer of both revisions' final GDS, with the tools' versions, in `signoff/digests/base.json` and `eco.json`, written for a release |
 | `make gds-digests-check` | both revisions' final GDS against the committed digests, naming each layer that differs (fails when a digest is missing) |
-| `make views` | hand-off views of the base from its final database (`VIEWS_REVISION=trac_eco` and its results for the ECO revision) |
+| `make views` | hand-off views of the base from its final database (`VIEWS_REVISION=trac_eco`, its results and `VIEWS_FUNC_SDC=eco/trac_eco_func.sdc` for the ECO revision) |
 | `make metal metal-checks` | metal-only ECO of `METAL_PATCHES` on the spare cells of the base's final database as flow variant `trial`, then the cell and mask comparisons with the input (`doc/metal_eco.rst`) |
 | `make metal-estimate` | the patch and its global route only, with the router's antenna count and the slew and capacitance violators at ss on the global route's parasitics, some five minutes (`doc/metal_eco.rst`) |
 | `make signoff-trial metal-timing` | `signoff` of that variant with the checks of a metal-only change, then the slack of the patched paths at ss and ff |
