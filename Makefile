@@ -7,7 +7,7 @@ SHELL  := /bin/bash
 BUILD  := build
 export TMPDIR := /tmp
 
-.PHONY: all test ci ci-function ci-flow units model flow signoff signoff-a0 signoff-base clean bench function
+.PHONY: all test ci ci-function ci-flow units model flow signoff signoff-base clean bench function
 
 all: test
 
@@ -19,8 +19,6 @@ include tests/cases/cases.mk
 include flow/flow.mk
 include flow/handoff.mk
 include eco/eco.mk
-include eco/vzoom/vzoom.mk
-include eco/vzoom/a1.mk
 -include eco/metal/metal.mk
 -include scripts/scan.mk
 -include scripts/checks.mk
@@ -53,7 +51,7 @@ ci-function:
 	$(MAKE) --no-print-directory cases-check
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory formal
-	$(MAKE) --no-print-directory vzoom-ci
+	$(MAKE) --no-print-directory reset-crossings
 
 ci-flow:
 	$(MAKE) --no-print-directory place
@@ -69,25 +67,19 @@ check-placed:
 early-placed:
 	signoff run signoff/trac.toml --early $(CI_PLACED) --out $(BUILD)/signoff/early
 
-# The whole sign-off is stepping A1's (eco/vzoom/a1.mk): stepping A0 of both
-# revisions is rebuilt and checked against release 1.2's layer digests, then
-# specification change 1 is patched onto both in metal and the three A1
-# configurations are signed off. SIGNOFF_ARGS=--record writes their figures
-# to runs/signoff.csv.
+# The sign-off: the flow to GDS, the command, then the project's own checks,
+# for the base and then the ECO revision, and last the readout inputs' own
+# timing of both. The ECO stage needs only the base's final database, so it
+# is built beside the base's sign-off, and its own sign-off follows the
+# base's. Every step always runs, and the target fails if any does.
+# SIGNOFF_ARGS=--record writes both revisions' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff:
-	$(MAKE) --no-print-directory signoff-a1 A1_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
-
-# Stepping A0's sign-off (release 1.2): the flow to GDS, the command, then
-# the project's own checks, for the base and then the ECO revision. The ECO
-# stage needs only the base's final database, so it is built beside the
-# base's sign-off, and its own sign-off follows the base's. Both sets always
-# run, and the target fails if either does.
-signoff-a0: final
+signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-base eco || status=1; \
 	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory readout-hold || status=1; \
 	exit $$status
 
 signoff-base:

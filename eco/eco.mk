@@ -77,7 +77,8 @@ eco-checks:
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=$(BUILD)/checks/eco \
 	    CHECKS_SPEF=$(BUILD)/signoff/trac_eco/parasitics \
-	    CHECKS_CLOCK="--spares --skew 0.5 --readout-floor -0.103 -0.103 --power-report $(BUILD)/signoff/trac_eco/report.json" \
+	    CHECKS_CLOCK="--spares --skew 0.5 --readout-floor -0.103 -0.103 --func-sdc eco/trac_eco_func.sdc \
+	      --power-report $(BUILD)/signoff/trac_eco/report.json" \
 	    SCAN_RESULTS=$(ECO_RESULTS) SCAN_REPORTS=$(ECO_BASE_REPORTS) SCAN_BUILD=$(BUILD)/scan/eco \
 	    || failed="$$failed $$check"; \
 	done; \

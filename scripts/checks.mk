@@ -13,10 +13,45 @@ CHECKS_SPEF    ?= $(BUILD)/signoff/trac/parasitics
 # The ECO revision gives its own (eco.mk).
 CHECKS_CLOCK   ?= --spares --skew 0.40 --readout-floor -0.089 -0.089 --power-report $(BUILD)/signoff/trac/report.json
 
-CHECKS = check-four-state check-four-state-final check-latency check-latency-final \
+CHECKS = check-reset-crossings check-four-state check-four-state-final check-latency check-latency-final \
          check-utilization check-clock-tree
 
 .PHONY: own-checks check-clock-tree-cts $(CHECKS)
+
+# =============================================================================
+# Reset-domain crossings of the register port's clock (RTL)
+# =============================================================================
+
+# Every ctl_clk register that a reset clears at once feeds only ctl_clk
+# registers that the same reset clears. port_run[0] is the control reset's
+# assertion synchronizer. The case is the register port before its mend, on
+# which the check must find the core reset's path into ctl_ack and the
+# launch registers.
+RESET_CROSSINGS_ALLOW = --allow 'u_control_port.port_run[0]' \
+  'the control reset assertion synchronizer: it samples ctl_reset_n, which falls at once, at ctl_clk edges'
+
+.PHONY: reset-crossings check-reset-crossings check-reset-crossings-case
+
+reset-crossings: check-reset-crossings check-reset-crossings-case
+
+check-reset-crossings:
+	python3 scripts/check_reset_crossings.py --clock ctl_clk --resets ctl_rst_n core_rst_n \
+	  $(RESET_CROSSINGS_ALLOW) --build $(CHECKS_BUILD)/reset_crossings/trac
+
+check-reset-crossings-case:
+	@mkdir -p $(CHECKS_BUILD)/reset_crossings
+	@status=0; \
+	python3 scripts/check_reset_crossings.py --top trac_control_port --clock ctl_clk \
+	  --resets ctl_reset_n core_reset_n core_rst_n \
+	  --replace rtl/trac_control_port.sv tests/cases/rdc_control_port_bad.sv \
+	  --build $(CHECKS_BUILD)/reset_crossings/case > $(CHECKS_BUILD)/reset_crossings/case.log || status=$$?; \
+	cat $(CHECKS_BUILD)/reset_crossings/case.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FINDING: done_sync (cleared by core_rst_n) feeds ctl_ack," \
+	    $(CHECKS_BUILD)/reset_crossings/case.log; then \
+	  echo "FAIL  the reset-crossing check did not find the old register port's crossings (exit $$status)"; \
+	  exit 1; \
+	fi; \
+	echo "PASS  the reset-crossing check fails on the old register port, as it must"
 
 # =============================================================================
 # Netlist simulations
