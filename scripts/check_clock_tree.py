@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
 # check_clock_tree.py
-# Core clock insertion delay, skew, slew, readout port registers and power
+# Clock trees: the core clock's insertion delay, skew, SRAM pins, readout port
+# registers and power, and the clock-path slew of every clock port's tree
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -22,7 +23,8 @@ CELL_LIBS   = "sky130A/libs.ref/sky130_fd_sc_hd/lib"
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SRAM_LIB    = f"{SRAM_MASTER}_TT_1p8V_25C.lib"
 SRAM_PINS   = 20
-CLOCK       = "core_clk"
+CLOCK       = "core_clk"       # the clock whose insertion delay, skew and SRAM pins are held
+CLOCKS      = ["core_clk", "ctl_clk"]   # every clock port: each tree's pins are read for slew
 LIMIT       = 0.5              # SRAM clock pin from the register mean, ns
 SKEW        = 0.40             # register skew at the slow corner, ns (the base's; 0.5 on the ECO revision)
 INSERTION   = 5.0              # mean register insertion delay at the slow corner, ns
@@ -45,7 +47,7 @@ CORNERS = {
 SLOW = "ss_100C_1v60"
 
 # Each corner runs in its own session, so that a pin's arrival and slew are
-# that corner's. The walk starts at the clock port and passes buffers,
+# that corner's. A walk starts at each clock port and passes buffers,
 # inverters and clock gates. Every other pin that it reaches is a sink.
 MEASURE = """define_corners {corner}
 read_liberty -corner {corner} {cell_lib}
@@ -105,8 +107,12 @@ foreach inst [$block getInsts] {{
   }}
   puts "spare [$inst getName]/CLK $source"
 }}
-# Clock network
-set port  [$block findBTerm {clock}]
+# Clock networks, one walk from each clock port
+proc walk_clock {{clock_port}} {{
+set block  [ord::get_db_block]
+set period [get_property [get_clocks $clock_port] period]
+global registers
+set port  [$block findBTerm $clock_port]
 set nets  [list [list [get_nets [[$port getNet] getName]] 0 0]]
 set seen  {{}}
 set stages 0
@@ -119,7 +125,7 @@ while {{[llength $nets]}} {{
       set name [get_full_name $pin]
       if {{[dict exists $seen $name]}} continue
       dict set seen $name 1
-      puts "pin $name [get_property $pin slew_max]"
+      puts "pin $clock_port $name [get_property $pin slew_max]"
       if {{[get_property $pin direction] ne "input"}} continue
 
       set cell   [get_cells -of_objects $pin]
@@ -158,15 +164,19 @@ while {{[llength $nets]}} {{
       }}
       set edge   [expr {{$terminal eq "CLK_N" ? "fall" : "rise"}}]
       set source [expr {{($edge eq "fall") ^ $inverted ? $period / 2.0 : 0.0}}]
-      puts "sink $kind $name [get_property $pin arrival_min_$edge] [get_property $pin arrival_max_$edge] $source"
+      puts "sink $clock_port $kind $name [get_property $pin arrival_min_$edge] [get_property $pin arrival_max_$edge] $source"
       if {{$gated}} {{
-        puts "gated $name"
+        puts "gated $clock_port $name"
       }}
     }}
   }}
   set nets $next
 }}
-puts "tree $stages $gates"
+puts "tree $clock_port $stages $gates"
+}}
+foreach clock_port {{{clocks}}} {{
+  walk_clock $clock_port
+}}
 puts "end"
 """
 
@@ -203,34 +213,44 @@ def layer_rc(path, corner, view):
 
 
 def read_corner(log, corner):
-    """Sinks, tree pins and counts from one corner's session."""
+    """Sinks, tree pins and counts from one corner's session: the core clock's
+    sinks, and the tree pins, sinks and counts of every clock port."""
     period = re.search(r"^period ([0-9.]+)$", log, re.M)
-    tree = re.search(r"^tree (\d+) (\d+)$", log, re.M)
-    if not (period and tree and re.search(r"^end$", log, re.M)):
+    trees = {clock: (int(stages), int(gates))
+             for clock, stages, gates in re.findall(r"^tree (\S+) (\d+) (\d+)$", log, re.M)}
+    if not (period and re.search(r"^end$", log, re.M)):
         fail(f"the {corner} session stopped before the end of its report")
+    missing = [clock for clock in CLOCKS if clock not in trees]
+    if missing:
+        fail(f"the {corner} session walked no tree from {', '.join(missing)}")
     period = float(period.group(1))
     macros = re.findall(r"^macro (\S+)$", log, re.M)
-    stages, gates = map(int, tree.groups())
+    stages, gates = trees[CLOCK]
     sinks = {"register": {}, "sram": {}, "other": {}}
+    counts = {clock: {"register": 0, "sram": 0, "other": 0} for clock in CLOCKS}
     # Insertion delay midway between the early and late arrival, clear of the derates
-    for kind, name, early, late, source in re.findall(r"^sink (\S+) (\S+) (\S+) (\S+) (\S+)$", log, re.M):
+    for clock, kind, name, early, late, source in re.findall(r"^sink (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$",
+                                                             log, re.M):
+        counts[clock][kind] += 1
+        if clock != CLOCK:
+            continue
         try:
             sinks[kind][name] = (float(early) + float(late)) / 2 - float(source)
         except ValueError:
             fail(f"{corner}: no clock arrival at {name} ({early}, {late})")
-    slews = {}
-    for name, slew in re.findall(r"^pin (\S+) (\S+)$", log, re.M):
+    slews = {clock: {} for clock in CLOCKS}
+    for clock, name, slew in re.findall(r"^pin (\S+) (\S+) (\S+)$", log, re.M):
         try:
-            slews[name] = float(slew)
+            slews[clock][name] = float(slew)
         except ValueError:
             fail(f"{corner}: no slew at {name} ({slew})")
+    gated = set(name for clock, name in re.findall(r"^gated (\S+) (\S+)$", log, re.M) if clock == CLOCK)
     readout = {"inputs": set(), "outputs": set()}
     for group, name in re.findall(r"^readout (inputs|outputs) (\S+)$", log, re.M):
         readout[group].add(name.replace("\\", ""))
     spares = dict(re.findall(r"^spare (\S+) (\S+)$", log, re.M))
-    gated = set(re.findall(r"^gated (\S+)$", log, re.M))
     clusters = len(re.findall(r"^spare_cluster (\S+)$", log, re.M))
-    return period, macros, stages, gates, sinks, slews, readout, spares, gated, clusters
+    return period, macros, stages, gates, sinks, slews, readout, spares, gated, clusters, trees, counts
 
 
 def spread(values):
@@ -249,23 +269,26 @@ def main():
                              "registers of the inputs and of the outputs (release 1.0's figures)")
     parser.add_argument("--power-report", help="sign-off's report.json, whose clock network power is held")
     parser.add_argument("--spares", action="store_true", help="the design holds spare clusters")
+    parser.add_argument("--func-sdc", default=MODES["func"], help="the revision's SDC of the functional mode")
+    parser.add_argument("--shift-sdc", default=MODES["shift"], help="the revision's SDC of the shift mode")
     parser.add_argument("--build", default=os.path.join(ROOT, "build/checks/clock_tree"))
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
     start = time.time()
+    modes = {"func": os.path.abspath(args.func_sdc), "shift": os.path.abspath(args.shift_sdc)}
     pdk_root = openroad_pdk_root()
     sram_lib = os.path.join(args.views, SRAM_LIB)
     rc_view = os.path.join(args.views, "layer_rc.tcl")
     spefs = {corner: os.path.join(args.spef_dir, f"{corner}.spef") if args.spef_dir else None for corner in CORNERS}
-    needed = [args.odb, sram_lib, READOUT_SCRIPT] + list(MODES.values())
+    needed = [args.odb, sram_lib, READOUT_SCRIPT] + list(modes.values())
     needed += [os.path.join(pdk_root, CELL_LIBS, lib) for lib, _ in CORNERS.values()]
     needed += [spef for spef in spefs.values() if spef] or [rc_view]
     needed += [args.power_report] if args.power_report else []
     for path in needed:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
-    limits = {mode: clock_path_limit(sdc) for mode, sdc in MODES.items()}
+    limits = {mode: clock_path_limit(sdc) for mode, sdc in modes.items()}
     os.makedirs(args.build, exist_ok=True)
 
     # =========================================================================
@@ -273,7 +296,7 @@ def main():
     # =========================================================================
 
     scripts = {}
-    for mode, sdc in MODES.items():
+    for mode, sdc in modes.items():
         for corner, (cell_lib, view) in CORNERS.items():
             spef = spefs[corner]
             parasitics = f"read_spef {os.path.abspath(spef)}\n" if spef else layer_rc(rc_view, corner, view)
@@ -283,7 +306,8 @@ def main():
                 out.write(MEASURE.format(corner=corner, cell_lib=os.path.join(pdk_root, CELL_LIBS, cell_lib),
                                          sram_lib=os.path.abspath(sram_lib), odb=os.path.abspath(args.odb),
                                          sdc=os.path.abspath(sdc), parasitics=parasitics, clock=CLOCK,
-                                         sram=SRAM_MASTER, readout_script=READOUT_SCRIPT))
+                                         sram=SRAM_MASTER, readout_script=READOUT_SCRIPT,
+                                         clocks=" ".join(CLOCKS)))
             scripts[stem] = script
     logs = run_sessions(scripts, args.build, args.timeout)
 
@@ -293,11 +317,13 @@ def main():
 
     print(f"database             {args.odb}")
     print(f"parasitics           {args.spef_dir if args.spef_dir else 'estimated from placement, ' + rc_view}")
+    print(f"constraints          func {modes['func']}, shift {modes['shift']}")
     failures = []
     for stem in logs:
         mode, corner = stem.split("_", 1)
         limit = limits[mode]
-        period, macros, stages, gates, sinks, slews, readout, spares, gated, clusters = read_corner(logs[stem], stem)
+        period, macros, stages, gates, sinks, slews, readout, spares, gated, clusters, trees, counts = \
+            read_corner(logs[stem], stem)
         registers = list(sinks["register"].values())
         srams = sinks["sram"]
         label = f"{mode} {corner:<16}"
@@ -365,16 +391,29 @@ def main():
         if abs(offset) > args.limit:
             failures.append(f"{stem}: {worst} is {offset:+.3f} ns from the register mean, over {args.limit:.3f} ns")
 
-        slowest = max(slews, key=slews.get)
         if limit is None:
             failures.append(f"{stem}: the SDC sets no clock-path transition limit")
             continue
-        over = [name for name, slew in slews.items() if slew > limit]
-        print(f"{label}clock slew {slews[slowest]:.3f} ns largest at {slowest}, {len(over)} of {len(slews)} "
-              f"pins over the SDC's clock-path limit of {limit:.3f} ns")
-        if over:
-            failures.append(f"{stem}: {len(over)} clock pins over {limit:.3f} ns, {slews[slowest]:.3f} ns "
-                            f"at {slowest}")
+        # Clock-path slew at every pin of every clock port's tree
+        for clock in CLOCKS:
+            pins = slews[clock]
+            if clock != CLOCK:
+                tree_stages, tree_gates = trees[clock]
+                print(f"{label}{clock}: {tree_stages} buffers and inverters, {tree_gates} clock gates, "
+                      f"{counts[clock]['register']} registers, {counts[clock]['sram']} SRAM clock pins, "
+                      f"{counts[clock]['other']} other sinks")
+                if not counts[clock]["register"]:
+                    failures.append(f"{stem}: {clock} reaches no register")
+            if not pins:
+                failures.append(f"{stem}: no pin read on the {clock} tree")
+                continue
+            slowest = max(pins, key=pins.get)
+            over = [name for name, slew in pins.items() if slew > limit]
+            print(f"{label}{clock} clock slew {pins[slowest]:.3f} ns largest at {slowest}, {len(over)} of "
+                  f"{len(pins)} pins over the SDC's clock-path limit of {limit:.3f} ns")
+            if over:
+                failures.append(f"{stem}: {len(over)} {clock} tree pins over {limit:.3f} ns, {pins[slowest]:.3f} ns "
+                                f"at {slowest}")
 
     if args.power_report:
         try:
@@ -387,7 +426,8 @@ def main():
         if clock > CLOCK_POWER:
             failures.append(f"clock network power {clock:.2f} mW, over {CLOCK_POWER:.1f} mW")
 
-    finish(start, failures, "insertion delay, register skew, SRAM offset, clock slew, readout port registers"
+    finish(start, failures, "insertion delay, register skew, SRAM offset, readout port registers, clock slew on "
+           + " and ".join(CLOCKS) + "'s trees"
            + (" and clock power" if args.power_report else "") + " within their limits at every corner and mode")
 
 
