@@ -7,7 +7,7 @@ SHELL  := /bin/bash
 BUILD  := build
 export TMPDIR := /tmp
 
-.PHONY: all test ci ci-function ci-flow units model flow signoff signoff-base clean bench function
+.PHONY: all test ci ci-function ci-flow units model flow signoff signoff-base signoff-command-base clean bench function
 
 all: test
 
@@ -67,26 +67,33 @@ check-placed:
 early-placed:
 	signoff run signoff/trac.toml --early $(CI_PLACED) --out $(BUILD)/signoff/early
 
-# The sign-off: the flow to GDS, the command, then the project's own checks,
-# for the base and then the ECO revision, and last the readout inputs' own
-# timing of both. The ECO stage needs only the base's final database, so it
-# is built beside the base's sign-off, and its own sign-off follows the
-# base's. Every step always runs, and the target fails if any does.
+# The sign-off: the flow to GDS, the command on both revisions side by side
+# (the ECO stage needs only the base's final database, so it is built
+# beside the base's sign-off, and the ECO revision's starts when it is
+# built), then the project's own checks of the base and of the ECO revision,
+# one after the other, and last the readout inputs' own timing of both.
+# Every step always runs, and the target fails if any does.
 # SIGNOFF_ARGS=--record writes both revisions' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: final
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-base eco || status=1; \
-	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-command-base signoff-command-eco \
+	  ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory scan-sim own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory readout-hold || status=1; \
 	exit $$status
 
+# The base alone: the command, then the project's own checks
 signoff-base:
 	status=0; \
-	signoff run signoff/trac.toml --out $(BUILD)/signoff/trac $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-command-base || status=1; \
 	$(MAKE) --no-print-directory scan-sim own-checks || status=1; \
 	exit $$status
+
+signoff-command-base:
+	signoff run signoff/trac.toml --out $(BUILD)/signoff/trac $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/*

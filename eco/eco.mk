@@ -20,7 +20,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   TRAC_SDC=$(ECO_SDC) \
   $(FLOW_ARGS)
 
-.PHONY: eco signoff-eco eco-checks
+.PHONY: eco signoff-eco signoff-command-eco eco-checks
 
 # =============================================================================
 # Revision
@@ -59,10 +59,13 @@ ECO_SIGNOFF_ARGS ?=
 
 signoff-eco: eco
 	status=0; \
-	signoff run signoff/trac_eco.toml --out $(BUILD)/signoff/trac_eco \
-	  -D base=$(ECO_BASE) -D results=$(ECO_RESULTS) -D views=$(FLOW_WORK)/views $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-command-eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
+
+signoff-command-eco: eco
+	signoff run signoff/trac_eco.toml --out $(BUILD)/signoff/trac_eco \
+	  -D base=$(ECO_BASE) -D results=$(ECO_RESULTS) -D views=$(FLOW_WORK)/views $(ECO_SIGNOFF_ARGS)
 
 # Clock wires and arrivals against the base, SRAM places and the grid, the
 # clock tree on the revision's own parasitics (skew limit 0.5 ns, and
