@@ -171,6 +171,13 @@ proc dont_use_cell {name} {
   return 0
 }
 
+# The edits run on placement estimates. On the extracted parasitics, a
+# repeater inserted after a driver had been resized stopped the session
+# with an inconsistent parasitics state (EST-0104, run22: two nor4_1 drivers
+# of bank 8 resized, then a repeater). The nets were chosen above from the
+# extraction, and the stage routes and extracts again after the edits.
+estimate_parasitics -placement
+
 set core [$block getCoreArea]
 set resized 0
 set gap [expr {round($channel_gap * 1000)}]
@@ -250,7 +257,7 @@ foreach {name net} $nets {
   puts "electrical_eco: $name, repeater $kind at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) for [llength $far] of [llength $loads] loads"
 }
 puts "electrical_eco: $added repeaters, $resized drivers resized"
-electrical_state "repeated (estimates for new nets)"
+electrical_state "repeated (placement estimates)"
 
 edit_legalize $block $snapshot
 check_placement -verbose
