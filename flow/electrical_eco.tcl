@@ -23,6 +23,7 @@ source [file join [file dirname [info script]] edits.tcl]
 source [file join [file dirname [info script]] round_route.tcl]
 
 set repeater_cell sky130_fd_sc_hd__buf_8
+set repeater_master [[ord::get_db] findMaster $repeater_cell]
 set channel_gap 10.0
 
 proc electrical_state {label} {
@@ -244,19 +245,30 @@ foreach {name net} $nets {
   if {[llength $far] == 0} {
     continue
   }
-  set pins {}
-  foreach iterm $far {
-    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  # The repeater is made in the database: insert_buffer stopped the session
+  # with an inconsistent parasitics state (EST-0104) on run22's nets after a
+  # driver had been resized, on extracted parasitics and on estimates alike.
+  # round_route's global_connect joins its supplies, and the legalization
+  # below moves it to a legal place.
+  set repeater_name "electrical_repeater_$::env(ROUND_OUTPUT)_$added"
+  set repeater [odb::dbInst_create $block $repeater_master $repeater_name]
+  set repeater_net [odb::dbNet_create $block "${repeater_name}_net"]
+  if {$repeater eq "NULL" || $repeater_net eq "NULL"} {
+    error "electrical_eco: can't create $repeater_name"
   }
-  # Without names of its own insert_buffer stopped with a segmentation
-  # fault in the name maker; it appends a number to the names given
-  insert_buffer -buffer_cell $repeater_cell -net [get_nets $name] \
-    -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name electrical_repeater -net_name electrical_repeater_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $repeater_net
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $repeater_net
+  $repeater setLocation [expr {$x - [$repeater_master getWidth] / 2}] [expr {$y - [$repeater_master getHeight] / 2}]
+  $repeater setPlacementStatus PLACED
   incr added
   puts "electrical_eco: $name, repeater $kind at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) for [llength $far] of [llength $loads] loads"
 }
 puts "electrical_eco: $added repeaters, $resized drivers resized"
+estimate_parasitics -placement
 electrical_state "repeated (placement estimates)"
 
 edit_legalize $block $snapshot
