@@ -181,11 +181,32 @@ puts "end"
 """
 
 
-def clock_path_limit(sdc):
-    """Smallest clock-path transition limit that the SDC sets, or None."""
+SOURCE_JOIN = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\]((?:\s+[\w.]+)+)\]\s*$")
+SOURCE_PLAIN = re.compile(r"^\s*source\s+([\w./-]+)\s*$")
+
+
+def clock_path_limit(sdc, depth=0):
+    """Smallest clock-path transition limit that the SDC sets, with the SDCs
+    that it sources, or None. A source line that can't be read fails."""
+    if depth > 8:
+        fail(f"{sdc}: sources nest too deep")
     limits = []
     for line in open(sdc):
         line = line.split("#")[0]
+        if re.match(r"^\s*source\b", line):
+            joined, plain = SOURCE_JOIN.match(line), SOURCE_PLAIN.match(line)
+            if joined:
+                path = os.path.join(os.path.dirname(sdc), *joined.group(1).split())
+            elif plain:
+                path = os.path.join(os.path.dirname(sdc), plain.group(1))
+            else:
+                fail(f"{sdc}: can't read the sourced file in '{line.strip()}'")
+            if not os.path.isfile(path):
+                fail(f"{sdc}: sources {path}, which is missing")
+            inner = clock_path_limit(os.path.normpath(path), depth + 1)
+            if inner is not None:
+                limits.append(inner)
+            continue
         if "set_max_transition" not in line or "-clock_path" not in line:
             continue
         words = [word for word in line.split() if not word.startswith("-")]
