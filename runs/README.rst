@@ -156,6 +156,20 @@ taps and SRAMs over the core.
 |         | (clean | digest check |         |          |          |           |           | match release     |
 |         | clone) |              |         |          |          |           |           | 1.2's digests)    |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run22   | 9467450| sign-off,    | +0.554  | 0        | +0.060   | 0         | 0 (DRC    | 45.32% placed,    |
+|         | (empty | register     |         |          |          |           | and LVS   | 46.37% final      |
+|         | folder | port mend,   |         |          |          |           | pass)     |                   |
+|         | from   | new base     |         |          |          |           |           |                   |
+|         | c8c6146|              |         |          |          |           |           |                   |
+|         | )      |              |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run run22 lays out the register port mend (``c8c6146``) as a new base of both revisions from an
+empty build folder; it stopped at the tree stage for the control clock's pin buffer and twice at the
+repeater stage, whose repeaters are now made in the database (flow ``9467450``). ``make signoff
+SIGNOFF_ARGS=--record`` gave SIGNOFF PASS of both revisions; the ECO's clock arrivals (4,047 over
+1 ps, up to 116 ps at a spare flip-flop) stay the listed miss. Not a release (record in
+``run22.rst``).
 
 Run run21 rebuilt stepping A0 of both revisions from an empty build folder at ``3c0b3fd`` (release
 1.2's flow) with ``make a1-digests``; a full disk stopped the base's final report, and the same
