@@ -1,6 +1,10 @@
 // -----------------------------------------------------------------------------
-// trac_control_port.sv
-// Register port handshake and clock crossing
+// rdc_control_port_bad.sv
+// The register port before its reset-crossing mend (RTL of commit 5fbe714), a
+// failing input of scripts/check_reset_crossings.py (make reset-crossings):
+// the core reset clears the done synchronizer, whose output reaches ctl_ack,
+// ctl_rdata and the launch registers, and the control reset clears
+// request_level, which reaches the launch registers' load
 // -----------------------------------------------------------------------------
 
 module trac_control_port (
