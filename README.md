@@ -83,7 +83,7 @@ it is an estimate.
 | Hand-off views | built and read back for both revisions | within 0.01 ps | not run | within 0.01 ps | not run |
 | Release bars (`signoff run --release`) | pass | SIGNOFF PASS, 30 checks | not run | SIGNOFF PASS, 31 checks | not run |
 | Layer digests (`make gds-digests`) | committed with a release | 51 layers, 105,374,894 shapes | not written | 51 layers, 105,350,921 shapes | not written |
-| CI (`make test`) | about 20 minutes | 17 min 53 s at `e1feaf6` beside an A1 sign-off | 18 min 19 s at `818f10c` (clean clone, empty HOME, beside run22) | | |
+| CI (`make test`) | about 20 minutes | 17 min 53 s at `e1feaf6` beside an A1 sign-off | 18 min 19 s at `818f10c` (clean clone, empty HOME, beside run22); 17 min 58 s at `108dcb7`, the records' last content commit (clean clone, empty HOME, nothing beside it) | | |
 
 Each known miss stands in `signoff/pending` with its figure. The figures of release 1.2 in this
 README come from run20 at `b8c7e91`, those of run22 from flow commit `9467450` and its sign-off at
