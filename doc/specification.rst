@@ -1287,12 +1287,15 @@ agree. Bit 6 is bit 9 of the component in both modes, so it has no select. Each 
 needs one XOR gate and two 2:1 selects for each of its six lower bits. ``vector_zoom`` drives the
 coordinate stage directly, as ``vector_enable`` does, and every register name of stepping A0 is kept.
 
-The RTL, model and testbench of stepping A0 stay frozen, and those of stepping A1 are kept as patches
-in ``eco/vzoom``. ``make vzoom-copy`` applies them to a copy of ``rtl``, ``tb``, ``model`` and
+For stepping A1 the RTL, model and testbench of stepping A0 stay frozen, and those of stepping A1
+are kept as patches in ``eco/vzoom``. ``make vzoom-copy`` applies them to a copy of ``rtl``, ``tb``, ``model`` and
 ``tests/cases`` in ``build/vzoom``, generates the copy's cases with the patched model, and fails if
 any case of stepping A0 changes. The copy's design description is ``eco/vzoom/design.json`` and its
 sign-off configuration ``signoff/trac_a1.toml``. ``make vzoom-ci`` runs the unit benches and the
-function checks of ``signoff`` on the copy, and CI runs it after the function checks of stepping A0.
+function checks of ``signoff`` on the copy. Stepping A1 is deferred: its make fragments
+(``eco/vzoom/vzoom.mk``, ``eco/vzoom/a1.mk``) are included, and CI ran ``make vzoom-ci``, at commit
+``4476e59`` on release 1.2's A0; the build and CI leave them out now, and the register port mend
+changed the RTL that the patches apply to.
 
 Mapping onto stepping A0
 ------------------------
@@ -1369,7 +1372,7 @@ registers stand 150 um apart and the three among them go to the chroma drivers a
 It has not been routed; the twelfth, routed on release 1.2's base, stopped in the antenna passes
 on the last stretch of Cr's bit 2 carry, which had found no free buffer within its spacing. The versions are recorded in runs/a1_mapping.rst.
 
-``make signoff-a1`` (``eco/vzoom/a1.mk``) rebuilds stepping A0, stops unless every GDS layer of
+At commit ``4476e59``, ``make signoff-a1`` (``eco/vzoom/a1.mk``) rebuilds stepping A0, stops unless every GDS layer of
 both revisions matches release 1.2's digests, patches both revisions and runs the three sign-off
 configurations: ``signoff/trac_a1.toml`` and ``signoff/trac_eco_a1.toml`` judge each revision's A1
 against its own A0 (metal only) and against the synthesis of the patched RTL, and
