@@ -182,6 +182,35 @@ proc place_at_pin {block inst} {
 }
 
 # =============================================================================
+# Boxes by bucket
+# =============================================================================
+
+proc add_box {name bucket x1 y1 x2 y2 {owner ""}} {
+  upvar 1 $name boxes
+  for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+    for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+      dict lappend boxes "$bx $by" [list $x1 $y1 $x2 $y2 $owner]
+    }
+  }
+}
+
+proc boxes_overlap {boxes bucket x1 y1 x2 y2 {self NULL}} {
+  for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+    for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+      if {![dict exists $boxes "$bx $by"]} continue
+      foreach box [dict get $boxes "$bx $by"] {
+        lassign $box bx1 by1 bx2 by2 owner
+        if {$owner ne "" && $owner eq $self} continue
+        if {$bx1 < $x2 && $bx2 > $x1 && $by1 < $y2 && $by2 > $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# =============================================================================
 # Reports
 # =============================================================================
 

@@ -62,48 +62,63 @@ foreach command [split $commands \n] {
 # Port buffers
 # =============================================================================
 
-# Each port keeps the buffer next to it, which moves to the new pin. The
-# buffers between it and the logic served the old east pins, so they go,
-# with the diodes on their nets.
+# Each port gets a new buffer beside its new pin. The old port buffer and the
+# repeaters between it and the logic stay in place with their wires, because
+# those wires run beside the clock trunks along the spine and their coupling
+# is part of the base's clock arrivals. An output's repeaters stay on the
+# logic's net and end at the old buffer, whose output is left open. An
+# input's old buffer is tied low at the nearest spare cluster, and its last
+# repeater's output is left open. Diodes on the port nets go, since they
+# stand at the old pins.
+set ties {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_tie [$inst getName]]} {
+    lappend ties $inst
+  }
+}
 set heads {}
-set surplus {}
+set kept {}
 set diodes [dict create]
 foreach bterm $readout {
   lassign [port_chain $bterm] head chain nets
   if {$head eq "NULL"} {
-    set head [insert_port_buffer $bterm]
+    lappend heads [insert_port_buffer $bterm]
+    continue
   }
-  lappend heads $head
-  lappend surplus {*}$chain
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {[is_diode [$iterm getInst]]} {
-        dict set diodes [[$iterm getInst] getName] [$iterm getInst]
-      }
+  set port_net  [lindex $nets 0]
+  set logic_net [lindex $nets end]
+  set name      [regsub -all {[\[\]]} [$bterm getName] _]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set new [odb::dbInst_create $block [$head getMaster] port_output_$name]
+    [$head findITerm X] disconnect
+    [$new findITerm X] connect $port_net
+    [$new findITerm A] connect $logic_net
+  } else {
+    set new  [odb::dbInst_create $block [$head getMaster] port_input_$name]
+    set last [expr {[llength $chain] ? [lindex $chain end] : $head}]
+    [$head findITerm A] disconnect
+    [$last findITerm X] disconnect
+    [$new findITerm A] connect $port_net
+    [$new findITerm X] connect $logic_net
+    lassign [$head getLocation] x y
+    set tie [lindex [lsort -integer -index 0 [lmap cell $ties {
+      lassign [$cell getLocation] tie_x tie_y
+      list [expr {abs($tie_x - $x) + abs($tie_y - $y)}] $cell
+    }]] 0 1]
+    [$head findITerm A] connect [[$tie findITerm LO] getNet]
+  }
+  foreach iterm [$port_net getITerms] {
+    if {[is_diode [$iterm getInst]]} {
+      dict set diodes [[$iterm getInst] getName] [$iterm getInst]
     }
   }
+  lappend heads $new
+  lappend kept $head {*}$chain
 }
 foreach inst [dict values $diodes] {
   odb::dbInst_destroy $inst
 }
-set surplus_names {}
-foreach inst $surplus {
-  lappend surplus_names [$inst getName]
-}
-# remove_buffers strips every buffer of the design when a name matches
-# nothing, so the names are looked up first
-if {[llength [get_cells -quiet $surplus_names]] != [llength $surplus_names]} {
-  error "eco_readout: chain buffers not found"
-}
-if {[llength $surplus_names]} {
-  remove_buffers {*}$surplus_names
-}
-foreach name $surplus_names {
-  if {[$block findInst $name] ne "NULL"} {
-    error "eco_readout: buffer $name was not removed"
-  }
-}
-puts "eco_readout: [llength $heads] port buffers kept, [llength $surplus_names] chain buffers and [dict size $diodes] diodes removed"
+puts "eco_readout: [llength $heads] port buffers added, [llength $kept] old port buffers and repeaters kept, [dict size $diodes] diodes removed"
 
 foreach head $heads {
   place_at_pin $block $head
@@ -199,6 +214,14 @@ repair_timing_helper -setup -setup_margin 0.4
 repair_timing_helper -hold
 readout_slack "repaired"
 
+# An output's first repeater is a load on the logic's net, open to repair,
+# and must keep its master and place with its wires
+foreach {inst changes} [edit_cells $block $snapshot] {
+  if {[lsearch -exact $kept $inst] >= 0} {
+    error "eco_readout: kept repeater [$inst getName] was $changes"
+  }
+}
+
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
@@ -261,6 +284,102 @@ puts "eco_readout: $diodes_added antenna diodes placed on port nets and readout 
 
 edit_legalize $block $snapshot
 
+# The clock nets keep their wires, so the router cannot reach a pin that lies
+# under one of their met1 or via1 shapes, and the short with the clock net
+# stays. A new or moved cell that such a shape crosses goes to the nearest
+# free sites clear of them.
+set bucket [ord::microns_to_dbu 20.0]
+set clock_boxes [dict create]
+set paths [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set item  [odb::dbWirePathShape]
+foreach net [dict values $clock_nets] {
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {li1 met1}} continue
+      add_box clock_boxes $bucket [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+  }
+}
+set cell_boxes [dict create]
+# Tie cells keep a site free on either side, as their placement padding does
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set pad [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? $site_width : 0}]
+  add_box cell_boxes $bucket [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax] $inst
+}
+
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  add_box cell_boxes $bucket [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set cleared 0
+foreach {inst changes} [edit_cells $block $snapshot] {
+  set box [$inst getBBox]
+  if {![boxes_overlap $clock_boxes $bucket [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+  set width [$box getDX]
+  set best {}
+  foreach step {0 1 -1 2 -2 3 -3} {
+    set y [expr {[$box yMin] + $step * $row_height}]
+    if {![dict exists $rows $y]} continue
+    set segments [dict get $rows $y]
+    lassign [lindex $segments 0] - - orient site
+    for {set offset 0} {$offset < 400} {incr offset} {
+      set found 0
+      foreach x [list [expr {[$box xMin] + $offset * $site}] [expr {[$box xMin] - $offset * $site}]] {
+        set inside 0
+        foreach segment $segments {
+          lassign $segment row_x1 row_x2
+          if {$x >= $row_x1 && $x + $width <= $row_x2} {
+            set inside 1
+          }
+        }
+        if {!$inside} continue
+        set x2 [expr {$x + $width}]
+        set y2 [expr {$y + $row_height}]
+        if {[boxes_overlap $cell_boxes $bucket $x $y $x2 $y2 $inst]} continue
+        if {[boxes_overlap $clock_boxes $bucket $x $y $x2 $y2]} continue
+        set cost [expr {$offset * $site + abs($step) * $row_height}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $x $y $orient]
+        }
+        set found 1
+        break
+      }
+      if {$found} break
+    }
+  }
+  if {![llength $best]} {
+    error "eco_readout: no free sites clear of clock met1 near [$inst getName]"
+  }
+  lassign $best cost x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  add_box cell_boxes $bucket [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst
+  incr cleared
+}
+puts "eco_readout: $cleared new or moved cells moved clear of clock met1"
+
 # The base's tie cells stand beside fill without their padding, which the
 # placement check would otherwise count against them (DPL-0033 on run6)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
@@ -296,7 +415,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco_readout: $added cells added, $moved moved, $resized resized, [dict size $diodes] diodes and [llength $surplus_names] buffers removed"
+puts "eco_readout: $added cells added, $moved moved, $resized resized, [dict size $diodes] diodes removed"
 puts "eco_readout: [dict size $touched] nets rerouted"
 
 # Existing wires are kept, and the new guides serve the nets without wires.
