@@ -115,10 +115,12 @@ shift both clocks run at 40 ns.
 The ``core_clk`` tree's insertion delay and register skew at each corner, from run20's final
 database of each revision (release 1.2, stepping A0) with sign-off's extracted parasitics, are
 listed below. The top balances its own clocks against the mean insertion delay. The tree is frozen
-by the ECO, but the revision's arrivals differ from the base's by up to 44 ps at ss, since the
-removed readout nets no longer couple into the trunks along the spine. Release 1.1 (run18) had
-4.79, 2.72 and 1.81 ns of mean insertion on the base at ss, tt and ff, with 0.36, 0.20 and 0.14 ns
-of skew; release 1.0 (run14) 6.43, 3.64 and 2.42 ns with 0.42, 0.21 and 0.15 ns.
+by the ECO, but the revision's arrivals differ from the base's by up to 44 ps at ss in release 1.2,
+since that ECO removed the readout repeaters beside the trunks along the spine. The ECO now keeps
+them, and on run22's base (run23) its arrivals are up to 38 ps later, from the coupling of its new
+readout wires. Release 1.1 (run18) had 4.79, 2.72 and 1.81 ns of mean insertion on the base at ss,
+tt and ff, with 0.36, 0.20 and 0.14 ns of skew; release 1.0 (run14) 6.43, 3.64 and 2.42 ns with
+0.42, 0.21 and 0.15 ns.
 
 +----------+--------------+---------------------+--------------------+-------------------------+
 | Revision | Corner       | Mean insertion (ns) | Register skew (ns) | SRAM pins from the mean |
@@ -232,10 +234,12 @@ sweep unit allows. The items below are frozen.
 * The readout latency bound of six cycles, so no stage may be added.
 
 At most 2,000 cells may be added or moved, and the count is reported against that limit. The RTL is
-unchanged. The ECO is a script on the routed base database that moves the pins, re-buffers and
-re-routes the readout nets. It is signed off by its own configuration, with the same limits as the
-base, a table of the frozen items and its own readout targets. Both revisions are delivered with the
-full set of views.
+unchanged. The ECO is a script on the routed base database that moves the pins, gives each a new
+port buffer, re-buffers and re-routes the readout nets. The old port buffers and repeaters stay in
+place with their wires, an output's still driven by the logic with its end open and an input's tied
+low, so that the clock trunks beside them keep their coupling. It is signed off by its own
+configuration, with the same limits as the base, a table of the frozen items and its own readout
+targets. Both revisions are delivered with the full set of views.
 
 On run18 (release 1.1) the ECO added 142 cells and moved 80 (the port buffers) by sign-off's
 count, 222 of the 2,000, removed 376 buffers and placed 316 antenna diodes beside the readout nets,

@@ -163,6 +163,18 @@ taps and SRAMs over the core.
 |         | c8c6146|              |         |          |          |           |           |                   |
 |         | )      |              |         |          |          |           |           |                   |
 +---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+| run23   | dcaf8c1| sign-off,    | +0.512  | 0        | +0.061   | 0         | 0 (DRC    | 46.45% final      |
+|         | (ECO on| ECO keeps    | (ECO)   | (ECO)    | (ECO)    |           | and LVS   | (ECO)             |
+|         | run22's| the old      |         |          |          |           | pass)     |                   |
+|         | base)  | repeaters    |         |          |          |           |           |                   |
++---------+--------+--------------+---------+----------+----------+-----------+-----------+-------------------+
+
+Run run23 is the readout ECO on run22's base with the old port buffers and repeaters kept in place
+with their wires, and new cells kept clear of clock met1 (``dcaf8c1``). ``make signoff
+SIGNOFF_ARGS=--record`` gave SIGNOFF PASS of both revisions; the ECO's largest clock-arrival change
+fell from 116.3 ps to 38.3 ps (3,953 sinks over 1 ps, all later), still the listed miss. A trial
+with the ECO's nets at twice the spacing did not converge in detailed routing (record in
+``run23.rst``).
 
 Run run22 lays out the register port mend (``c8c6146``) as a new base of both revisions from an
 empty build folder; it stopped at the tree stage for the control clock's pin buffer and twice at the

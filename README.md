@@ -35,6 +35,11 @@ stage. Every layer differs from release 1.2's A0, so `signoff/digests` (release 
 describes the layout that `make signoff` builds. `make views` and `signoff run --release` were not
 run on run22.
 
+Run23 is not a release either: it is the readout ECO on run22's base with the old port buffers and
+repeaters kept in place (ECO commit `dcaf8c1`), signed off with `make signoff
+SIGNOFF_ARGS=--record` at `dcaf8c1` in a clone whose build folder held run22's base results, so
+that no base stage ran again (record in `runs/run23.rst`).
+
 Release 1.2 (stepping A0) added 143 spare-cell clusters to both revisions (specification, section
 Spare cells) and a flow step that balances the core clock's leaves again on the extracted routed
 base; run20 gave SIGNOFF PASS of both revisions, `make views` and `signoff run --release` passed on
@@ -44,34 +49,36 @@ nothing else.
 ## Targets and results
 
 The table gives each target of the specification against run20 (release 1.2, stepping A0,
-`b8c7e91`, record in `runs/run20.rst`) and run22 (the register port mend, flow commit `9467450`,
-sign-off at `9467450`, record in `runs/run22.rst`). Release 1.1 is in `runs/run18.rst`,
+`b8c7e91`, record in `runs/run20.rst`), run22 (the register port mend, flow commit `9467450`,
+sign-off at `9467450`, record in `runs/run22.rst`) for the base, and run23 (the ECO on run22's
+base, `dcaf8c1`, sign-off at `dcaf8c1`, record in `runs/run23.rst`) for the ECO revision. Run23's
+sign-off of the base read run22's databases and gave the same figures. Release 1.1 is in `runs/run18.rst`,
 release 1.0 in `runs/run14.rst`. The bench figures of run20 are from the RTL of `5fbe714`, those of
 run22 from `c8c6146`. The SRAM has a typical-only Liberty view, so every slack that passes through
 it is an estimate.
 
-| Target | Specification | `trac` 1.2, A0 (run20) | `trac` run22 | `trac_eco` 1.2, A0 (run20) | `trac_eco` run22 |
+| Target | Specification | `trac` 1.2, A0 (run20) | `trac` run22 | `trac_eco` 1.2, A0 (run20) | `trac_eco` run23 |
 |---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
 | Outline | 7.90 to 8.08 mm² (4:1 strip) | 5,611.5 x 1,425.3 um, 8.00 mm² | same | same (frozen) | same (frozen) |
-| Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.46% placed, 46.51% final | 45.32% placed, 46.37% final | 46.46% final | 46.32% final |
+| Utilization (cells, taps and SRAMs over core) | 45% within 1 point, placed | 45.46% placed, 46.51% final | 45.32% placed, 46.37% final | 46.46% final | 46.45% final |
 | Spare cells | clusters at about 150 um wherever logic stands | 143 clusters, 2,008 cells, 292 flops | 143 clusters, 2,008 cells, 292 flops | same (frozen) | same (frozen) |
-| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | +0.555 ns | +0.554 ns | +0.555 ns | +0.515 ns |
-| Hold at ss, tt and ff | >= 0 | +0.282, +0.118, +0.038 ns | +0.376, +0.136, +0.060 ns | +0.282, +0.110, +0.034 ns | +0.344, +0.140, +0.062 ns |
-| Readout inputs at ss (setup, hold) and ff (hold), `make readout-hold` | >= 0 against 4.85 ns (base), 6.06 ns (ECO) | +1.286, +1.059, +0.358 ns | +1.001, +1.113, +0.375 ns | +0.913, +0.357, +0.064 ns | +0.544, +0.529, +0.155 ns |
+| Core clock at ss_100C_1v60, 5% OCV | 12.12 ns, setup slack >= 0 | +0.555 ns | +0.554 ns | +0.555 ns | +0.512 ns |
+| Hold at ss, tt and ff | >= 0 | +0.282, +0.118, +0.038 ns | +0.376, +0.136, +0.060 ns | +0.282, +0.110, +0.034 ns | +0.380, +0.141, +0.061 ns |
+| Readout inputs at ss (setup, hold) and ff (hold), `make readout-hold` | >= 0 against 4.85 ns (base), 6.06 ns (ECO) | +1.286, +1.059, +0.358 ns | +1.001, +1.113, +0.375 ns | +0.913, +0.357, +0.064 ns | +0.597, +0.429, +0.098 ns |
 | Clock checks of the sign-off (clock-pin slew at tt, port registers) | 150 ps, 300 ps of the mean | pass | pass | pass | pass |
-| Mean register insertion delay at ss (own check, extracted) | at most 5.0 ns | 4.86 ns (2.75 tt, 1.83 ff) | 4.84 ns (2.74 tt, 1.82 ff) | 4.86 ns (2.75 tt, 1.83 ff) | 4.80 ns (2.72 tt, 1.81 ff) |
-| Register skew at ss (own check) | at most 0.40 ns base, 0.5 ns ECO | 0.366 ns (0.226 tt, 0.152 ff) | 0.348 ns (0.203 tt, 0.133 ff) | 0.375 ns (0.238 tt, 0.152 ff) | 0.429 ns (0.249 tt, 0.165 ff) |
+| Mean register insertion delay at ss (own check, extracted) | at most 5.0 ns | 4.86 ns (2.75 tt, 1.83 ff) | 4.84 ns (2.74 tt, 1.82 ff) | 4.86 ns (2.75 tt, 1.83 ff) | 4.84 ns (2.75 tt, 1.82 ff) |
+| Register skew at ss (own check) | at most 0.40 ns base, 0.5 ns ECO | 0.366 ns (0.226 tt, 0.152 ff) | 0.348 ns (0.203 tt, 0.133 ff) | 0.375 ns (0.238 tt, 0.152 ff) | 0.340 ns (0.202 tt, 0.133 ff) |
 | Spare flops on ungated `core_clk` leaves (own check) | every cluster's two | 286 of 286 | 286 of 286 | 286 of 286 | 286 of 286 |
-| SRAM clock pins (own check) | within 0.5 ns of the register mean | +0.164 ns at ss | -0.128 ns at ss | +0.174 ns at ss | -0.158 ns at ss |
+| SRAM clock pins (own check) | within 0.5 ns of the register mean | +0.164 ns at ss | -0.128 ns at ss | +0.174 ns at ss | -0.129 ns at ss |
 | Clock-path transition at every tree pin (own check) | 0.22 ns at ss, tt and ff (SDC), every clock | `core_clk` worst 0.209 ns at ss; `ctl_clk` not read | `core_clk` worst 0.211 ns, `ctl_clk` worst 0.199 ns, at ss | `core_clk` worst 0.209 ns at ss; `ctl_clk` not read | `core_clk` worst 0.211 ns, `ctl_clk` worst 0.199 ns, at ss |
-| Readout port registers against the register mean at ss (own check) | no earlier than in release 1.0 (-0.089 ns base, -0.103 ns ECO) | -0.018 ns | -0.057 ns | -0.029 ns | -0.086 ns |
-| Clock network power (sign-off, workload, tt) | at most 36 mW | 30.2 mW of 153.8 mW | 29.9 mW of 153.3 mW | 30.2 mW of 153.2 mW | 29.9 mW of 152.7 mW |
-| Clock wires and arrivals against the base (own check) | unchanged | | | wires unchanged on 3,999 nets; 8,601 arrivals over 1 ps, up to 44 ps (fails) | wires unchanged on 3,817 nets; 4,047 sinks over 1 ps, up to 116 ps at a spare flip-flop (fails) |
+| Readout port registers against the register mean at ss (own check) | no earlier than in release 1.0 (-0.089 ns base, -0.103 ns ECO) | -0.018 ns | -0.057 ns | -0.029 ns | -0.044 ns |
+| Clock network power (sign-off, workload, tt) | at most 36 mW | 30.2 mW of 153.8 mW | 29.9 mW of 153.3 mW | 30.2 mW of 153.2 mW | 29.9 mW of 153.5 mW |
+| Clock wires and arrivals against the base (own check) | unchanged | | | wires unchanged on 3,999 nets; 8,601 arrivals over 1 ps, up to 44 ps (fails) | wires unchanged on 3,817 nets; 3,953 sinks over 1 ps, all later, up to 38.3 ps at a spare flip-flop (fails) |
 | Reset-domain crossings of `ctl_clk` (own check on the RTL, `make reset-crossings`) | none | not checked (the check finds 157 paths in that register port) | none | same RTL as the base | same RTL as the base |
 | Slew, capacitance | within Liberty and SDC limits | pass | pass | pass | pass |
 | Antennas | none | none | none | none | none |
-| Routing, DRC, LVS | clean | pass (DRC 2,316 s) | pass (DRC 2,718 s) | pass (DRC 2,588 s) | pass (DRC 2,783 s) |
+| Routing, DRC, LVS | clean | pass (DRC 2,316 s) | pass (DRC 2,718 s in run22, 3,541 s in run23) | pass (DRC 2,588 s) | pass (DRC 3,581 s) |
 | Static IR drop | 3% per rail, block keeps 1% | 0.048% | 0.048% | 0.048% | 0.048% |
 | Capacity (`FIGURE mpixel_per_s`) | >= 148.5 Mpixel/s | 165.00 (bench) | 165.00 (bench) | same RTL | same RTL |
 | Workload FIFO overflows (`FIGURE fifo_overflows`) | 0 | 0 (bench) | 0 (bench) | same RTL | same RTL |
@@ -79,7 +86,7 @@ it is an estimate.
 | Four-state simulation (own check) | no control output unknown after reset | pass | pass (synthesized and final netlists) | pass | pass (final netlist) |
 | Scan shift | every chain shifts in order | 8 chains, 8,755 registers | 8 chains, 8,757 registers | 8 chains, 8,755 registers | 8 chains, 8,757 registers |
 | Cells | about 36,000 | 66,982 at synthesis; 83,367 placed | 65,431 at synthesis; 73,168 standard cells at placement (the utilization check's count, 74,931 in run19) | | |
-| ECO revision | at most 2,000 cells added or moved | | | 154 added, 80 moved, 234 of 2,000 (plus 312 antenna diodes and 375 buffers removed) | 151 added, 80 moved, 231 of 2,000 (plus 311 antenna diodes and 374 buffers removed) |
+| ECO revision | at most 2,000 cells added or moved | | | 154 added, 80 moved, 234 of 2,000 (plus 312 antenna diodes and 375 buffers removed) | 299 added, 0 moved, 299 of 2,000 (plus 388 antenna diodes; the 454 old port buffers and repeaters kept) |
 | Hand-off views | built and read back for both revisions | within 0.01 ps | not run | within 0.01 ps | not run |
 | Release bars (`signoff run --release`) | pass | SIGNOFF PASS, 30 checks | not run | SIGNOFF PASS, 31 checks | not run |
 | Layer digests (`make gds-digests`) | committed with a release | 51 layers, 105,374,894 shapes | not written | 51 layers, 105,350,921 shapes | not written |
@@ -87,7 +94,7 @@ it is an estimate.
 
 Each known miss stands in `signoff/pending` with its figure. The figures of release 1.2 in this
 README come from run20 at `b8c7e91`, those of run22 from flow commit `9467450` and its sign-off at
-`9467450`. Earlier runs are in `runs/README.rst`.
+`9467450`, and those of run23 from its sign-off at `dcaf8c1`. Earlier runs are in `runs/README.rst`.
 
 The block is one flat level, so no flat-timing script across levels is needed.
 
@@ -123,6 +130,14 @@ both revisions built in an empty folder (started at `c8c6146`; make ran the tree
   four-state simulation and readout latency of each final netlist, the clock-tree check on each
   revision's parasitics and SDC, scan shift, the ECO's clock wires) and `make readout-hold`.
 
+The readout ECO on run22's base is run23 (`dcaf8c1`, `runs/run23.rst`). It gives each readout port
+a new buffer beside its new pin and leaves the old port buffers and repeaters in place with their
+wires, since the read-data outputs' repeaters run beside the clock trunks along the spine and
+removing them had moved 4,047 clock sinks earlier by up to 116 ps. New and moved cells are kept
+clear of the clock nets' met1 and via1 shapes, whose held wires no pin access can pass. Both
+revisions gave SIGNOFF PASS, and every own check passed but the ECO's clock-wire check, whose
+largest change is now 38.3 ps (the listed miss, below).
+
 Stepping A1 (release 1.3, specification change 1 in metal only) is deferred. Its patches, mapping,
 make fragments and configurations (`eco/vzoom`, `signoff/trac_a1.toml`, `signoff/trac_eco_a1.toml`,
 `signoff/trac_eco_a1_frozen.toml`) and the metal trial (`tests/cases/trial_*.tcl`,
@@ -140,16 +155,18 @@ test, given in its commit.
 
 Open:
 - The ECO revision's own clock-wire check fails (`signoff/pending`, row `eco_clock_wires`). No
-  clock net's wires change, but clock sinks' arrivals move by over 1 ps at ss (run22: 4,047 sinks,
-  up to 116 ps at a spare flip-flop; run20: 8,601, up to 44 ps; run18: 8,192, up to 66 ps), since
-  trunk nets along the spine lose the coupling of the readout buffer chains that the ECO removes
-  from beside and under them. The check's 1 ps stands. Three attempts missed it in release 1.0: the
+  clock net's wires change, but clock sinks' arrivals move by over 1 ps at ss. The ECO keeps the
+  old readout repeaters beside the trunks along the spine (run23, `dcaf8c1`), so that the trunks
+  keep their coupling; the arrivals that still move come later, by up to 38.3 ps at a spare
+  flip-flop (3,953 sinks), from the coupling of the ECO's new readout wires beside clock wires.
+  Run22's ECO, which removed those repeaters, moved 4,047 sinks by up to 116 ps; run20's (release
+  1.2) 8,601 by up to 44 ps. The check's 1 ps stands. Three attempts missed it in release 1.0: the
   held route of every clock wire (run9), the held clock-wire patches (run14) and, in run17, the
   trunk's long nets kept 1.7 um from other wires on met3 and met4 (`CLOCK_SPACING=trunk`, off by
-  default, 44 ps on a routed base). The rest comes from readout wires on met1 under the met3 trunk,
-  which no spacing rule on the trunk's own layers reaches.
-- Run22 is not a release: `make views`, `signoff run --release` and `make gds-digests` were not
-  run on it.
+  default, 44 ps on a routed base). In run23 the ECO's nets at twice the spacing did not converge
+  in detailed routing.
+- Run22 and run23 are not releases: `make views`, `signoff run --release` and `make gds-digests`
+  were not run on them.
 - Stepping A1 (release 1.3) is deferred, as above.
 - The reset-crossing check judges only the `ctl_clk` domain. Run on `core_clk`, the same rule
   finds 143,524 paths from registers that the core reset clears at once into data registers
