@@ -290,25 +290,12 @@ edit_legalize $block $snapshot
 # free sites clear of them.
 set bucket [ord::microns_to_dbu 20.0]
 set clock_boxes [dict create]
-set paths [odb::dbWirePathItr]
-set path  [odb::dbWirePath]
-set item  [odb::dbWirePathShape]
 foreach net [dict values $clock_nets] {
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [$item cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {$layer ni {li1 met1}} continue
-      add_box clock_boxes $bucket [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+  foreach shape [wire_path_shapes [$net getWire]] {
+    lassign $shape object is_via x1 y1 x2 y2
+    set layer [expr {$is_via ? [[$object getBottomLayer] getName] : [$object getName]}]
+    if {$layer in {li1 met1}} {
+      add_box clock_boxes $bucket $x1 $y1 $x2 $y2
     }
   }
 }

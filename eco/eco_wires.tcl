@@ -37,18 +37,13 @@ proc write_net_guides {block skip path} {
 # Held nets
 # =============================================================================
 
-# Each wire shape becomes a special box of the same net, and the net's pins
-# are marked special with it. The router then keeps the shapes as they are.
-# Patches count too: the path iterator leaves them out, and on run13's ECO
-# the router put a met3 wire 0.15 um from a held clock patch that it could
-# not see.
-proc hold_as_special {net} {
-  set wire  [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
+# Shapes along a wire's paths, each with its via or layer and its box.
+# Patches are not among them.
+proc wire_path_shapes {wire} {
+  set shapes {}
   set paths [odb::dbWirePathItr]
   set path  [odb::dbWirePath]
   set item  [odb::dbWirePathShape]
-  set count 0
   $paths begin $wire
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $item]} {
@@ -58,14 +53,33 @@ proc hold_as_special {net} {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        set box [$via getBBox]
-        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
-          [expr {[$shape yMin] - [$box yMin]}] NONE
+        lappend shapes [list $via 1 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       } else {
-        held_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        lappend shapes [list [$shape getTechLayer] 0 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
-      incr count
     }
+  }
+  return $shapes
+}
+
+# Each wire shape becomes a special box of the same net, and the net's pins
+# are marked special with it. The router then keeps the shapes as they are.
+# Patches count too: the path iterator leaves them out, and on run13's ECO
+# the router put a met3 wire 0.15 um from a held clock patch that it could
+# not see.
+proc hold_as_special {net} {
+  set wire  [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set count 0
+  foreach shape [wire_path_shapes $wire] {
+    lassign $shape object is_via x1 y1 x2 y2
+    if {$is_via} {
+      set box [$object getBBox]
+      odb::dbSBox_create $swire $object [expr {$x1 - [$box xMin]}] [expr {$y1 - [$box yMin]}] NONE
+    } else {
+      held_box $swire $object $x1 $y1 $x2 $y2
+    }
+    incr count
   }
 
   set patches [wire_patches $wire]
