@@ -40,6 +40,8 @@ nets the removed nets took 1.007 pF of coupling away, 0.875 pF of it from the ou
 rerouted nets added 0.455 pF and took 0.198 pF elsewhere. The repeaters are those of the placement
 stage's repair (``3_4_place_resized``), not of the repeater stage or the control clock's pin buffer.
 The output registers lie in the spine, so their chains run along the trunks whatever the tree.
+Release 1.2's ECO removed as many repeaters (375) and moved arrivals by up to 44 ps; its database
+is not on this machine, so where its chains ran against its trunks was not read.
 
 Fix
 ===
@@ -63,6 +65,14 @@ Commit ``dcaf8c1`` changes ``eco/eco_readout.tcl``:
    	srcs: net:clock_tree_net_1475 net:net260
    	bbox = (3032.9400, 740.9600) - (3033.0800, 741.1000) on Layer met1
    eco_held_route: 2 routing violations left
+
+After the repair the stage stops if a kept cell was resized or moved. Run in a scratch session on
+run22's base after one kept repeater's master was swapped, that test stopped as it should:
+
+.. code-block:: text
+
+   demo: 454 kept cells; wire3769 swapped from sky130_fd_sc_hd__buf_12 to buf_8
+   demo: stopped: eco_readout: kept repeater wire3769 was resized
 
 With the second change the ECO ran clean (``make eco``, 15 min):
 
@@ -173,6 +183,14 @@ Run time
 The ECO took 15 min on 8 threads (run22's 18 min), the twice-spacing trial 22 min of global routing
 and 15 min of detailed routing before it was stopped, and ``make signoff`` 73.5 min (run22's
 57 min, with the trial beside it for its first quarter hour).
+
+Repeat
+======
+
+Commit ``e6a0046`` folds the clock-wire walk that the stage and the held route shared into one procedure
+(``wire_path_shapes`` in ``eco/eco_wires.tcl``). ``make eco`` with it in a second clone, from the
+same base results, gave a final DEF, netlist and spliced-wire file identical to run23's (dates
+aside), so run23's sign-off stands for it.
 
 What was not run
 ================
