@@ -187,10 +187,10 @@ and 15 min of detailed routing before it was stopped, and ``make signoff`` 73.5 
 Repeat
 ======
 
-Commit ``e6a0046`` folds the clock-wire walk that the stage and the held route shared into one procedure
-(``wire_path_shapes`` in ``eco/eco_wires.tcl``). ``make eco`` with it in a second clone, from the
-same base results, gave a final DEF, netlist and spliced-wire file identical to run23's (dates
-aside), so run23's sign-off stands for it.
+Commit ``e6a0046`` folds the clock-wire walk that the stage and the held route shared into one
+procedure (``wire_path_shapes`` in ``eco/eco_wires.tcl``). ``make eco`` with it in a second clone,
+from the same base results, gave a final DEF, netlist and spliced-wire file identical to run23's
+(dates aside), so run23's sign-off stands for it.
 
 What was not run
 ================
