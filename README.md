@@ -38,7 +38,8 @@ run on run22.
 Run23 is not a release either: it is the readout ECO on run22's base with the old port buffers and
 repeaters kept in place (ECO commit `dcaf8c1`), signed off with `make signoff
 SIGNOFF_ARGS=--record` at `dcaf8c1` in a clone whose build folder held run22's base results, so
-that no base stage ran again (record in `runs/run23.rst`).
+that no base stage ran again (record in `runs/run23.rst`). `make eco` at `e6a0046`, which folds
+one procedure of the ECO scripts, gave the same final DEF and netlist in a second clone.
 
 Release 1.2 (stepping A0) added 143 spare-cell clusters to both revisions (specification, section
 Spare cells) and a flow step that balances the core clock's leaves again on the extracted routed
@@ -90,7 +91,7 @@ it is an estimate.
 | Hand-off views | built and read back for both revisions | within 0.01 ps | not run | within 0.01 ps | not run |
 | Release bars (`signoff run --release`) | pass | SIGNOFF PASS, 30 checks | not run | SIGNOFF PASS, 31 checks | not run |
 | Layer digests (`make gds-digests`) | committed with a release | 51 layers, 105,374,894 shapes | not written | 51 layers, 105,350,921 shapes | not written |
-| CI (`make test`) | about 20 minutes | 17 min 53 s at `e1feaf6` beside an A1 sign-off | 18 min 19 s at `818f10c` (clean clone, empty HOME, beside run22); 17 min 58 s at `108dcb7`, the records' last content commit (clean clone, empty HOME, nothing beside it) | | |
+| CI (`make test`) | about 20 minutes | 17 min 53 s at `e1feaf6` beside an A1 sign-off | 18 min 19 s at `818f10c` (clean clone, empty HOME, beside run22); 17 min 58 s at `108dcb7` (clean clone, empty HOME, nothing beside it); 17 min 17 s at `f56f8e1`, run23's last content commit (clean clone, empty HOME, nothing beside it) | | |
 
 Each known miss stands in `signoff/pending` with its figure. The figures of release 1.2 in this
 README come from run20 at `b8c7e91`, those of run22 from flow commit `9467450` and its sign-off at
